@@ -11,11 +11,11 @@ module lahr_corr_lane #(
     input  logic          window_enable,
     input  logic          sums_valid,
     input  logic [2:0]    sums_phase,
-    // Every lane sees both offsets of the pair and keeps its own, and the
-    // group end is used by the window alone.
+    // Every lane sees both offsets of the pair and keeps its own, and only
+    // lanes that can fall beyond offset 95 use the group end.
     /* verilator lint_off UNUSEDSIGNAL */
     input  logic          sums_last,
-    input  logic [415:0]  sums_data,
+    input  logic [447:0]  sums_data,
     /* verilator lint_on UNUSEDSIGNAL */
     output logic [23:0]   metric
 );
@@ -30,7 +30,7 @@ module lahr_corr_lane #(
     localparam int SLOT      = LANE / 2;
     localparam int PARITY    = LANE % 2;
     localparam int DESKEW    = PAIRS - 1 - SLOT;
-    localparam int SUM_WIDTH = 13;
+    localparam int SUM_WIDTH = 14;
     localparam int SET_WIDTH = 8 * SUM_WIDTH;
     localparam bit DROPS     = (GROUPS - 1) * LANES + LANE >= OFFSETS;
 
@@ -62,7 +62,7 @@ module lahr_corr_lane #(
     // Segment sums of this offset
     // =======================================================================
 
-    // Per branch: S0, S1, S1 w and S2, each as x then y, at four times scale
+    // Per branch: S0, S1, S1 w and S2, each as x then y, at eight times scale
     logic [2*SET_WIDTH-1:0] sums;
 
     always_ff @(posedge capture_clock) begin
@@ -95,19 +95,19 @@ module lahr_corr_lane #(
         turn_y = {negate, source ^ {SUM_WIDTH{negate}}};
     endfunction
 
-    function automatic logic signed [14:0] add_three(input logic [SUM_WIDTH-1:0] first,
+    function automatic logic signed [15:0] add_three(input logic [SUM_WIDTH-1:0] first,
                                                      input logic [SUM_WIDTH:0]   second,
                                                      input logic [SUM_WIDTH:0]   third);
-        add_three = 15'(signed'(first))
-                  + 15'(signed'(second[SUM_WIDTH-1:0])) + 15'(second[SUM_WIDTH])
-                  + 15'(signed'(third[SUM_WIDTH-1:0])) + 15'(third[SUM_WIDTH]);
+        add_three = 16'(signed'(first))
+                  + 16'(signed'(second[SUM_WIDTH-1:0])) + 16'(second[SUM_WIDTH])
+                  + 16'(signed'(third[SUM_WIDTH-1:0])) + 16'(third[SUM_WIDTH]);
     endfunction
 
     // Bin k: Z = S0 + S1 w^k + S2 j^k, with S1 w^k taken from S1 on even
     // bins and from S1 w on odd ones.
     logic [2:0]         bin;
-    logic signed [14:0] next_z_x [2];
-    logic signed [14:0] next_z_y [2];
+    logic signed [15:0] next_z_x [2];
+    logic signed [15:0] next_z_y [2];
 
     assign bin = sums_phase - 3'(SLOT + 1);
 
@@ -137,32 +137,28 @@ module lahr_corr_lane #(
     // Pipeline
     // =======================================================================
 
-    logic signed [14:0] z_x [2];
-    logic signed [14:0] z_y [2];
-    logic [26:0]        power [2];
-    // The four low bits are rounded off.
+    logic signed [15:0] z_x [2];
+    logic signed [15:0] z_y [2];
+    // The six low bits are rounded off.
     /* verilator lint_off UNUSEDSIGNAL */
-    logic [27:0]        power_sum;
+    logic [29:0]        power_sum;
     /* verilator lint_on UNUSEDSIGNAL */
     logic [23:0]        aligned [DESKEW + 1];
 
-    // |Z| stays below 4 x 15 x 128 sqrt(2), so each power fits 27 bits and
-    // the rounded sum of both branches never reaches the 24-bit limit.
-    assign power_sum = 28'(power[0]) + 28'(power[1]) + 28'd8;
+    // |Z| stays below 8 x 15 x 128 sqrt(2), so the rounded sum of both
+    // branches never reaches the 24-bit limit.
+    assign power_sum = 30'(z_x[0] * z_x[0]) + 30'(z_y[0] * z_y[0])
+                     + 30'(z_x[1] * z_x[1]) + 30'(z_y[1] * z_y[1]) + 30'd32;
 
     always_ff @(posedge lane_clock) begin
         z_x <= next_z_x;
         z_y <= next_z_y;
-        for (int branch = 0; branch < 2; branch++) begin
-            power[branch] <= 27'(z_x[branch] * z_x[branch]) + 27'(z_y[branch] * z_y[branch]);
-        end
     end
 
     // Offsets of 96 and above occur only in the last group of some lanes
     if (DROPS) begin : g_drop
         logic drop;
         logic drop_z;
-        logic drop_power;
 
         always_ff @(posedge capture_clock) begin
             drop <= sums_last;
@@ -170,12 +166,11 @@ module lahr_corr_lane #(
 
         always_ff @(posedge lane_clock) begin
             drop_z     <= drop;
-            drop_power <= drop_z;
-            aligned[0] <= drop_power ? 24'd0 : power_sum[27:4];
+            aligned[0] <= drop_z ? 24'd0 : power_sum[29:6];
         end
     end else begin : g_keep
         always_ff @(posedge lane_clock) begin
-            aligned[0] <= power_sum[27:4];
+            aligned[0] <= power_sum[29:6];
         end
     end
 

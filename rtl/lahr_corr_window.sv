@@ -24,7 +24,7 @@ module lahr_corr_window #(
     output logic          sums_valid,
     output logic [2:0]    sums_phase,
     output logic          sums_last,
-    output logic [415:0]  sums_data,
+    output logic [447:0]  sums_data,
 
     output logic          corr_valid,
     output logic [6:0]    corr_base,
@@ -43,9 +43,9 @@ module lahr_corr_window #(
     localparam int PRELOAD     = SPAN - 1;
     localparam int TOTAL_WORDS = PRELOAD + PAIRS * GROUPS;
     localparam int FIRST_WORD  = 88;
-    localparam int SUM_WIDTH   = 13;
+    localparam int SUM_WIDTH   = 14;
     localparam int SET_WIDTH   = 16 * SUM_WIDTH;
-    localparam int LANE_DELAY  = PAIRS + 2;
+    localparam int LANE_DELAY  = PAIRS + 1;
     localparam int LANE_HOLD   = 12;
 
     // =======================================================================
@@ -57,10 +57,10 @@ module lahr_corr_window #(
     // the same spacing and each group's sums reach the lanes 8 cycles apart.
     logic       issuing;
     logic [7:0] issue_count;
-    logic [2:0] slot;
+    logic [3:0] slot;
     logic       issue_now;
 
-    assign issue_now = issuing && (issue_count < 8'(PRELOAD) || slot < 3'(PAIRS));
+    assign issue_now = issuing && (issue_count < 8'(PRELOAD) || slot < 4'(PAIRS));
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -91,12 +91,12 @@ module lahr_corr_window #(
             end
 
             if (issuing && issue_count >= 8'(PRELOAD)) begin
-                slot <= slot + 3'd1;
+                slot <= (slot == 4'd7) ? 4'd0 : slot + 4'd1;
             end
         end
     end
 
-    always_ff @(posedge clk) begin
+    always_ff @(posedge clk or negedge rst_n) begin
         if (rst_n) begin
             assert (!(search_start && issuing)) else $error("search_start while the correlator is reading");
         end
@@ -110,7 +110,7 @@ module lahr_corr_window #(
     // offsets, 2k and 2k + 1 for the k-th pair of the search.
     logic [7:0] arrival_count;
     logic [3:0] pair_slot;
-    logic [3:0] pair_group;
+    logic [4:0] pair_group;
     logic       pair_ready;
     logic       pair_first;
     logic       pair_first_group;
@@ -134,11 +134,11 @@ module lahr_corr_window #(
 
             if (rd_valid && arrival_count >= 8'(PRELOAD)) begin
                 pair_first       <= pair_slot == 4'd0;
-                pair_first_group <= pair_group == 4'd0;
-                pair_last_group  <= pair_group == 4'(GROUPS - 1);
+                pair_first_group <= pair_group == 5'd0;
+                pair_last_group  <= pair_group == 5'(GROUPS - 1);
                 if (pair_slot == 4'(PAIRS - 1)) begin
                     pair_slot  <= '0;
-                    pair_group <= (pair_group == 4'(GROUPS - 1)) ? 4'd0 : pair_group + 4'd1;
+                    pair_group <= (pair_group == 5'(GROUPS - 1)) ? 5'd0 : pair_group + 5'd1;
                 end else begin
                     pair_slot <= pair_slot + 4'd1;
                 end
@@ -173,13 +173,13 @@ module lahr_corr_window #(
     // Segment sums
     // =======================================================================
 
-    // Sum of 256 a + 181 d rounded to 1/64, that is 4 a + 4 d / sqrt(2) to
-    // 1.1e-4. The segment sums leave at four times their scale.
+    // Sum of 256 a + 181 d rounded to 1/32, that is 8 a + 8 d / sqrt(2) to
+    // 1.1e-4. The segment sums leave at eight times their scale.
     function automatic logic [SUM_WIDTH-1:0] diagonal(input logic signed [10:0] axis,
                                                       input logic signed [10:0] across);
         logic signed [20:0] total;
-        total    = (21'(axis) <<< 8) + 21'(across) * 21'sd181 + 21'sd32;
-        diagonal = SUM_WIDTH'(total >>> 6);
+        total    = (21'(axis) <<< 8) + 21'(across) * 21'sd181 + 21'sd16;
+        diagonal = SUM_WIDTH'(total >>> 5);
     endfunction
 
     // Sums S0, S1, S1 w and S2 of one offset and branch. Training symbols on
@@ -277,7 +277,7 @@ module lahr_corr_window #(
         end
     end
 
-    always_ff @(posedge clk) begin
+    always_ff @(posedge clk or negedge rst_n) begin
         if (rst_n && pair_ready && pair_first && !pair_first_group) begin
             assert (sums_phase == 3'd7) else $error("correlator group sums not 8 cycles apart");
         end
@@ -288,7 +288,7 @@ module lahr_corr_window #(
     // =======================================================================
 
     // A group's first pair is on the bus at cycle t, and every lane's metric
-    // of bin 0 leaves at edge t + PAIRS + 3.
+    // of bin 0 leaves at edge t + PAIRS + 2.
     logic [LANE_DELAY-1:0] start_pipe;
     logic [LANE_DELAY-1:0] first_pipe;
     logic [LANE_DELAY-1:0] last_pipe;

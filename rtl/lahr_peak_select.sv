@@ -1,377 +1,516 @@
 // ===========================================================================
-// lahr_peak_select.sv   Peak selection, noise floor and candidate lists
+// lahr_peak_select.sv   Peak selection and candidate lists
 // ===========================================================================
 
 module lahr_peak_select #(
     parameter int LANES = 10
 ) (
-    input  logic                  clk,
-    input  logic                  rst_n,
-    input  logic                  scan_en,
+    input  logic                 clk,
+    input  logic                 rst_n,
+    input  logic                 scan_en,
 
-    input  logic                  search_start,
-    input  logic [2:0]            search_carrier,
-    input  logic                  search_bank,
-    input  logic                  search_last_allowed,
-    input  logic [7:0]            search_threshold,
-    input  logic [6:0]            search_radius,
-    input  logic [3:0]            cancel_valid,
-    input  logic [27:0]           cancel_offset,
-    input  logic [11:0]           cancel_bin,
+    input  logic                 search_start,
+    input  logic [2:0]           search_carrier,
+    input  logic                 search_bank,
+    input  logic                 search_last_allowed,
+    input  logic [7:0]           search_threshold,
+    input  logic [6:0]           search_radius,
+    input  logic [3:0]           cancel_valid,
+    input  logic [27:0]          cancel_offset,
+    input  logic [11:0]          cancel_bin,
 
-    input  logic                  corr_valid,
-    input  logic [6:0]            corr_base,
-    input  logic [2:0]            corr_bin,
-    input  logic                  corr_last,
-    input  logic [LANES*24-1:0]   corr_metric,
+    input  logic                 corr_valid,
+    input  logic [6:0]           corr_base,
+    input  logic [2:0]           corr_bin,
+    input  logic                 corr_last,
+    input  logic [LANES*24-1:0]  corr_metric,
 
-    output logic                  search_done,
-    output logic [5:0]            search_count,
-    output logic [23:0]           search_floor,
+    output logic                 search_done,
+    output logic [5:0]           search_count,
+    output logic [23:0]          search_floor,
 
-    input  logic                  list_request,
-    input  logic                  list_bank,
-    input  logic [7:0]            list_address,
-    output logic                  list_valid,
-    output logic [31:0]           list_data
+    input  logic                 list_request,
+    input  logic                 list_bank,
+    input  logic [7:0]           list_address,
+    output logic                 list_valid,
+    output logic [31:0]          list_data
 );
 
     localparam int OFFSETS = 96;
     localparam int GROUPS  = (OFFSETS + LANES - 1) / LANES;
-    localparam int LEAVES  = 8;
-    localparam int BRANCHES = OFFSETS / LEAVES;
+    localparam int PAIRS   = LANES / 2;
+    localparam int QUADS   = (LANES + 3) / 4;
+    localparam int ENTRIES = 32;
+    localparam int PAIR_BITS = LANES > 8 ? 3 : 2;
+    localparam int LANE_BITS = PAIR_BITS + 1;
 
-    typedef enum logic [2:0] {
-        IDLE,
-        COLLECT,
-        MEAN,
-        LIMIT,
-        PICK,
-        MERGE,
-        DECIDE,
-        FINISH
-    } state_t;
+    localparam logic [PAIR_BITS-1:0] LAST_PAIR = PAIR_BITS'(PAIRS - 1);
+    localparam logic [LANE_BITS-1:0] LAST_LANE = LANE_BITS'(LANES - 1);
 
-    state_t state;
+    localparam logic [2:0] IDLE    = 3'd0;
+    localparam logic [2:0] COLLECT = 3'd1;
+    localparam logic [2:0] SCAN    = 3'd2;
+    localparam logic [2:0] DRAIN   = 3'd3;
+    localparam logic [2:0] WRITE   = 3'd4;
+
+    logic [2:0] state;
+    logic       scan_active;
+    logic       write_shift;
+    logic       finish;
+
+    assign scan_active = state == SCAN;
 
     // =======================================================================
-    // Search parameters
+    // Search command
     // =======================================================================
 
-    logic [2:0]   carrier;
-    logic         bank;
-    logic         last_allowed;
-    logic [7:0]   threshold;
-    logic [6:0]   radius;
-    logic [3:0]   cut_valid;
-    logic [27:0]  cut_offset;
-    logic [11:0]  cut_bin;
+    logic        command_clock;
+    logic [2:0]  carrier;
+    logic        bank;
+    logic        last_allowed;
+    logic [7:0]  threshold;
+    logic [6:0]  radius;
+    logic [3:0]  cancelled_valid;
+    logic [27:0] cancelled_offset;
+    logic [11:0] cancelled_bin;
+    logic        radius_zero;
 
-    always_ff @(posedge clk or negedge rst_n) begin
-        if (!rst_n) begin
-            carrier      <= '0;
-            bank         <= 1'b0;
-            last_allowed <= 1'b0;
-            threshold    <= '0;
-            radius       <= '0;
-            cut_valid    <= '0;
-            cut_offset   <= '0;
-            cut_bin      <= '0;
-        end else if (search_start) begin
-            carrier      <= search_carrier;
-            bank         <= search_bank;
-            last_allowed <= search_last_allowed;
-            threshold    <= search_threshold;
-            radius       <= search_radius;
-            cut_valid    <= cancel_valid;
-            cut_offset   <= cancel_offset;
-            cut_bin      <= cancel_bin;
-        end
+    lahr_clock_gate u_command_gate (
+        .clk     (clk),
+        .enable  (search_start),
+        .scan_en (scan_en),
+        .gclk    (command_clock)
+    );
+
+    always_ff @(posedge command_clock) begin
+        carrier          <= search_carrier;
+        bank             <= search_bank;
+        last_allowed     <= search_last_allowed;
+        threshold        <= search_threshold;
+        radius           <= search_radius;
+        cancelled_valid  <= cancel_valid;
+        cancelled_offset <= cancel_offset;
+        cancelled_bin    <= cancel_bin;
     end
+
+    assign radius_zero = radius == 7'd0;
 
     // =======================================================================
     // Best bin per offset
     // =======================================================================
 
-    logic [23:0]  lane_best   [LANES];
-    logic [2:0]   lane_bin    [LANES];
-    logic [23:0]  final_best  [LANES];
-    logic [2:0]   final_bin   [LANES];
-    logic         lane_clock;
+    logic        group_start;
+    logic [23:0] lane_metric [LANES];
+    logic [23:0] head_metric [LANES];
+    logic [2:0]  head_bin    [LANES];
 
-    lahr_clock_gate u_lane_gate (
-        .clk     (clk),
-        .enable  (corr_valid),
-        .scan_en (scan_en),
-        .gclk    (lane_clock)
-    );
+    assign group_start = corr_valid && corr_bin == 3'd0;
 
-    // A tie keeps the lower bin, which arrived first.
-    always_comb begin
-        for (int l = 0; l < LANES; l++) begin
-            if (corr_bin == 3'd0 || corr_metric[24*l +: 24] > lane_best[l]) begin
-                final_best[l] = corr_metric[24*l +: 24];
-                final_bin[l]  = corr_bin;
-            end else begin
-                final_best[l] = lane_best[l];
-                final_bin[l]  = lane_bin[l];
-            end
+    for (genvar l = 0; l < LANES; l++) begin : g_head
+        logic        load;
+        logic        head_clock;
+        logic [23:0] metric;
+        logic [2:0]  best_bin;
+
+        assign lane_metric[l] = corr_metric[24*l +: 24];
+        assign load           = corr_valid && (corr_bin == 3'd0 || lane_metric[l] > metric);
+
+        lahr_clock_gate u_gate (
+            .clk     (clk),
+            .enable  (load),
+            .scan_en (scan_en),
+            .gclk    (head_clock)
+        );
+
+        always_ff @(posedge head_clock) begin
+            metric   <= lane_metric[l];
+            best_bin <= corr_bin;
         end
-    end
 
-    always_ff @(posedge lane_clock) begin
-        for (int l = 0; l < LANES; l++) begin
-            lane_best[l] <= final_best[l];
-            lane_bin[l]  <= final_bin[l];
-        end
+        assign head_metric[l] = metric;
+        assign head_bin[l]    = best_bin;
     end
 
     // =======================================================================
     // Offset store
     // =======================================================================
 
-    // Offset o always comes from lane o % LANES in group o / LANES, so each
-    // entry has one fixed source and each group its own clock gate.
-    logic [23:0]  stored_metric [OFFSETS];
-    logic [2:0]   stored_bin    [OFFSETS];
-    logic         group_write   [GROUPS];
+    // Lane l of every stage holds offset l of one group.  All stages shift
+    // together, at each group's first bin and once more after the last, so
+    // that stage GROUPS then holds group 0.  The scan reads stage GROUPS only.
 
-    for (genvar g = 0; g < GROUPS; g++) begin : g_group
-        logic group_clock;
+    logic        flush;
+    logic        scan_shift;
+    logic        store_shift;
+    logic        store_clock;
+    logic [6:0]  head_base;
+    logic [6:0]  stage_base;
+    logic [23:0] stage_metric [1:GROUPS][LANES];
+    logic [2:0]  stage_bin    [1:GROUPS][LANES];
 
-        assign group_write[g] = corr_valid && corr_bin == 3'd7 && corr_base == 7'(g * LANES);
+    assign store_shift = group_start || flush || scan_shift;
 
-        lahr_clock_gate u_group_gate (
-            .clk     (clk),
-            .enable  (group_write[g]),
-            .scan_en (scan_en),
-            .gclk    (group_clock)
-        );
+    lahr_clock_gate u_store_gate (
+        .clk     (clk),
+        .enable  (store_shift),
+        .scan_en (scan_en),
+        .gclk    (store_clock)
+    );
 
-        for (genvar l = 0; l < LANES; l++) begin : g_entry
-            if (g * LANES + l < OFFSETS) begin : g_used
-                logic [23:0] entry_metric;
-                logic [2:0]  entry_bin;
-
-                always_ff @(posedge group_clock) begin
-                    entry_metric <= final_best[l];
-                    entry_bin    <= final_bin[l];
-                end
-
-                assign stored_metric[g * LANES + l] = entry_metric;
-                assign stored_bin[g * LANES + l]    = entry_bin;
+    always_ff @(posedge store_clock) begin
+        stage_base <= head_base;
+        for (int l = 0; l < LANES; l++) begin
+            stage_metric[1][l] <= head_metric[l];
+            stage_bin[1][l]    <= head_bin[l];
+            for (int s = 2; s <= GROUPS; s++) begin
+                stage_metric[s][l] <= stage_metric[s-1][l];
+                stage_bin[s][l]    <= stage_bin[s-1][l];
             end
         end
     end
+
+    always_ff @(posedge clk) begin
+        if (group_start) begin
+            head_base <= corr_base;
+        end
+    end
+
+    // =======================================================================
+    // Forward peak pass
+    // =======================================================================
+
+    // Stage 1 is walked two offsets a cycle while it holds a finished group.
+    // One pending offset is kept.  A larger offset in_reach RADIUS replaces
+    // it, and one that outlasts RADIUS later offsets is marked tentative, so
+    // every mark beats its right neighbours.  The scan then checks the left
+    // neighbours.  With RADIUS 0 the marks are not used.
+
+    logic        head_valid;
+    logic        pass_active;
+    logic [PAIR_BITS-1:0] pass_step;
+    logic        pass_last;
+    logic        pass_finish;
+    logic        pass_done;
+    logic        pending_valid;
+    logic [6:0]  pending_offset;
+    logic [23:0] pending_metric;
+
+    logic [6:0]  pair_offset;
+    logic [23:0] even_metric;
+    logic [23:0] odd_metric;
+    logic        pair_step;
+    logic [6:0]  distance;
+    logic        in_reach;
+    logic        at_edge;
+    logic        even_wins;
+    logic        odd_wins_even;
+    logic        odd_wins_pending;
+    logic        restart;
+    logic        take_even;
+    logic        take_odd;
+    logic        pending_emit;
+
+    assign pair_offset      = stage_base + 7'({pass_step, 1'b0});
+    assign even_metric      = stage_metric[1][{pass_step, 1'b0}];
+    assign odd_metric       = stage_metric[1][{pass_step, 1'b1}];
+    assign pair_step        = pass_active && pair_offset < 7'(OFFSETS);
+
+    assign distance         = pair_offset - pending_offset;
+    assign in_reach           = distance <= radius;
+    assign at_edge          = distance == radius;
+    assign even_wins        = even_metric > pending_metric;
+    assign odd_wins_even    = odd_metric > even_metric;
+    assign odd_wins_pending = odd_metric > pending_metric;
+
+    assign restart          = !pending_valid || !in_reach || even_wins;
+    assign take_even        = restart && !odd_wins_even;
+    assign take_odd         = restart ? odd_wins_even : at_edge || odd_wins_pending;
+    assign pending_emit     = pending_valid
+                              && ((pair_step && (!in_reach || (at_edge && !even_wins))) || pass_finish);
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            head_valid    <= 1'b0;
+            flush         <= 1'b0;
+            pass_active   <= 1'b0;
+            pass_step     <= '0;
+            pass_last     <= 1'b0;
+            pass_finish   <= 1'b0;
+            pass_done     <= 1'b0;
+            pending_valid <= 1'b0;
+        end else begin
+            flush       <= corr_valid && corr_last;
+            pass_finish <= pass_active && pass_last && pass_step == LAST_PAIR;
+
+            if (search_start || flush) begin
+                head_valid <= 1'b0;
+            end else if (group_start) begin
+                head_valid <= 1'b1;
+            end
+
+            if ((group_start || flush) && head_valid) begin
+                pass_active <= 1'b1;
+                pass_step   <= '0;
+                pass_last   <= flush;
+            end else if (pass_active) begin
+                pass_step <= pass_step + 1'b1;
+                if (pass_step == LAST_PAIR) begin
+                    pass_active <= 1'b0;
+                end
+            end
+
+            if (search_start) begin
+                pass_done <= 1'b0;
+            end else if (pass_finish) begin
+                pass_done <= 1'b1;
+            end
+
+            if (search_start) begin
+                pending_valid <= 1'b0;
+            end else if (pair_step) begin
+                pending_valid <= 1'b1;
+            end
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        if (pair_step && (take_even || take_odd)) begin
+            pending_offset <= {pair_offset[6:1], take_odd};
+            pending_metric <= take_odd ? odd_metric : even_metric;
+        end
+    end
+
+    // Marks shift toward bit 0 during the scan, so bit 0 belongs to the
+    // offset being read and bit RADIUS to the mark whose left window opens.
+    logic [OFFSETS-1:0] tentative;
+    logic [127:0]       tentative_wide;
+    logic               window_opens;
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            tentative <= '0;
+        end else if (scan_active) begin
+            tentative <= {1'b0, tentative[OFFSETS-1:1]};
+        end else if (pending_emit) begin
+            tentative <= tentative | (OFFSETS'(1) << pending_offset);
+        end
+    end
+
+    assign tentative_wide = {{(128 - OFFSETS){1'b0}}, tentative};
+    assign window_opens   = !radius_zero && tentative_wide[radius];
 
     // =======================================================================
     // Search mean
     // =======================================================================
 
-    logic [27:0]  group_sum;
-    logic [27:0]  group_sum_q;
-    logic         group_sum_valid;
-    logic [33:0]  total;
-    logic [23:0]  mean;
+    logic [23:0] padded_metric [QUADS*4];
+    logic [25:0] quad_sum      [4];
+    logic        sum_clock;
+    logic        total_clock;
+    logic        total_valid;
+    logic        total_last;
+    logic        accumulate;
+    logic [27:0] group_total;
+    logic [33:0] metric_sum;
+    logic        sum_ready;
+    logic [35:0] sum_times_5;
+    logic        times_5_ready;
+    /* verilator lint_off UNUSEDSIGNAL */
+    logic [39:0] sum_times_85;
+    /* verilator lint_on UNUSEDSIGNAL */
+    logic [23:0] mean;
+    logic        mean_ready;
 
-    always_comb begin
-        group_sum = '0;
-        for (int l = 0; l < LANES; l++) begin
-            group_sum = group_sum + 28'(corr_metric[24*l +: 24]);
+    for (genvar i = 0; i < QUADS * 4; i++) begin : g_pad
+        if (i < LANES) begin : g_lane
+            assign padded_metric[i] = lane_metric[i];
+        end else begin : g_zero
+            assign padded_metric[i] = '0;
         end
     end
 
+    for (genvar q = QUADS; q < 4; q++) begin : g_quad_zero
+        assign quad_sum[q] = '0;
+    end
+
+    lahr_clock_gate u_sum_gate (
+        .clk     (clk),
+        .enable  (corr_valid),
+        .scan_en (scan_en),
+        .gclk    (sum_clock)
+    );
+
+    lahr_clock_gate u_total_gate (
+        .clk     (clk),
+        .enable  (total_valid),
+        .scan_en (scan_en),
+        .gclk    (total_clock)
+    );
+
+    for (genvar q = 0; q < QUADS; q++) begin : g_quad
+        logic [25:0] sum;
+
+        always_ff @(posedge sum_clock) begin
+            sum <= (26'(padded_metric[4*q])     + 26'(padded_metric[4*q + 1]))
+                 + (26'(padded_metric[4*q + 2]) + 26'(padded_metric[4*q + 3]));
+        end
+
+        assign quad_sum[q] = sum;
+    end
+
+    always_ff @(posedge total_clock) begin
+        group_total <= (28'(quad_sum[0]) + 28'(quad_sum[1])) + (28'(quad_sum[2]) + 28'(quad_sum[3]));
+    end
+
+    assign sum_times_85 = {sum_times_5, 4'd0} + 40'(sum_times_5);
+
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            group_sum_q     <= '0;
-            group_sum_valid <= 1'b0;
+            total_valid   <= 1'b0;
+            total_last    <= 1'b0;
+            accumulate    <= 1'b0;
+            sum_ready     <= 1'b0;
+            times_5_ready <= 1'b0;
+            mean_ready    <= 1'b0;
         end else begin
-            group_sum_q     <= corr_valid ? group_sum : '0;
-            group_sum_valid <= corr_valid;
-        end
-    end
-
-    always_ff @(posedge clk or negedge rst_n) begin
-        if (!rst_n) begin
-            total <= '0;
-        end else if (search_start) begin
-            total <= '0;
-        end else if (group_sum_valid) begin
-            total <= total + 34'(group_sum_q);
-        end
-    end
-
-    // Mean of 768 metrics as total * 85 / 2^16
-    logic [23:0]  scaled_total;
-
-    assign scaled_total = 24'(((41'(total) << 6) + (41'(total) << 4) + (41'(total) << 2) + 41'(total)) >> 16);
-
-    // =======================================================================
-    // Running floor per carrier
-    // =======================================================================
-
-    logic [23:0]  floor_value [8];
-    logic [7:0]   floor_valid;
-    logic [23:0]  floor_used;
-    logic [31:0]  limit;
-    logic         floor_update;
-    logic signed [25:0] floor_step;
-
-    assign floor_step = (26'(signed'({2'b00, mean})) - 26'(signed'({2'b00, floor_value[carrier]}))) >>> 2;
-
-    always_ff @(posedge clk or negedge rst_n) begin
-        if (!rst_n) begin
-            for (int c = 0; c < 8; c++) begin
-                floor_value[c] <= '0;
-            end
-            floor_valid <= '0;
-        end else if (floor_update) begin
-            if (floor_valid[carrier]) begin
-                floor_value[carrier] <= 24'(26'(signed'({2'b00, floor_value[carrier]})) + floor_step);
-            end else begin
-                floor_value[carrier] <= mean;
-            end
-            floor_valid[carrier] <= 1'b1;
-        end
-    end
-
-    // =======================================================================
-    // Selection
-    // =======================================================================
-
-    // Candidates are taken in falling order of metric, lower offset first on
-    // a tie. An offset is the largest within RADIUS exactly when no offset
-    // taken before it lies within RADIUS, so the taken mask does the test.
-    logic [OFFSETS-1:0] taken;
-    logic [5:0]         count;
-
-    logic               branch_valid  [BRANCHES];
-    logic [6:0]         branch_offset [BRANCHES];
-    logic [23:0]        branch_metric [BRANCHES];
-
-    logic               leaf_valid_q  [BRANCHES];
-    logic [6:0]         leaf_offset_q [BRANCHES];
-    logic [23:0]        leaf_metric_q [BRANCHES];
-
-    always_comb begin
-        for (int b = 0; b < BRANCHES; b++) begin
-            branch_valid[b]  = 1'b0;
-            branch_offset[b] = '0;
-            branch_metric[b] = '0;
-            for (int i = 0; i < LEAVES; i++) begin
-                if (!taken[b * LEAVES + i]
-                        && (!branch_valid[b] || stored_metric[b * LEAVES + i] > branch_metric[b])) begin
-                    branch_valid[b]  = 1'b1;
-                    branch_offset[b] = 7'(b * LEAVES + i);
-                    branch_metric[b] = stored_metric[b * LEAVES + i];
-                end
-            end
+            total_valid   <= corr_valid;
+            total_last    <= flush;
+            accumulate    <= total_valid;
+            sum_ready     <= total_last;
+            times_5_ready <= sum_ready;
+            mean_ready    <= times_5_ready;
         end
     end
 
     always_ff @(posedge clk) begin
-        for (int b = 0; b < BRANCHES; b++) begin
-            leaf_valid_q[b]  <= branch_valid[b];
-            leaf_offset_q[b] <= branch_offset[b];
-            leaf_metric_q[b] <= branch_metric[b];
+        if (search_start) begin
+            metric_sum <= '0;
+        end else if (accumulate) begin
+            metric_sum <= metric_sum + 34'(group_total);
+        end
+
+        if (sum_ready) begin
+            sum_times_5 <= {metric_sum, 2'd0} + 36'(metric_sum);
+        end
+
+        if (times_5_ready) begin
+            mean <= sum_times_85[39:16];
         end
     end
-
-    logic               best_valid;
-    logic [6:0]         best_offset;
-    logic [23:0]        best_metric;
-    logic               pick_valid;
-    logic [6:0]         pick_offset;
-    logic [23:0]        pick_metric;
-    logic [2:0]         pick_bin;
-
-    always_comb begin
-        best_valid  = 1'b0;
-        best_offset = '0;
-        best_metric = '0;
-        for (int b = 0; b < BRANCHES; b++) begin
-            if (leaf_valid_q[b] && (!best_valid || leaf_metric_q[b] > best_metric)) begin
-                best_valid  = 1'b1;
-                best_offset = leaf_offset_q[b];
-                best_metric = leaf_metric_q[b];
-            end
-        end
-    end
-
-    always_ff @(posedge clk) begin
-        pick_valid  <= best_valid;
-        pick_offset <= best_offset;
-        pick_metric <= best_metric;
-        pick_bin    <= stored_bin[best_offset];
-    end
-
-    // Neighbour and cancelled-burst tests
-    logic               near_taken;
-    logic               near_cancelled;
-    logic               above_limit;
-    logic               listed;
-
-    always_comb begin
-        near_taken = 1'b0;
-        for (int p = 0; p < OFFSETS; p++) begin
-            if (taken[p]) begin
-                if (8'(p) >= 8'(pick_offset)) begin
-                    near_taken = near_taken | (8'(p) - 8'(pick_offset) <= 8'(radius));
-                end else begin
-                    near_taken = near_taken | (8'(pick_offset) - 8'(p) <= 8'(radius));
-                end
-            end
-        end
-    end
-
-    always_comb begin
-        near_cancelled = 1'b0;
-        for (int i = 0; i < 4; i++) begin
-            logic [6:0] other;
-            logic [2:0] bin_distance;
-            logic       close;
-            other        = cut_offset[7*i +: 7];
-            bin_distance = pick_bin - cut_bin[3*i +: 3];
-            if (other >= pick_offset) begin
-                close = other - pick_offset <= radius;
-            end else begin
-                close = pick_offset - other <= radius;
-            end
-            if (cut_valid[i] && close && (bin_distance == 3'd0 || bin_distance == 3'd1 || bin_distance == 3'd7)) begin
-                near_cancelled = 1'b1;
-            end
-        end
-    end
-
-    assign above_limit = {4'd0, pick_metric, 4'd0} > limit;
-    assign listed      = pick_valid && above_limit && !near_taken && !near_cancelled;
 
     // =======================================================================
-    // Control
+    // Noise floor and threshold
     // =======================================================================
 
-    logic         list_write;
-    logic [7:0]   write_address;
-    logic [31:0]  write_data;
+    logic [7:0]  floor_valid;
+    logic [23:0] floor_value [8];
+    logic        floor_update;
+    logic [23:0] floor_used;
+    /* verilator lint_off UNUSEDSIGNAL */
+    logic [24:0] floor_difference;
+    /* verilator lint_on UNUSEDSIGNAL */
+    logic [23:0] floor_next;
+    logic [31:0] product;
+    logic [7:0]  threshold_bits;
+    logic [3:0]  product_steps;
+    logic        product_done;
+    logic [5:0]  list_count;
 
-    assign list_write    = state == DECIDE && listed;
-    assign write_address = {carrier, count[4:0]};
-    assign write_data    = {pick_metric[23:2], pick_offset, pick_bin};
-    assign floor_update  = state == FINISH && (count == 6'd0 || last_allowed);
+    // An invalid floor was used as the mean itself, so the same step loads it
+    assign floor_difference = 25'(mean) - 25'(floor_used);
+    assign floor_next       = floor_used + {{2{floor_difference[24]}}, floor_difference[23:2]};
+    assign floor_update     = finish && (list_count == 6'd0 || last_allowed);
+
+    for (genvar c = 0; c < 8; c++) begin : g_floor
+        logic        floor_clock;
+        logic [23:0] value;
+
+        lahr_clock_gate u_gate (
+            .clk     (clk),
+            .enable  (floor_update && carrier == 3'(c)),
+            .scan_en (scan_en),
+            .gclk    (floor_clock)
+        );
+
+        always_ff @(posedge floor_clock) begin
+            value <= floor_next;
+        end
+
+        assign floor_value[c] = value;
+    end
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            state        <= IDLE;
-            taken        <= '0;
-            count        <= '0;
-            mean         <= '0;
-            floor_used   <= '0;
-            limit        <= '0;
-            search_done  <= 1'b0;
-            search_count <= '0;
-            search_floor <= '0;
+            floor_valid   <= '0;
+            product_steps <= 4'd0;
+            product_done  <= 1'b0;
         end else begin
-            search_done <= 1'b0;
+            if (floor_update) begin
+                floor_valid[carrier] <= 1'b1;
+            end
+
+            if (search_start) begin
+                product_done <= 1'b0;
+            end else if (product_steps == 4'd1) begin
+                product_done <= 1'b1;
+            end
+
+            if (mean_ready) begin
+                product_steps <= 4'd8;
+            end else if (product_steps != 4'd0) begin
+                product_steps <= product_steps - 4'd1;
+            end
+        end
+    end
+
+    // FLOOR * THRESHOLD, one threshold bit a cycle from the top
+    always_ff @(posedge clk) begin
+        if (mean_ready) begin
+            floor_used     <= floor_valid[carrier] ? floor_value[carrier] : mean;
+            product        <= '0;
+            threshold_bits <= threshold;
+        end else if (product_steps != 4'd0) begin
+            product        <= {product[30:0], 1'b0} + (threshold_bits[7] ? 32'(floor_used) : 32'd0);
+            threshold_bits <= {threshold_bits[6:0], 1'b0};
+        end
+    end
+
+    // =======================================================================
+    // Scan
+    // =======================================================================
+
+    logic [6:0]  scan_offset;
+    logic [LANE_BITS-1:0] scan_lane;
+    logic        check_valid;
+    logic [23:0] check_metric;
+    logic [2:0]  check_bin;
+    logic [6:0]  check_offset;
+    logic        check_tentative;
+    logic        check_opens;
+    logic        window_valid;
+    logic [23:0] window_max;
+    logic        peak;
+    logic        above;
+    logic [3:0]  near;
+    logic        candidate_valid;
+    logic [23:0] candidate_metric;
+    logic [6:0]  candidate_offset;
+    logic [2:0]  candidate_bin;
+
+    assign scan_shift = scan_active && scan_lane == LAST_LANE;
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            state           <= IDLE;
+            scan_offset     <= 7'd0;
+            scan_lane       <= '0;
+            check_valid     <= 1'b0;
+            window_valid    <= 1'b0;
+            candidate_valid <= 1'b0;
+        end else begin
+            check_valid     <= scan_active;
+            candidate_valid <= check_valid && peak && above && ~|near;
+
             case (state)
                 IDLE: begin
                     if (search_start) begin
@@ -379,52 +518,138 @@ module lahr_peak_select #(
                     end
                 end
                 COLLECT: begin
-                    taken <= '0;
-                    count <= '0;
-                    if (corr_valid && corr_last) begin
-                        state <= MEAN;
+                    scan_offset <= 7'd0;
+                    scan_lane   <= '0;
+                    if (pass_done && product_done) begin
+                        state <= SCAN;
                     end
                 end
-                MEAN: begin
-                    mean  <= scaled_total;
-                    state <= LIMIT;
-                end
-                LIMIT: begin
-                    floor_used <= floor_valid[carrier] ? floor_value[carrier] : mean;
-                    limit      <= 32'(floor_valid[carrier] ? floor_value[carrier] : mean) * 32'(threshold);
-                    state      <= PICK;
-                end
-                PICK: begin
-                    state <= MERGE;
-                end
-                MERGE: begin
-                    state <= DECIDE;
-                end
-                DECIDE: begin
-                    if (!pick_valid || !above_limit) begin
-                        state <= FINISH;
-                    end else begin
-                        taken[pick_offset] <= 1'b1;
-                        if (listed) begin
-                            count <= count + 6'd1;
-                        end
-                        if (listed && count == 6'd31) begin
-                            state <= FINISH;
-                        end else begin
-                            state <= PICK;
-                        end
+                SCAN: begin
+                    scan_offset <= scan_offset + 7'd1;
+                    scan_lane   <= scan_shift ? '0 : scan_lane + 1'b1;
+                    if (scan_offset == 7'(OFFSETS - 1)) begin
+                        state <= DRAIN;
                     end
                 end
-                FINISH: begin
-                    search_done  <= 1'b1;
-                    search_count <= count;
-                    search_floor <= floor_used;
-                    state        <= IDLE;
+                DRAIN: begin
+                    if (!check_valid && !candidate_valid) begin
+                        state <= WRITE;
+                    end
+                end
+                WRITE: begin
+                    if (finish) begin
+                        state <= IDLE;
+                    end
                 end
                 default: begin
                     state <= IDLE;
                 end
             endcase
+
+            if (check_valid) begin
+                if (check_tentative) begin
+                    window_valid <= 1'b0;
+                end else if (check_opens) begin
+                    window_valid <= 1'b1;
+                end
+            end
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        if (scan_active) begin
+            check_metric    <= stage_metric[GROUPS][scan_lane];
+            check_bin       <= stage_bin[GROUPS][scan_lane];
+            check_offset    <= scan_offset;
+            check_tentative <= radius_zero || tentative[0];
+            check_opens     <= window_opens;
+        end
+
+        if (check_valid && (check_opens || (window_valid && check_metric > window_max))) begin
+            window_max <= check_metric;
+        end
+
+        candidate_metric <= check_metric;
+        candidate_offset <= check_offset;
+        candidate_bin    <= check_bin;
+    end
+
+    // A marked offset must also beat every offset of its left window
+    assign peak  = check_tentative && (!window_valid || check_metric > window_max);
+    assign above = {4'd0, check_metric, 4'd0} > product;
+
+    for (genvar i = 0; i < 4; i++) begin : g_cancelled
+        logic [6:0] offset;
+        logic [6:0] gap;
+        logic [2:0] bin_gap;
+
+        assign offset  = cancelled_offset[7*i +: 7];
+        assign gap     = check_offset >= offset ? check_offset - offset : offset - check_offset;
+        assign bin_gap = check_bin - cancelled_bin[3*i +: 3];
+        assign near[i] = cancelled_valid[i] && gap <= radius
+                         && (bin_gap == 3'd0 || bin_gap == 3'd1 || bin_gap == 3'd7);
+    end
+
+    // =======================================================================
+    // Sorted list
+    // =======================================================================
+
+    // Candidates arrive in offset order, so a new one goes behind every
+    // entry of equal metric.  The write phase shifts the list toward entry
+    // 31 and writes entry 31, which gives the entries from last to first.
+
+    logic [ENTRIES-1:0] beats;
+    logic [23:0]        entry_metric [ENTRIES];
+    logic [6:0]         entry_offset [ENTRIES];
+    logic [2:0]         entry_bin    [ENTRIES];
+
+    for (genvar i = 0; i < ENTRIES; i++) begin : g_entry
+        logic        load;
+        logic        entry_clock;
+        logic [23:0] metric;
+        logic [6:0]  offset;
+        logic [2:0]  best_bin;
+
+        assign beats[i] = 6'(i) >= list_count || candidate_metric > metric;
+        assign load     = (candidate_valid && beats[i]) || write_shift;
+
+        lahr_clock_gate u_gate (
+            .clk     (clk),
+            .enable  (load),
+            .scan_en (scan_en),
+            .gclk    (entry_clock)
+        );
+
+        if (i == 0) begin : g_first
+            always_ff @(posedge entry_clock) begin
+                metric   <= candidate_metric;
+                offset   <= candidate_offset;
+                best_bin <= candidate_bin;
+            end
+        end else begin : g_next
+            logic from_previous;
+
+            assign from_previous = write_shift || beats[i-1];
+
+            always_ff @(posedge entry_clock) begin
+                metric   <= from_previous ? entry_metric[i-1] : candidate_metric;
+                offset   <= from_previous ? entry_offset[i-1] : candidate_offset;
+                best_bin <= from_previous ? entry_bin[i-1]    : candidate_bin;
+            end
+        end
+
+        assign entry_metric[i] = metric;
+        assign entry_offset[i] = offset;
+        assign entry_bin[i]    = best_bin;
+    end
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            list_count <= 6'd0;
+        end else if (search_start) begin
+            list_count <= 6'd0;
+        end else if (candidate_valid && list_count != 6'(ENTRIES)) begin
+            list_count <= list_count + 6'd1;
         end
     end
 
@@ -432,74 +657,137 @@ module lahr_peak_select #(
     // List banks
     // =======================================================================
 
-    // An estimator read waits for any cycle without a list write.
-    logic         read_pending;
-    logic         read_bank;
-    logic [7:0]   read_address;
-    logic         read_issue;
-    logic [1:0]   read_capture;
-    logic [31:0]  bank_data [2];
-    logic [31:0]  bank_read [2];
-    logic [1:0]   bank_captured;
+    logic [4:0]  write_index;
+    logic        write_wanted;
+    logic        write_go;
+    logic        read_accept;
+    logic        read_pending;
+    logic        read_waited;
+    logic        read_bank;
+    logic [7:0]  read_address;
+    logic        read_conflict;
+    logic        read_go;
+    logic [1:0]  bank_enable;
+    logic [1:0]  bank_write;
+    logic [7:0]  bank_address [2];
+    logic [31:0] bank_data;
+    logic [31:0] bank_read_data [2];
+    logic [1:0]  read_issued;
+    logic [1:0]  read_captured;
+    logic [31:0] captured_data [2];
 
-    assign read_issue = read_pending && !list_write;
+    // A request held until list_valid is taken once
+    assign read_accept   = list_request && !read_pending && ~|read_issued && ~|read_captured && !list_valid;
 
-    always_ff @(posedge clk or negedge rst_n) begin
-        if (!rst_n) begin
-            read_pending <= 1'b0;
-            read_bank    <= 1'b0;
-            read_address <= '0;
-        end else if (list_request) begin
-            read_pending <= 1'b1;
-            read_bank    <= list_bank;
-            read_address <= list_address;
-        end else if (read_issue) begin
-            read_pending <= 1'b0;
-        end
-    end
+    // A read that meets a write on its bank waits one cycle.  It then takes
+    // the bank and the write phase holds for that cycle.
+    assign write_wanted  = state == WRITE && {1'b0, write_index} < list_count;
+    assign read_conflict = read_pending && write_wanted && read_bank == bank;
+    assign write_go      = write_wanted && !(read_conflict && read_waited);
+    assign read_go       = read_pending && !(read_conflict && !read_waited);
+    assign write_shift   = state == WRITE && !(read_conflict && read_waited);
+    assign finish        = write_shift && write_index == 5'd0;
+
+    assign bank_data = {entry_metric[ENTRIES-1][23:2], entry_offset[ENTRIES-1], entry_bin[ENTRIES-1]};
 
     for (genvar n = 0; n < 2; n++) begin : g_bank
-        logic write_here;
-        logic read_here;
+        logic        capture_clock;
+        logic [31:0] data;
 
-        assign write_here = list_write && bank == 1'(n);
-        assign read_here  = read_issue && read_bank == 1'(n);
+        assign bank_write[n]   = write_go && bank == 1'(n);
+        assign bank_enable[n]  = bank_write[n] || (read_go && read_bank == 1'(n));
+        assign bank_address[n] = bank_write[n] ? {carrier, write_index} : read_address;
 
-        lahr_sram_256x32 u_list_bank (
-            .clk        (clk),
-            .scan_en    (scan_en),
-            .enable     (write_here || read_here),
-            .write      (write_here),
-            .address    (write_here ? write_address : read_address),
-            .write_data (write_data),
-            .read_data  (bank_read[n])
+        lahr_clock_gate u_capture_gate (
+            .clk     (clk),
+            .enable  (read_issued[n]),
+            .scan_en (scan_en),
+            .gclk    (capture_clock)
         );
 
-        always_ff @(posedge clk or negedge rst_n) begin
-            if (!rst_n) begin
-                read_capture[n] <= 1'b0;
-            end else begin
-                read_capture[n] <= read_here;
-            end
+        always_ff @(posedge capture_clock) begin
+            data <= bank_read_data[n];
         end
 
-        always_ff @(posedge clk) begin
-            if (read_capture[n]) begin
-                bank_data[n] <= bank_read[n];
-            end
-        end
+        assign captured_data[n] = data;
     end
+
+    lahr_sram_256x32 u_list_bank0 (
+        .clk        (clk),
+        .scan_en    (scan_en),
+        .enable     (bank_enable[0]),
+        .write      (bank_write[0]),
+        .address    (bank_address[0]),
+        .write_data (bank_data),
+        .read_data  (bank_read_data[0])
+    );
+
+    lahr_sram_256x32 u_list_bank1 (
+        .clk        (clk),
+        .scan_en    (scan_en),
+        .enable     (bank_enable[1]),
+        .write      (bank_write[1]),
+        .address    (bank_address[1]),
+        .write_data (bank_data),
+        .read_data  (bank_read_data[1])
+    );
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            bank_captured <= '0;
+            write_index   <= 5'd0;
+            read_pending  <= 1'b0;
+            read_waited   <= 1'b0;
+            read_issued   <= 2'b00;
+            read_captured <= 2'b00;
             list_valid    <= 1'b0;
-            list_data     <= '0;
         end else begin
-            bank_captured <= read_capture;
-            list_valid    <= |bank_captured;
-            if (|bank_captured) begin
-                list_data <= bank_captured[1] ? bank_data[1] : bank_data[0];
+            if (state != WRITE) begin
+                write_index <= 5'(ENTRIES - 1);
+            end else if (write_shift) begin
+                write_index <= write_index - 5'd1;
+            end
+
+            if (read_accept) begin
+                read_pending <= 1'b1;
+                read_waited  <= 1'b0;
+            end else if (read_go) begin
+                read_pending <= 1'b0;
+            end else if (read_conflict) begin
+                read_waited <= 1'b1;
+            end
+
+            read_issued[0] <= read_go && !read_bank;
+            read_issued[1] <= read_go && read_bank;
+            read_captured  <= read_issued;
+            list_valid     <= |read_captured;
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        if (read_accept) begin
+            read_bank    <= list_bank;
+            read_address <= list_address;
+        end
+
+        if (|read_captured) begin
+            list_data <= read_captured[1] ? captured_data[1] : captured_data[0];
+        end
+    end
+
+    // =======================================================================
+    // Result
+    // =======================================================================
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            search_done  <= 1'b0;
+            search_count <= 6'd0;
+            search_floor <= 24'd0;
+        end else begin
+            search_done <= finish;
+            if (finish) begin
+                search_count <= list_count;
+                search_floor <= floor_used;
             end
         end
     end

@@ -3,7 +3,7 @@
 // ===========================================================================
 
 module lahr_rad #(
-    parameter int LANES = 10
+    parameter int LANES = 6
 ) (
     input  logic        clk_core,
     input  logic        clk_reg,
@@ -345,7 +345,7 @@ module lahr_rad #(
     logic          sums_valid;
     logic [2:0]    sums_phase;
     logic          sums_last;
-    logic [415:0]  sums_data;
+    logic [447:0]  sums_data;
 
     lahr_corr_window #(
         .LANES (LANES)
