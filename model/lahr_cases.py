@@ -1,0 +1,354 @@
+#!/usr/bin/env python3
+# ===========================================================================
+# lahr_cases.py   Testbench input cases and their expected records
+# ===========================================================================
+"""Writes tests/cases/NAME.samples.hex and NAME.expect.hex for every case.
+
+Run from the repository root: python3 model/lahr_cases.py
+Every case draws from numpy's PCG64 with seed BASE_SEED + its number, so the
+files are the same on every run.
+"""
+
+import copy
+import math
+import os
+import sys
+
+import numpy as np
+
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+
+from lahr_model import (DEFAULT_CONFIG, FREQ_UNITS, OFFSETS, SAMPLES, SYMBOLS, Burst, FloorState,
+                        bin_frequency, depth_check, process_subslot, quantise, random_dibits)
+
+BASE_SEED      = 20260
+NOISE_SIGMA    = 45.0        # LSB per branch, complex
+STRONG         = 2400.0      # LSB, strongest burst of a collision
+SINGLE         = 800.0       # LSB, a burst alone, 25 dB over the noise
+CARRIERS       = 8
+RECORD_WORDS   = 48
+SUBSLOT_WORDS  = 8
+FORMAT         = 0x4C520001
+RESET_CORE     = 1
+RESET_REG      = 2
+
+# Accuracy of a record against its transmitted burst.  The timing of the
+# first record is held to 1 T/16 when its burst is at least AMPLITUDE_LOW and
+# 20 dB over the noise on each branch, and otherwise only names the burst.
+# Such a record is clean when its burst is alone on the carrier, and then its
+# gain, frequency and dibits are checked too.  The gain and frequency slack
+# together keep a cancelled burst's residue 15 dB down.  A gain error of 10%
+# leaves -20 dB, and 12 units of frequency turn the phase by 0.25 rad at the
+# pass edges, which leaves about -17 dB over the pass.
+CLEAN_RATIO    = 10.0
+TAU_TOLERANCE  = 1           # T/16
+TAU_RESIDUE    = 4           # T/16, a weak burst or one under a cancelled one
+AMPLITUDE_LOW  = 500.0       # LSB
+GAIN_SHARE     = 0.10
+GAIN_SLACK     = 4           # LSB
+FREQ_SLACK     = 12          # units of 2 pi / 65536 per sample
+
+# ---------------------------------------------------------------------------
+# Carrier contents
+# ---------------------------------------------------------------------------
+
+
+def draw_burst(rng, tau, amplitude, bin_, fraction=0.0):
+    return Burst(tau=tau, amplitude=amplitude,
+                 branch_gain=(1.0, float(rng.uniform(0.6, 1.0))),
+                 branch_phase=(float(rng.uniform(-math.pi, math.pi)),
+                               float(rng.uniform(-math.pi, math.pi))),
+                 freq=bin_frequency(bin_, fraction), dibits=random_dibits(rng),
+                 start_phase=int(rng.integers(0, 8)))
+
+
+def collision(rng, count, step_low=8.0, step_high=11.0):
+    """count overlapping bursts at spread offsets, each weaker than the last.
+
+    Offsets differ by at least 10 and avoid the training sequence's own
+    repeat at 20 and 40 offsets, where one burst's side peak sits.
+    """
+    while True:
+        offsets = sorted(int(o) for o in rng.choice(np.arange(2, 94), count, replace=False))
+        gaps = [abs(a - b) for a in offsets for b in offsets if a < b]
+        if min(gaps) >= 10 and all(abs(g - 20) > 3 and abs(g - 40) > 3 for g in gaps):
+            break
+    rng.shuffle(offsets)
+    amplitude = STRONG
+    bursts = []
+    for i, offset in enumerate(offsets):
+        fraction = int(rng.integers(-1, 2)) if i == 0 else 0
+        bin_ = int(rng.choice([0, 1, 2, 6, 7]))
+        bursts.append(draw_burst(rng, 4 * offset + fraction, amplitude, bin_))
+        amplitude *= 10 ** (-rng.uniform(step_low, step_high) / 20)
+    return bursts
+
+
+def single(rng, amplitude=SINGLE, offset=None, fraction=None, bin_=None):
+    offset = int(rng.integers(4, 92)) if offset is None else offset
+    fraction = int(rng.integers(-1, 2)) if fraction is None else fraction
+    bin_ = int(rng.choice([0, 1, 2, 6, 7])) if bin_ is None else bin_
+    return [draw_burst(rng, 4 * offset + fraction, amplitude, bin_)]
+
+
+class Carrier:
+    """One carrier's content in a subslot.
+
+    A carrier given a draw function is drawn again until the model predicts
+    its records with margin, which keeps such cases exact.
+    """
+
+    def __init__(self, bursts=(), sigma=NOISE_SIGMA, draw=None):
+        self.bursts = list(bursts) if draw is None else draw()
+        self.sigma = sigma
+        self.draw = draw
+
+    def samples(self, rng):
+        branches = []
+        for b in range(2):
+            noise = self.sigma / math.sqrt(2) * (rng.standard_normal(SAMPLES)
+                                                 + 1j * rng.standard_normal(SAMPLES))
+            wave = noise + sum((burst.waveform(b) for burst in self.bursts), np.zeros(SAMPLES))
+            branches.append(quantise(wave))
+        return branches
+
+
+def exact(rng, **options):
+    return Carrier(draw=lambda: single(rng, **options))
+
+
+class Subslot:
+    def __init__(self, carriers, config=None, reset=0):
+        self.carriers = carriers          # dict carrier -> Carrier
+        self.config = dict(DEFAULT_CONFIG, **(config or {}))
+        self.reset = reset
+
+
+# ---------------------------------------------------------------------------
+# Cases
+# ---------------------------------------------------------------------------
+
+
+def noise_all(carriers=range(CARRIERS), sigma=NOISE_SIGMA):
+    return {c: Carrier(sigma=sigma) for c in carriers}
+
+
+# A noise-only subslot sets each carrier's floor first, so that the storm's
+# weaker bursts are measured against the noise and not against the search
+# mean of the storm itself.
+def case_storm(rng):
+    return [Subslot(noise_all()),
+            Subslot({c: Carrier(collision(rng, 4)) for c in range(CARRIERS)})]
+
+
+def case_core_reset(rng):
+    return [Subslot({0: exact(rng), 1: exact(rng)}),
+            Subslot({0: exact(rng), 1: exact(rng)}),
+            Subslot({0: exact(rng), 1: exact(rng)}),
+            Subslot({0: exact(rng), 1: exact(rng)}, reset=RESET_CORE),
+            Subslot({0: exact(rng), 1: exact(rng)})]
+
+
+def case_reg_reset(rng):
+    return [Subslot({2: exact(rng)}),
+            Subslot({2: exact(rng)}, config={"max_cancel": 0}),
+            Subslot({2: exact(rng)}, reset=RESET_REG)]
+
+
+def case_reset_min(rng):
+    order = [RESET_CORE, RESET_REG, RESET_CORE | RESET_REG] * 2
+    return [Subslot({5: exact(rng)}, reset=reset) for reset in order]
+
+
+def case_cancel(rng):
+    prime = noise_all([0, 1, 2, 4, 5])
+    prime[3] = Carrier(collision(rng, 4), sigma=10 * NOISE_SIGMA)
+    weak = single(rng, amplitude=64.0, fraction=0, bin_=0)
+    found = {0: Carrier(collision(rng, 4)),
+             1: Carrier(collision(rng, 5, 6.0, 8.0)),
+             2: exact(rng, offset=0, fraction=0),
+             3: Carrier(collision(rng, 4), sigma=10 * NOISE_SIGMA),
+             4: Carrier(weak),
+             5: exact(rng, offset=95, fraction=-1)}
+    depth = {0: Carrier(single(rng, amplitude=3000.0, fraction=0), sigma=3000.0 * 10 ** (-30 / 20))}
+    # a threshold of 1/16 of the floor lists something in every search
+    five = {1: Carrier(collision(rng, 5, 6.0, 8.0))}
+    return [Subslot(prime), Subslot(found),
+            Subslot(depth, config={"threshold": 1, "radius": 0, "max_cancel": 1}),
+            Subslot(five, config={"threshold": 1})]
+
+
+def case_tready_low(rng):
+    return [Subslot(noise_all()),
+            Subslot({c: Carrier(collision(rng, 4)) for c in range(CARRIERS)}),
+            Subslot({c: Carrier(collision(rng, 4)) for c in range(CARRIERS)})]
+
+
+def case_ingest(rng):
+    return [Subslot({6: exact(rng), 7: exact(rng)}),
+            Subslot({7: exact(rng)}),
+            Subslot({6: Carrier(collision(rng, 4))}),
+            Subslot({6: Carrier(sigma=NOISE_SIGMA)}),
+            Subslot({6: Carrier(single(rng))})]
+
+
+def case_config(rng):
+    return [Subslot(noise_all()),
+            Subslot({c: Carrier(collision(rng, 4)) for c in range(CARRIERS)}),
+            Subslot({c: Carrier(collision(rng, 4)) for c in range(CARRIERS)},
+                    config={"max_cancel": 2, "shift": 7})]
+
+
+CASES = [("storm", case_storm), ("core_reset", case_core_reset), ("reg_reset", case_reg_reset),
+         ("reset_min", case_reset_min), ("cancel", case_cancel), ("tready_low", case_tready_low),
+         ("ingest", case_ingest), ("config", case_config)]
+
+# ---------------------------------------------------------------------------
+# Model run
+# ---------------------------------------------------------------------------
+
+
+def run_case(subslots, rng):
+    """Feeds each subslot's carriers through the model in order."""
+    floors = {c: FloorState() for c in range(CARRIERS)}
+    results = []
+    for subslot in subslots:
+        if subslot.reset & RESET_CORE:
+            floors = {c: FloorState() for c in range(CARRIERS)}
+        per_carrier = {}
+        for c, carrier in sorted(subslot.carriers.items()):
+            for attempt in range(40):
+                floor = copy.deepcopy(floors[c])
+                samples = carrier.samples(rng)
+                outcome = process_subslot(samples, carrier.bursts, subslot.config, floor)
+                if carrier.draw is None or not outcome.problem:
+                    break
+                carrier.bursts = carrier.draw()
+            else:
+                raise RuntimeError(f"no exact draw for carrier {c}")
+            floors[c] = floor
+            per_carrier[c] = (samples, outcome)
+        results.append(per_carrier)
+    return results
+
+
+# ---------------------------------------------------------------------------
+# Files
+# ---------------------------------------------------------------------------
+
+
+def word(value):
+    return f"{int(value) & 0xFFFFFFFF:08x}"
+
+
+def sample_word(value):
+    i = int(value.real) & 0xFFFF
+    q = int(value.imag) & 0xFFFF
+    return f"{(q << 16) | i:08x}"
+
+
+def record_words(carrier, subslot, record, carrier_content):
+    """Framing, count, metric and floor come from the model's chain.  Timing
+    comes from the transmitted burst, and so do gain, frequency and dibits
+    where the record is clean."""
+    estimate = record.estimate
+    bursts = carrier_content.bursts
+    burst = bursts[record.burst] if record.burst >= 0 else None
+    strong = (burst is not None and record.index == 0
+              and burst.amplitude * min(burst.branch_gain) >= max(AMPLITUDE_LOW,
+                                                                  CLEAN_RATIO * carrier_content.sigma))
+    clean = strong and len(bursts) == 1
+    if burst is not None:
+        tolerance = TAU_TOLERANCE if strong else TAU_RESIDUE
+        tau_low, tau_high = burst.tau - tolerance, burst.tau + tolerance
+    else:
+        tau_low, tau_high = estimate.tau_low, estimate.tau_high
+    words = [carrier, subslot, record.index,
+             int(record.not_cancelled) | int(record.loose) << 1 | int(not clean) << 2,
+             record.count_low, record.count_high,
+             tau_low, tau_high, estimate.bin, 0,
+             math.floor(record.metric_low), math.ceil(record.metric_high),
+             math.floor(record.floor_low), math.ceil(record.floor_high)]
+    gains = [burst.expected_gain(b) if clean else 0j for b in range(2)]
+    for gain in gains:
+        words += [int(round(gain.real)), int(round(gain.imag))]
+    words += [int(math.ceil(GAIN_SHARE * abs(gain))) + GAIN_SLACK for gain in gains]
+    units = round(burst.freq * FREQ_UNITS / (2 * math.pi)) if clean else 0
+    words += [units, units, FREQ_SLACK, FREQ_SLACK]
+    dibits = 0
+    mask = 0
+    for k in range(1, SYMBOLS):
+        if clean:
+            dibits |= (burst.dibits[k][0] << 1 | burst.dibits[k][1]) << (2 * k)
+            mask |= 3 << (2 * k)
+    words += [(dibits >> (32 * i)) & 0xFFFFFFFF for i in range(8)]
+    words += [(mask >> (32 * i)) & 0xFFFFFFFF for i in range(8)]
+    words += [estimate.tau, record.burst, int(record.metric), int(record.floor)]
+    words += [0] * (RECORD_WORDS - len(words))
+    return words
+
+
+def write_case(name, number, directory):
+    rng = np.random.default_rng(BASE_SEED + number)
+    subslots = dict(CASES)[name](rng)
+    results = run_case(subslots, rng)
+
+    banner = ["// " + "=" * 75,
+              f"// {name}.%s   Lahr-RAD testbench case, generated",
+              "// " + "=" * 75,
+              f"// Generated by model/lahr_cases.py (seed {BASE_SEED + number}); do not edit."]
+
+    sample_lines = []
+    header = []
+    table = []
+    notes = []
+    offset = 0
+    for index, (subslot, per_carrier) in enumerate(zip(subslots, results)):
+        mask = 0
+        low = 0
+        high = 0
+        first_record = len(table) // RECORD_WORDS
+        for c, (samples, outcome) in sorted(per_carrier.items()):
+            mask |= 1 << c
+            low |= min(outcome.count_low, 15) << (4 * c)
+            high |= min(outcome.count_high, 15) << (4 * c)
+            for b in range(2):
+                sample_lines += [sample_word(v) for v in samples[b]]
+            for record in outcome.records:
+                table += record_words(c, index, record, subslot.carriers[c])
+            taus = [r.estimate.tau for r in outcome.records]
+            truth = sorted(burst.tau for burst in subslot.carriers[c].bursts)
+            notes.append(f"// subslot {index} carrier {c}: bursts at tau {truth}, records "
+                         f"{outcome.count_low}..{outcome.count_high}, model taus {taus}"
+                         + (f", loose from {outcome.problem}" if outcome.problem else ""))
+        config = subslot.config
+        header += [mask | subslot.reset << 8,
+                   config["shift"] | config["threshold"] << 8 | config["radius"] << 16
+                   | config["max_cancel"] << 24,
+                   offset, first_record, low, high, 0, 0]
+        offset += 2 * SAMPLES * bin(mask).count("1")
+
+    records = len(table) // RECORD_WORDS
+    expect = [FORMAT, len(subslots), records, offset] + header + table
+    with open(os.path.join(directory, f"{name}.samples.hex"), "w") as handle:
+        handle.write("\n".join(line % "samples.hex" if "%s" in line else line for line in banner))
+        handle.write("\n" + "\n".join(sample_lines) + "\n")
+    with open(os.path.join(directory, f"{name}.expect.hex"), "w") as handle:
+        handle.write("\n".join(line % "expect.hex" if "%s" in line else line for line in banner))
+        handle.write("\n" + "\n".join(notes) + "\n")
+        handle.write("\n".join(word(w) for w in expect) + "\n")
+    return notes
+
+
+def main():
+    directory = sys.argv[1] if len(sys.argv) > 1 else "tests/cases"
+    os.makedirs(directory, exist_ok=True)
+    for number, (name, _) in enumerate(CASES):
+        for note in write_case(name, number, directory):
+            print(name, note[3:])
+    depth, _ = depth_check()
+    print(f"single burst at 30 dB: cancellation depth {depth:.1f} dB")
+
+
+if __name__ == "__main__":
+    main()
