@@ -1,0 +1,60 @@
+# ===========================================================================
+# cts.tcl   Clock trees, port budgets after the tree, repair
+# ===========================================================================
+
+# The SDC is read behind the tree, so that port budgets count from the mean
+# clock arrival at the port registers.
+set input_stage place
+source flow/load.tcl
+
+# ---------------------------------------------------------------------------
+# Clock trees
+# ---------------------------------------------------------------------------
+
+# The tree builder spends skew on timing unless a limit bounds it.
+clock_tree_synthesis -buf_list $CTS_BUF_LIST \
+    -sink_clustering_size $CTS_CLUSTER_SIZE \
+    -sink_clustering_max_diameter $CTS_CLUSTER_DIAMETER \
+    -max_skew $CTS_MAX_SKEW
+set_propagated_clock [all_clocks]
+detailed_placement
+
+set ::clock_tree_built 1
+read_sdc constraints/lahr_rad_func.sdc
+unset_case_analysis [get_ports scan_en]
+
+# ---------------------------------------------------------------------------
+# Clock balance
+# ---------------------------------------------------------------------------
+
+# clk_reg reaches far fewer registers than clk_core, so its tree comes out
+# much shorter. The two clocks are timed together, so buffers go on the
+# clk_reg root until the mean arrivals at the registers agree.
+estimate_parasitics -placement
+set reg_root [get_full_name [get_nets -of_objects [get_ports clk_reg]]]
+for {set added 0} {$added < $CTS_BALANCE_LIMIT} {incr added} {
+    set gap [expr {[mean_clock_arrival clk_core slow] - [mean_clock_arrival clk_reg slow]}]
+    puts [format "clock balance: clk_core arrives %.3f ns after clk_reg" $gap]
+    if {$gap < $CTS_BALANCE_TOLERANCE} break
+    insert_buffer -buffer_cell $CTS_BALANCE_BUFFER -net $reg_root -buffer_name clk_reg_balance -net_name clk_reg_balance
+    estimate_parasitics -placement
+}
+detailed_placement
+
+# ---------------------------------------------------------------------------
+# Repair
+# ---------------------------------------------------------------------------
+
+estimate_parasitics -placement
+repair_timing -setup -setup_margin $SETUP_SLACK_MARGIN
+repair_timing -hold -hold_margin $HOLD_SLACK_MARGIN
+detailed_placement
+check_placement
+
+# ---------------------------------------------------------------------------
+# Results
+# ---------------------------------------------------------------------------
+
+estimate_parasitics -placement
+set stage cts
+source flow/report.tcl

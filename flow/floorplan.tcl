@@ -1,0 +1,164 @@
+# ===========================================================================
+# floorplan.tcl   Die, macro rows, keep-out, rows and scan cells
+# ===========================================================================
+
+set input_stage synth
+source flow/load.tcl
+
+# ---------------------------------------------------------------------------
+# Die and core
+# ---------------------------------------------------------------------------
+
+set core_llx $CORE_MARGIN_X
+set core_lly $CORE_MARGIN_Y
+set core_urx [expr {$CORE_MARGIN_X + $CORE_WIDTH}]
+set core_ury [expr {$CORE_MARGIN_Y + $CORE_HEIGHT}]
+set die_urx  $DIE_WIDTH
+set die_ury  $DIE_HEIGHT
+
+initialize_floorplan -site $PLACE_SITE \
+    -die_area  [list 0 0 $die_urx $die_ury] \
+    -core_area [list $core_llx $core_lly $core_urx $core_ury]
+
+# The platform's tracks miss the cell grid: every routing layer gets the site
+# width across and the row pitch over nine along.
+foreach layer {Metal1 Metal2 Metal3 Metal4 Metal5} {
+    make_tracks $layer -x_offset 0 -x_pitch 0.48 -y_offset 0 -y_pitch 0.42
+}
+make_tracks TopMetal1 -x_offset 1.46 -x_pitch 2.28 -y_offset 1.46 -y_pitch 2.28
+make_tracks TopMetal2 -x_offset 2.0  -x_pitch 4.0  -y_offset 2.0  -y_pitch 4.0
+
+# ---------------------------------------------------------------------------
+# SRAM placement
+# ---------------------------------------------------------------------------
+
+set site_width 0.48
+set row_height 3.78
+
+proc snap {value step origin direction} {
+    set steps [expr {($value - $origin) / $step}]
+    set steps [expr {$direction eq "up" ? ceil($steps - 1e-6) : floor($steps + 1e-6)}]
+    return [expr {$origin + $steps * $step}]
+}
+
+# Places a macro with its bounding box's lower-left corner at x y.
+proc place_sram {inst x y orient} {
+    global block dbu
+    $inst setOrient $orient
+    $inst setLocation 0 0
+    set box [$inst getBBox]
+    $inst setLocation [expr {round($x * $dbu) - [$box xMin]}] [expr {round($y * $dbu) - [$box yMin]}]
+    $inst setPlacementStatus FIRM
+}
+
+set stream_srams {}
+set list_srams   {}
+set fifo_srams   {}
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {![$master isBlock]} continue
+    set name [$inst getName]
+    if {[regexp {g_carrier\\?\[(\d+)\\?\]\.u_port\.u_sram_branch(\d)\.u_macro} $name -> carrier branch]} {
+        dict set stream_srams $carrier $branch $inst
+    } elseif {[regexp {u_peak_select\.(?:g_bank\\?\[(\d)\\?\]\.u_list_bank|u_list_bank(\d))\.u_macro} $name -> bank other]} {
+        append bank $other
+        dict set list_srams $bank $inst
+    } elseif {[regexp {u_record_fifo\.u_fifo_(low|high)\.u_macro} $name -> half]} {
+        dict set fifo_srams $half $inst
+    } else {
+        error "no place planned for macro $name"
+    }
+}
+if {[dict size $stream_srams] != 8 || [dict size $list_srams] != 2 || [dict size $fifo_srams] != 2} {
+    error "expected 16 stream, 2 list and 2 FIFO SRAMs"
+}
+
+set stream_master [[dict get $stream_srams 0 0] getMaster]
+set stream_width  [expr {double([$stream_master getHeight]) / $dbu}]
+set stream_height [expr {double([$stream_master getWidth]) / $dbu}]
+set small_master  [[dict get $list_srams 0] getMaster]
+set small_long    [expr {double([$small_master getWidth]) / $dbu}]
+set small_short   [expr {double([$small_master getHeight]) / $dbu}]
+
+# Stream buffers: pairs face each other across their channel, pairs stand
+# back to back, and the corridor opens between carriers 1 and 2. R90 turns the
+# pin edge east and R270 west.
+set pair_width [expr {2 * $stream_width + $CHANNEL_WIDTH}]
+set row_width  [expr {4 * $pair_width + 2 * $PAIR_GAP + $CORRIDOR_WIDTH}]
+set row_start  [expr {$core_llx + ($CORE_WIDTH - $row_width) / 2}]
+set pair_offsets [list 0 $PAIR_GAP [expr {$PAIR_GAP + $CORRIDOR_WIDTH}] [expr {2 * $PAIR_GAP + $CORRIDOR_WIDTH}]]
+
+set north_y [snap [expr {$core_ury - $stream_height}] $row_height $core_lly down]
+set south_y $core_lly
+set raised_y [snap [expr {$keepout_ury + $MACRO_HALO}] $row_height $core_lly up]
+
+for {set carrier 0} {$carrier < 8} {incr carrier} {
+    set column [expr {$carrier % 4}]
+    set west_x [snap [expr {$row_start + $column * $pair_width + [lindex $pair_offsets $column]}] $site_width 0 down]
+    set east_x [snap [expr {$west_x + $stream_width + $CHANNEL_WIDTH}] $site_width 0 up]
+    set y [expr {$carrier < 4 ? $north_y : $south_y}]
+    if {$carrier >= 4 && $east_x + $stream_width > $keepout_llx - $MACRO_HALO} {
+        set y $raised_y
+    }
+    place_sram [dict get $stream_srams $carrier 0] $west_x $y R90
+    place_sram [dict get $stream_srams $carrier 1] $east_x $y R270
+    dict set channel_boxes $carrier [list [expr {$west_x + $stream_width}] $y $east_x [expr {$y + $stream_height}]]
+}
+
+# Candidate lists stand upright at the west end of the band, pins east, with
+# the sample pins between them. The record FIFO halves lie flat at the east
+# end, pins facing each other across a short channel that ends at the record
+# pins.
+set band_bottom [expr {$south_y + $stream_height}]
+set band_top    $north_y
+set list_x      [snap $core_llx $site_width 0 up]
+place_sram [dict get $list_srams 0] $list_x [snap [expr {$band_top - 2 * $MACRO_HALO - $small_long}] $row_height $core_lly down] R90
+place_sram [dict get $list_srams 1] $list_x [snap [expr {$band_bottom + 2 * $MACRO_HALO}] $row_height $core_lly up] R90
+
+set fifo_band_bottom [expr {$raised_y + $stream_height}]
+set fifo_middle      [expr {($fifo_band_bottom + $band_top) / 2}]
+set fifo_channel     $FIFO_CHANNEL_WIDTH
+set fifo_x [snap [expr {$core_urx - $small_long}] $site_width 0 down]
+place_sram [dict get $fifo_srams high] $fifo_x [snap [expr {$fifo_middle + $fifo_channel / 2}] $row_height $core_lly up] R0
+place_sram [dict get $fifo_srams low]  $fifo_x [snap [expr {$fifo_middle - $fifo_channel / 2 - $small_short}] $row_height $core_lly down] MX
+
+# ---------------------------------------------------------------------------
+# Keep-out and rows
+# ---------------------------------------------------------------------------
+
+# The process monitor's corner takes no cells and no wire on Metal1 to Metal5.
+create_blockage -region $KEEPOUT_BOX
+foreach layer_name $KEEPOUT_LAYERS {
+    odb::dbObstruction_create $block [$tech findLayer $layer_name] \
+        [expr {round($keepout_llx * $dbu)}] 0 [expr {round($die_urx * $dbu)}] [expr {round($keepout_ury * $dbu)}]
+}
+
+cut_rows -halo_width_x $MACRO_HALO -halo_width_y $MACRO_HALO
+
+# Rows that run into the keep-out end at its west edge.
+set keepout_x [expr {round($keepout_llx * $dbu)}]
+foreach row [$block getRows] {
+    set box [$row getBBox]
+    if {[$box yMin] >= round($keepout_ury * $dbu) || [$box xMax] <= $keepout_x} continue
+    set sites [expr {($keepout_x - [$box xMin]) / [$row getSpacing]}]
+    lassign [list [$row getName] [$row getSite] [$box xMin] [$box yMin] [$row getOrient] [$row getSpacing]] name site x y orient spacing
+    odb::dbRow_destroy $row
+    if {$sites > 0} {
+        odb::dbRow_create $block $name $site $x $y $orient HORIZONTAL $sites $spacing
+    }
+}
+
+# ---------------------------------------------------------------------------
+# Scan cells, pins and power grid
+# ---------------------------------------------------------------------------
+
+source flow/scan_replace.tcl
+source flow/pdn.tcl
+source flow/pins.tcl
+
+# ---------------------------------------------------------------------------
+# Results
+# ---------------------------------------------------------------------------
+
+set stage floorplan
+source flow/report.tcl

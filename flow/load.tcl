@@ -1,0 +1,58 @@
+# ===========================================================================
+# load.tcl   Libraries, design and constraints for one stage
+# ===========================================================================
+
+source flow/settings.tcl
+set_thread_count $NUM_CORES
+
+# ---------------------------------------------------------------------------
+# Libraries
+# ---------------------------------------------------------------------------
+
+read_lef $TECH_LEF
+read_lef $SC_LEF
+foreach lef $ADDITIONAL_LEFS {
+    read_lef $lef
+}
+
+# Both corners are loaded so that repair sees setup at slow and hold at fast.
+define_corners slow fast
+foreach lib $SLOW_LIB_FILES {
+    read_liberty -corner slow $lib
+}
+foreach lib $FAST_LIB_FILES {
+    read_liberty -corner fast $lib
+}
+
+# ---------------------------------------------------------------------------
+# Design
+# ---------------------------------------------------------------------------
+
+if {$input_stage eq "synth"} {
+    read_verilog $BUILD_DIR/synth/$DESIGN_NAME.v
+    link_design $DESIGN_NAME
+} else {
+    read_db $BUILD_DIR/$input_stage/$DESIGN_NAME.odb
+}
+
+set block [ord::get_db_block]
+set tech  [ord::get_db_tech]
+set dbu   [$block getDefUnits]
+lassign $KEEPOUT_BOX keepout_llx - - keepout_ury
+
+# ---------------------------------------------------------------------------
+# Constraints and parasitics
+# ---------------------------------------------------------------------------
+
+# The functional constraints are used throughout, with scan_en left free so
+# that the shift paths get hold repair. Sign-off holds it per mode.
+read_sdc constraints/lahr_rad_func.sdc
+unset_case_analysis [get_ports scan_en]
+
+source $PLATFORM_DIR/setRC.tcl
+set_dont_use $DONT_USE_CELLS
+
+# Settings of the layout tool's own, where the build names a file of them
+if {[info exists ::env(LAYOUT_HOOK)]} {
+    source $::env(LAYOUT_HOOK)
+}

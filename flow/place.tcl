@@ -1,0 +1,96 @@
+# ===========================================================================
+# place.tcl   Global placement, scan stitching and legal placement
+# ===========================================================================
+
+set input_stage floorplan
+source flow/load.tcl
+file mkdir $BUILD_DIR/place
+
+# ---------------------------------------------------------------------------
+# First placement and scan chains
+# ---------------------------------------------------------------------------
+
+global_placement -density $PLACE_DENSITY -skip_io
+source flow/scan_stitch.tcl
+
+# ---------------------------------------------------------------------------
+# Timing-driven placement
+# ---------------------------------------------------------------------------
+
+global_placement -incremental -timing_driven -routability_driven -density $PLACE_DENSITY
+
+# ---------------------------------------------------------------------------
+# SRAM read capture
+# ---------------------------------------------------------------------------
+
+# An SRAM's read data leaves 6.4 to 6.8 ns after its clock at the slow
+# corner, so the flop that captures each bit is moved beside its pin before
+# legalisation. The placer alone left some 0.9 ns of wire on these paths.
+set capture_gap [expr {round(2.0 * $dbu)}]
+set moved 0
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    set macro_box [$inst getBBox]
+    foreach iterm [$inst getITerms] {
+        if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} continue
+        set pin_box [$iterm getBBox]
+        set pin_y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
+        set pin_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
+        set flops {}
+        foreach load [[$iterm getNet] getITerms] {
+            if {[$load isOutputSignal]} continue
+            set cell [$load getInst]
+            if {[[$load getMTerm] getName] eq "D"} {
+                lappend flops $cell
+                continue
+            }
+            # A capture register with an enable is a multiplexer and a flop.
+            foreach output [$cell getITerms] {
+                if {![$output isOutputSignal] || [$output getNet] eq "NULL"} continue
+                set readers [lsearch -all -inline -not [[$output getNet] getITerms] $output]
+                if {[llength $readers] == 1 && [[[lindex $readers 0] getMTerm] getName] eq "D"} {
+                    lappend flops [[lindex $readers 0] getInst]
+                }
+            }
+        }
+        foreach flop $flops {
+            set width  [[$flop getMaster] getWidth]
+            set height [[$flop getMaster] getHeight]
+            if {abs([$pin_box xMax] - [$macro_box xMax]) < $capture_gap} {
+                $flop setLocation [expr {[$macro_box xMax] + $capture_gap}] [expr {$pin_y - $height / 2}]
+            } elseif {abs([$pin_box xMin] - [$macro_box xMin]) < $capture_gap} {
+                $flop setLocation [expr {[$macro_box xMin] - $capture_gap - $width}] [expr {$pin_y - $height / 2}]
+            } elseif {abs([$pin_box yMax] - [$macro_box yMax]) < $capture_gap} {
+                $flop setLocation [expr {$pin_x - $width / 2}] [expr {[$macro_box yMax] + $capture_gap}]
+            } else {
+                $flop setLocation [expr {$pin_x - $width / 2}] [expr {[$macro_box yMin] - $capture_gap - $height}]
+            }
+            incr moved
+        }
+    }
+}
+puts "SRAM capture flops moved beside their pins: $moved"
+
+# ---------------------------------------------------------------------------
+# Buffers and legal placement
+# ---------------------------------------------------------------------------
+
+estimate_parasitics -placement
+buffer_ports
+
+# buffer_ports leaves out test_mode, which case analysis holds in the
+# functional constraints, so it gets its own input buffer.
+insert_buffer -buffer_cell sg13g2_buf_2 -net test_mode -buffer_name test_mode_buffer -net_name test_mode_buffered
+repair_design
+repair_tie_fanout -separation 4 [lindex $TIELO_CELL 0]/[lindex $TIELO_CELL 1]
+repair_tie_fanout -separation 4 [lindex $TIEHI_CELL 0]/[lindex $TIEHI_CELL 1]
+detailed_placement
+check_placement
+
+# ---------------------------------------------------------------------------
+# Results
+# ---------------------------------------------------------------------------
+
+estimate_parasitics -placement
+set stage place
+source flow/report.tcl

@@ -1,0 +1,40 @@
+# ===========================================================================
+# route.tcl   Global routing
+# ===========================================================================
+
+set clock_tree_built 1
+set input_stage cts
+source flow/load.tcl
+set_propagated_clock [all_clocks]
+file mkdir $BUILD_DIR/grt
+
+# ---------------------------------------------------------------------------
+# Global route
+# ---------------------------------------------------------------------------
+
+set_routing_layers -signal $MIN_ROUTING_LAYER-$MAX_ROUTING_LAYER
+foreach {layer adjustment} $ROUTING_LAYER_ADJUSTMENTS {
+    set_global_routing_layer_adjustment $layer $adjustment
+}
+global_route -allow_congestion -verbose
+
+# ---------------------------------------------------------------------------
+# Repair on routed wires
+# ---------------------------------------------------------------------------
+
+estimate_parasitics -global_routing
+repair_design
+repair_timing -setup -setup_margin $SETUP_SLACK_MARGIN
+repair_timing -hold -hold_margin $HOLD_SLACK_MARGIN
+detailed_placement
+check_placement
+
+global_route -allow_congestion -congestion_report_file $BUILD_DIR/grt/congestion.rpt -verbose
+
+# ---------------------------------------------------------------------------
+# Results
+# ---------------------------------------------------------------------------
+
+estimate_parasitics -global_routing
+set stage grt
+source flow/report.tcl

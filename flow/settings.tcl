@@ -1,0 +1,124 @@
+# ===========================================================================
+# settings.tcl   Layout settings of lahr_rad, by flow stage
+# ===========================================================================
+
+set DESIGN_NAME     lahr_rad
+set PLATFORM_DIR    $::env(FLOW_HOME)/platforms/ihp-sg13g2
+set PDK_LIBS        $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
+set BUILD_DIR       [expr {[info exists ::env(BUILD_DIR)] ? $::env(BUILD_DIR) : "build/lahr_rad"}]
+set NUM_CORES       8
+
+# ---------------------------------------------------------------------------
+# Libraries
+# ---------------------------------------------------------------------------
+
+# The platform's views come first, the kit's where the platform has none.
+# Sign-off reads the same files. The SRAMs' Liberty comes from the kit: the
+# platform's copy of the 512x64 states its output load limit in the wrong
+# unit (6.4e-14 pF for 0.064 pF).
+proc platform_or_kit {platform_file kit_file} {
+    return [expr {[file exists $platform_file] ? $platform_file : $kit_file}]
+}
+
+set TECH_LEF        $PLATFORM_DIR/lef/sg13g2_tech.lef
+set SC_LEF          $PLATFORM_DIR/lef/sg13g2_stdcell.lef
+set SRAM_MACROS     {RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_1P_256x32_c2_bm_bist}
+set ADDITIONAL_LEFS [lmap macro $SRAM_MACROS {
+    platform_or_kit $PLATFORM_DIR/lef/$macro.lef $PDK_LIBS/sg13g2_sram/lef/$macro.lef
+}]
+set SLOW_LIB_FILES  [list $PLATFORM_DIR/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+                         {*}[lmap macro $SRAM_MACROS { string cat $PDK_LIBS/sg13g2_sram/lib/${macro}_slow_1p08V_125C.lib }]]
+set FAST_LIB_FILES  [list $PLATFORM_DIR/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
+                         {*}[lmap macro $SRAM_MACROS { string cat $PDK_LIBS/sg13g2_sram/lib/${macro}_fast_1p32V_m55C.lib }]]
+set RCX_RULES       $PLATFORM_DIR/IHP_rcx_patterns.rules
+
+set DONT_USE_CELLS  {sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dlygate4sd1_1 sg13g2_ebufn_* sg13g2_einvn_* sg13g2_sdfbbp_1
+                     sg13g2_dlhq_1 sg13g2_dlhr_1 sg13g2_dlhrq_1 sg13g2_dllr_1 sg13g2_dllrq_1}
+set TIEHI_CELL      {sg13g2_tiehi L_HI}
+set TIELO_CELL      {sg13g2_tielo L_LO}
+
+# ---------------------------------------------------------------------------
+# Floorplan
+# ---------------------------------------------------------------------------
+
+# The core holds the 20 SRAMs (2.600 mm2) and the keep-out (0.084 mm2 of
+# core), plus the final standard cells at 62% of what is left. The synthesis
+# at 6 lanes gives 2.670 mm2 of cells, 3.068 mm2 with scan flops, and
+# 3.724 mm2 after 15% for the tree and repair, 4% decap and 1.5% spares.
+# That is 6.006 mm2 of free core and 8.690 mm2 of core at 1.3:1, a die of
+# 8.81 mm2, over the 7 mm2 that the specification allows.
+set PLACE_SITE      CoreSite
+set CORE_MARGIN_X   10.08
+set CORE_MARGIN_Y   11.34
+set CORE_WIDTH      2585.28
+set CORE_HEIGHT     3360.42
+set DIE_WIDTH       [expr {$CORE_WIDTH + 2 * $CORE_MARGIN_X}]
+set DIE_HEIGHT      [expr {$CORE_HEIGHT + 2 * $CORE_MARGIN_Y}]
+
+# Process monitor corner, measured from the die's south-east corner
+set KEEPOUT_SIZE    300.0
+set KEEPOUT_BOX     [list [expr {$DIE_WIDTH - $KEEPOUT_SIZE}] 0.0 $DIE_WIDTH $KEEPOUT_SIZE]
+set KEEPOUT_LAYERS  {Metal1 Metal2 Metal3 Metal4 Metal5}
+
+# Stream buffer rows, west to east
+set CHANNEL_WIDTH   110.0
+set PAIR_GAP        10.0
+set CORRIDOR_WIDTH  120.0
+set FIFO_CHANNEL_WIDTH 100.0
+set MACRO_HALO      10.0
+
+# ---------------------------------------------------------------------------
+# Pins
+# ---------------------------------------------------------------------------
+
+set IO_PLACER_H     Metal3
+set IO_PLACER_V     Metal2
+set SCAN_CHAINS     16
+set SCAN_REG_CHAIN  7
+set SCAN_EN_FANOUT  16
+
+# ---------------------------------------------------------------------------
+# Power grid
+# ---------------------------------------------------------------------------
+
+set PDN_RAIL_WIDTH  0.44
+set PDN_STACK_WIDTH 2.2
+set PDN_TM1_WIDTH   12.0
+set PDN_TM1_PITCH   40.0
+set PDN_TM1_OFFSET  9.0
+set PDN_M5_WIDTH    2.4
+set PDN_M5_SPACING  0.3
+set PDN_PIN_LENGTH  12.0
+set PDN_NORTH_PINS  {0.17 0.50 0.83}
+set PDN_SOUTH_PINS  {0.25 0.58}
+
+# ---------------------------------------------------------------------------
+# Placement
+# ---------------------------------------------------------------------------
+
+set PLACE_DENSITY       0.66
+set MAX_REGION_DENSITY  0.70
+set SCAN_FLOP_MASTERS   {sg13g2_dfrbp_1 sg13g2_sdfrbp_1 sg13g2_dfrbp_2 sg13g2_sdfrbp_2 sg13g2_dfrbpq_1 sg13g2_sdfrbpq_1 sg13g2_dfrbpq_2 sg13g2_sdfrbpq_2}
+
+# ---------------------------------------------------------------------------
+# Clock tree
+# ---------------------------------------------------------------------------
+
+# The kit's fanout limit of 8 holds on clock nets too.
+set CTS_BUF_LIST        {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+set CTS_CLUSTER_SIZE    8
+set CTS_CLUSTER_DIAMETER 60
+set CTS_MAX_SKEW        0.15
+set CTS_BALANCE_BUFFER  sg13g2_buf_4
+set CTS_BALANCE_TOLERANCE 0.05
+set CTS_BALANCE_LIMIT   40
+set HOLD_SLACK_MARGIN   0.1
+set SETUP_SLACK_MARGIN  0.0
+
+# ---------------------------------------------------------------------------
+# Routing
+# ---------------------------------------------------------------------------
+
+set MIN_ROUTING_LAYER   Metal2
+set MAX_ROUTING_LAYER   Metal5
+set ROUTING_LAYER_ADJUSTMENTS {Metal2 0.2 Metal3 0.15 Metal4 0.1 Metal5 0.1}
