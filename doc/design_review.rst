@@ -15,8 +15,9 @@ Findings R1 to R8 and M1 to M11 came from that review, and F1 to F5 came up
 while the specification was completed.  Each finding is fixed in the
 specification.  A finding is serious when it gives a wrong result at the ports
 or misses a target, and minor otherwise.  The cover names the bench run or
-flow run that checks the fix.  None of these runs exists yet, and each cover
-is marked planned.
+flow run that checks the fix.  A cover marked planned has not run yet.  The bench
+runs all pass at 6 lanes; the flow runs are recorded under runs/ with the
+misses they leave.
 
 The findings are listed below.
 
@@ -36,7 +37,7 @@ The findings are listed below.
      - serious
      - Portrait outline with a band of about 1,200 um, cells budgeted by
        region, no region of logic above 70% (see F5).
-     - First placement and global route, per-region utilization (planned)
+     - First placement and global route, per-region utilization
    * - R2
      - Each carrier sent about 300 nets through a channel 100 um wide, 73% of
        its 416 tracks on Metal2 and Metal4 before the port's own wiring, and
@@ -45,7 +46,7 @@ The findings are listed below.
      - Row buses shared by the ports, correlator data reduced to 8 bits in the
        port, ingest writes in two 32-bit beats, channels of 110 um.  With the
        read bus of F2 a mouth carries 275 signals, 60% of its 458 tracks.
-     - First placement and global route, overflow at the mouths (planned)
+     - First placement and global route, overflow at the mouths
    * - R3
      - A strong burst cancelled with a timing error of T/8 leaves a residue
        about 12 dB down, still 17 to 23 dB above the floor.  The rescan lists
@@ -56,7 +57,7 @@ The findings are listed below.
        subslot and the peak selector drops candidates near them.  Timing is
        refined to T/16, and a cancellation depth of at least 15 dB is
        specified.
-     - Bench run ``cancel`` (planned)
+     - Bench run ``cancel``
    * - R4
      - A core reset released at sample 400, a missing ``tlast``, or a reset
        between the two branches' ``tlast`` beats leaves a half that holds two
@@ -66,7 +67,7 @@ The findings are listed below.
      - Half select per carrier, flipped only when both branches end on their
        510th sample.  Otherwise the carrier drops samples to the next ``tlast``
        of each branch and counts a skipped subslot, and counts saturate.
-     - Bench runs ``ingest_errors`` and ``reset_core`` (planned)
+     - Bench runs ``ingest`` and ``core_reset``
    * - R5
      - ``rst_reg_n`` between an AXI4-Lite address handshake and its response
        leaves the interconnect waiting, and ``rst_core_n`` during a record
@@ -75,7 +76,7 @@ The findings are listed below.
      - The interconnect port is reset with ``rst_reg_n`` and the record
        receiver with ``rst_core_n``.  Beat 0 of a record holds its length and
        a sequence number.
-     - Bench runs ``reset_reg``, ``reset_core`` and ``reset_both`` (planned)
+     - Bench runs ``reg_reset``, ``core_reset`` and ``reset_min``
    * - R6
      - An asynchronous assertion of one domain's reset changes flops that feed
        the other domain between its clock edges, an untimed path that can
@@ -84,7 +85,7 @@ The findings are listed below.
      - In ``func`` each internal reset asserts and deasserts on its own
        clock's edge, and asynchronous assertion is kept to ``test_mode``.
        Minimum reset lengths are given in cycles.
-     - Bench run ``reset_both`` at the minimum lengths in every phase of the
+     - Bench run ``reset_min`` at the minimum lengths in every phase of the
        two clocks, and the sign-off crossings check (planned)
    * - R7
      - With ``m_axis_tready`` held low, 32 storm records fill the 256-beat
@@ -94,7 +95,7 @@ The findings are listed below.
      - serious
      - A record is admitted only when all of it fits, otherwise it is dropped
        and counted, and the engines never wait on the record stream.
-     - Bench run ``backpressure`` (planned)
+     - Bench run ``tready_low``
    * - R8
      - Two ingest writes to one buffer during a subtract pass (four beats in a
        row to one stream) push a write-back from edge 5 to edge 7, past the
@@ -103,22 +104,22 @@ The findings are listed below.
      - Owed write-backs outrank every other access, ingest takes only subtract
        read slots and holds one finished word per stream, and a slot's two
        datapaths stall together.
-     - Bench run ``subtract_ingest`` with the port's assertion on the read to
-       write-back distance (planned)
+     - Bench run ``ingest`` with the port's assertion on the read to
+       write-back distance
    * - M1
      - A register write or a register reset changes the sample scaling between
        two searches of one carrier.
      - minor
      - The configuration is copied per carrier when its subslot starts, and a
        write takes effect from the next subslot.
-     - Bench run ``config`` (planned)
+     - Bench run ``config``
    * - M2
      - Sixteen one-cycle error events in a row, each held for two core cycles
        for the register domain, merge into one level and are counted as 8 or
        as 1.
      - minor
      - Events are counted in the core domain, and commands cross as toggles.
-     - Bench run ``ingest_errors`` (planned)
+     - Bench run ``ingest``
    * - M3
      - Clock gates opened by ``test_mode`` leave their functional enables
        untested in capture.
@@ -132,14 +133,14 @@ The findings are listed below.
      - Each search reports a list count and an empty list ends the carrier's
        subslot.  A fifth detection is recorded with ``not_cancelled`` and is
        not cancelled.
-     - Bench run ``five_bursts`` (planned)
+     - Bench run ``cancel``
    * - M5
      - At offsets 0 to 3 the first decisions read samples of the other half,
        which ingest is filling.
      - minor
      - Estimator reads are clipped to the subslot's half, and reads outside
        it are taken as 0.
-     - Bench run ``offsets``, with bursts at offsets 0 and 95 (planned)
+     - Bench run ``cancel``, with bursts at offsets 0 and 95
    * - M6
      - A lane count that does not divide 96, or 17 or 18 lanes, scores
        offsets past the subslot or needs more words than a buffer supplies.
@@ -147,7 +148,7 @@ The findings are listed below.
      - Lane counts are even, from 6 to 16, and offsets of 96 and above are
        dropped.
      - First synthesis cell count, and bench run ``storm`` at the chosen lane
-       count (planned)
+       count
    * - M7
      - The samples were either matched-filtered upstream or not, and the
        estimator and the regenerator assumed different cases.
@@ -160,7 +161,7 @@ The findings are listed below.
        the threshold of the others.
      - minor
      - One running floor per carrier, updated as F1 gives.
-     - Bench run ``carriers`` (planned)
+     - Bench run ``cancel``
    * - M9
      - Most of the IR budget is spent crossing a macro row 784 um tall on one
        TopMetal1 strap per tap.
@@ -182,7 +183,7 @@ The findings are listed below.
      - minor
      - The regenerator is taken at 30,000 cells, the lane count near 10, and
        the schedule is worked at 10 lanes.
-     - First synthesis cell count by unit (planned)
+     - First synthesis cell count by unit
    * - F1
      - The floor taken from the first search of a storm subslot holds the
        strong bursts' data cross-correlation, and one burst's peak is only
@@ -193,7 +194,7 @@ The findings are listed below.
      - The running floor is updated by the search that ends the subslot,
        after all cancellations, and a search uses its mean until a floor
        exists.
-     - Bench runs ``storm`` and ``cancel`` (planned)
+     - Bench runs ``storm`` and ``cancel``
    * - F2
      - An estimator that receives one sample per branch a cycle needs about
        444 reads for the burst and 60 for the training region, about 504
@@ -204,7 +205,7 @@ The findings are listed below.
        bus) and uses a 17-tap matched filter.  The channel mouth then carries
        128 read bits, offset by the port's single output bus (one read stream
        per port at a time) and by ingest writes in two beats.
-     - Bench run ``storm``, record latency figure (planned)
+     - Bench run ``storm``, record latency figure
    * - F3
      - After an odd number of ``COMMAND`` writes the toggle and the core's
        copy are both 1.  A register reset alone clears the toggle, so the
@@ -214,8 +215,8 @@ The findings are listed below.
      - The core issues a command only outside the cycles of either internal
        reset and the first core cycle after each, and its copy follows the
        toggle in those cycles (specification, section 3.1).
-     - Bench runs ``reset_reg`` and ``reset_core`` after an odd number of
-       ``COMMAND`` writes (planned)
+     - Bench runs ``reg_reset`` and ``core_reset`` after an odd number of
+       ``COMMAND`` writes
    * - F4
      - Metal5 supply straps at 30% per net take 59% of Metal5 against the
        kit's maximum density of 60%.  No Metal5 is left for signals, and
@@ -235,4 +236,4 @@ The findings are listed below.
      - About 0.23 mm2 of logic is budgeted in the channels and in the south
        row's gap between carriers 5 and 6 (specification, section 14.4), to
        be recomputed from the trial synthesis.
-     - First placement and global route, per-region utilization (planned)
+     - First placement and global route, per-region utilization

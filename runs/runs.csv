@@ -1,0 +1,15 @@
+run,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_mm2,cells
+synthesis_lanes 10 units,synthesis,,,,,,2.740,177824
+synthesis_lanes 6 units,synthesis,,,,,,2.529,163835
+synthesis_lanes 6 flat A,synthesis,-4.813,-5479.5,,,,2.518,162314
+layout_lanes6 A,placement,-4.742,-1002.8,-0.574,,,3.065,185644
+layout_lanes6 A,clock tree,-2.688,-361.8,0.058,,,3.250,199964
+layout_lanes6 A,global route,-2.826,-330.5,0.060,167,not run,3.321,202944
+synthesis_lanes 6 flat B,synthesis,-5.128,-5436.4,,,,2.514,161979
+layout_lanes6 B,placement,-3.370,-1300.4,-0.548,,,3.032,185478
+layout_lanes6 B,clock tree,-2.324,-244.1,0.072,,,3.254,199347
+layout_lanes6 B,global route,-2.445,-240.9,0.046,180,not run,3.279,201384
+layout_lanes6 C,synthesis,,,,,,2.521,150943
+layout_lanes6 C,placement,-1.113,-151.5,-0.574,,,2.962,171429
+layout_lanes6 C,clock tree,-0.023,-0.086,0.098,,,3.116,181894
+layout_lanes6 C,global route,-0.147,-2.139,0.078,644,not run,3.162,185959
