@@ -147,6 +147,8 @@ module lahr_tb;
     endtask
 
     task automatic finish_run();
+        $display("%0d records, %0d held to the model's fields, %0d to framing and count only",
+                 records_seen, records_exact, records_loose);
         if (errors == 0) begin
             $display("BENCH PASS");
         end else begin

@@ -180,6 +180,8 @@
 
     logic [63:0] record_beats [8];
     int  records_seen   = 0;
+    int  records_exact  = 0;
+    int  records_loose  = 0;
     int  received [MAX_SUBSLOTS][8];
     longint last_record_cycle [MAX_SUBSLOTS];
     int  record_taus  [MAX_SUBSLOTS][8][8];
@@ -342,10 +344,12 @@
         int freq [2];
 
         if (loose) begin
+            records_loose++;
             $display("[%0d] %s: loose, tau %0d bin %0d metric %0d floor %0d (model tau %0d)", cycle,
                      where, tau, bin, metric, floor, signed_field(expect_memory[base + 40], 32));
             return;
         end
+        records_exact++;
         if (!in_range(count, int'(expect_memory[base + 4]), int'(expect_memory[base + 5])))
             fail($sformatf("%s: count %0d, model %0d..%0d", where, count, expect_memory[base + 4],
                            expect_memory[base + 5]));
