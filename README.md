@@ -73,6 +73,13 @@ Open:
   density, decap and spare coverage scripts.
 * The SRAM clocks are not yet taken 0.4 ns early, and decap and spare cells are
   not yet inserted.
+* The bench checks the fields of a record against the transmitted burst only
+  where the burst is alone and clear of the noise; after a collision's first
+  cancellation it holds records to framing, counts and the general rules.  The
+  storm makes 40 records, not 32, because each fifth search finds a residue
+  peak.  The specification leaves open the estimator's 7-bit scaling rule and
+  the sign of the bin derotation, and measures cancellation depth at an offset
+  that the suppression rule hides.
 * The extended training sequence in the specification was typed from ETSI EN
   300 392-2, clause 9, without a copy of the standard at hand to check it.
 
