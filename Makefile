@@ -111,11 +111,13 @@ check-floorplan: $(BUILD)/place/done
 early: $(BUILD)/place/done
 	$(SIGNOFF) run $(CONFIG) --early $(BUILD)/place/$(DESIGN).def
 
+# The layout netlist is proved equal to the synthesized one, and that one
+# to the RTL.
 equiv: $(BUILD)/grt/done
 	mkdir -p $(SCRATCH)
-	tools/equivalence.sh $(BUILD)/synth/files.f $(BUILD)/grt/$(DESIGN).v $(BUILD)/synth/stages \
-	    $(BUILD)/equiv $(LANES) > $(SCRATCH)/equiv.log 2>&1 || { tail -30 $(SCRATCH)/equiv.log; exit 1; }
-	tail -5 $(SCRATCH)/equiv.log
+	tools/equivalence.sh $(BUILD)/synth/files.f $(BUILD)/synth/$(DESIGN).v $(BUILD)/grt/$(DESIGN).v \
+	    $(BUILD)/synth/stages $(BUILD)/equiv $(LANES) > $(SCRATCH)/equiv.log 2>&1 || { tail -30 $(SCRATCH)/equiv.log; exit 1; }
+	grep -h "Verdict" $(SCRATCH)/equiv.log | cut -c1-200
 
 # The picture is drawn at 1.5 um a pixel, which keeps the cells visible, then
 # reduced to a width of 560 pixels for the documents.

@@ -133,6 +133,23 @@ foreach layer_name $KEEPOUT_LAYERS {
         [expr {round($keepout_llx * $dbu)}] 0 [expr {round($die_urx * $dbu)}] [expr {round($keepout_ury * $dbu)}]
 }
 
+# The pocket under carrier 7's raised pair is walled in by the keep-out, the
+# pair and carrier 6, so it takes no cells: their routes would detour round
+# the keep-out (2 ns on the estimator's filter in a trial).
+set pocket_west [expr {double([[[dict get $stream_srams 6 1] getBBox] xMax]) / $dbu + $MACRO_HALO}]
+create_blockage -region [list $pocket_west $core_lly $core_urx $raised_y]
+
+# Channel and corridor traffic turns into the band at each mouth, so cells there
+# are held to a lower density to leave room for the vertical routes.
+set corridor_box [list [expr {double([[[dict get $stream_srams 1 1] getBBox] xMax]) / $dbu}] $north_y \
+    [expr {double([[[dict get $stream_srams 2 0] getBBox] xMin]) / $dbu}] $core_ury]
+dict for {carrier box} [dict merge $channel_boxes [dict create corridor $corridor_box]] {
+    lassign $box x1 y1 x2 y2
+    set edge [expr {$carrier eq "corridor" || $carrier < 4 ? $y1 : $y2}]
+    create_blockage -region [list $x1 [expr {$edge - $MOUTH_DEPTH}] $x2 [expr {$edge + $MOUTH_DEPTH}]] \
+        -max_density $MOUTH_DENSITY
+}
+
 cut_rows -halo_width_x $MACRO_HALO -halo_width_y $MACRO_HALO
 
 # Rows that run into the keep-out end at its west edge.

@@ -118,6 +118,16 @@ proc add_m5_piece {net_name y start end} {
     }
 }
 
+# Over the SRAMs Metal5 is the only layer that signals can cross them on
+# east to west, so there only every third strap is kept.
+set macro_boxes {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+        set box [$inst getBBox]
+        lappend macro_boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+}
+
 set x_low     [expr {round($CORE_MARGIN_X * $dbu)}]
 set x_high    [expr {round(($CORE_MARGIN_X + $CORE_WIDTH) * $dbu)}]
 set keepout_x [expr {round($keepout_llx * $dbu)}]
@@ -131,6 +141,14 @@ for {set row 0} {$row < $rows} {incr row} {
     set y [expr {$core_bottom + $row * $row_height_dbu + ($row_height_dbu - $width) / 2}]
     set end [expr {$y < $keepout_y + $spacing ? $keepout_x - $spacing : $x_high}]
     set blocked {}
+    if {($row / 3) % $PDN_M5_MACRO_SKIP != 0} {
+        foreach box $macro_boxes {
+            lassign $box x1 y1 x2 y2
+            if {$y2 + $spacing > $y && $y1 - $spacing < $y + $width} {
+                lappend blocked [list [expr {$x1 - $spacing}] [expr {$x2 + $spacing}]]
+            }
+        }
+    }
     foreach near [list [expr {$row - 1}] $row [expr {$row + 1}]] {
         if {![dict exists $via_rows $other,$near]} continue
         foreach box [dict get $via_rows $other,$near] {

@@ -66,6 +66,8 @@ set PAIR_GAP        10.0
 set CORRIDOR_WIDTH  120.0
 set FIFO_CHANNEL_WIDTH 100.0
 set MACRO_HALO      10.0
+set MOUTH_DEPTH     40.0
+set MOUTH_DENSITY   30
 
 # ---------------------------------------------------------------------------
 # Pins
@@ -88,6 +90,7 @@ set PDN_TM1_PITCH   40.0
 set PDN_TM1_OFFSET  9.0
 set PDN_M5_WIDTH    2.4
 set PDN_M5_SPACING  0.3
+set PDN_M5_MACRO_SKIP 3
 set PDN_PIN_LENGTH  12.0
 set PDN_NORTH_PINS  {0.17 0.50 0.83}
 set PDN_SOUTH_PINS  {0.25 0.58}

@@ -67,9 +67,14 @@ reason = "test_mode bypasses the synchronisers while the test controller holds b
 # Power
 # ---------------------------------------------------------------------------
 
-# Each rail is fed at its three north and two south TopMetal1 pins.
+# Each rail is fed at its three north and two south TopMetal1 pins, at the
+# pin centres that the floorplan places.
 [power]
-mode = "func"
+mode        = "func"
+sources.VDD = [["TopMetal1", 439.08, 3377.10], ["TopMetal1", 1319.08, 3377.10], ["TopMetal1", 2159.08, 3377.10],
+               ["TopMetal1", 639.08, 6.00], ["TopMetal1", 1519.08, 6.00]]
+sources.VSS = [["TopMetal1", 459.08, 3377.10], ["TopMetal1", 1299.08, 3377.10], ["TopMetal1", 2179.08, 3377.10],
+               ["TopMetal1", 659.08, 6.00], ["TopMetal1", 1499.08, 6.00]]
 
 [decks]
 extra_rules = false
