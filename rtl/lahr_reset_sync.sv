@@ -19,6 +19,13 @@ module lahr_reset_sync (
     end
 
     // Test mode bypass
-    assign rst_out_n = test_mode ? rst_in_n : stage_second;
+    // The multiplexer is a library cell that synthesis keeps, because a
+    // merged bypass lets the reset port reach the resets past the stages.
+    sg13g2_mux2_1 u_cell (
+        .X  (rst_out_n),
+        .A0 (stage_second),
+        .A1 (rst_in_n),
+        .S  (test_mode)
+    );
 
 endmodule

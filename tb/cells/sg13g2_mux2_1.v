@@ -1,0 +1,14 @@
+// ===========================================================================
+// sg13g2_mux2_1.v   Behavioural model of the two-input multiplexer
+// ===========================================================================
+
+module sg13g2_mux2_1 (
+    output wire X,
+    input  wire A0,
+    input  wire A1,
+    input  wire S
+);
+
+    assign X = S ? A1 : A0;
+
+endmodule
