@@ -72,7 +72,9 @@
       "tests/cases/ingest.samples.hex",
       "tests/cases/ingest.expect.hex",
       "tests/cases/config.samples.hex",
-      "tests/cases/config.expect.hex"
+      "tests/cases/config.expect.hex",
+      "tests/cases/amplitude.samples.hex",
+      "tests/cases/amplitude.expect.hex"
     ],
     "seconds": 40,
     "timescale": "1ns/1ps",
@@ -84,7 +86,8 @@
       "+test=cancel",
       "+test=tready_low",
       "+test=ingest",
-      "+test=config"
+      "+test=config",
+      "+test=amplitude"
     ]
   },
   "spec": "doc/spec.rst",

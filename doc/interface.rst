@@ -39,8 +39,8 @@ Port                       Dir  Width  Clock         Edge   Budget       Reset  
                                                                                 clock gate test enable, holds the SRAM
                                                                                 enables off
 ``scan_in[15:0]``          in   16     its chain's   north  half period         scan chain inputs
-``scan_out[15:0]``         out  16     its chain's   north  half period  0      scan chain outputs, low until the chains are
-                                                                                stitched
+``scan_out[15:0]``         out  16     its chain's   north  half period  0      scan chain outputs, low while the chain's
+                                                                                domain is in reset (bit 7 on ``clk_reg``)
 ``s_axis_tdata[31:0]``     in   32     ``clk_core``  west   2.9 ns              sample, Q in 31:16 and I in 15:0, 16-bit
                                                                                 two's complement each
 ``s_axis_tdest[3:0]``      in   4      ``clk_core``  west   2.9 ns              stream ``s`` = ``2c + b``, carrier ``c`` in

@@ -53,16 +53,17 @@ FREQ_SLACK     = 12          # units of 2 pi / 65536 per sample
 # ---------------------------------------------------------------------------
 
 
-def draw_burst(rng, tau, amplitude, bin_, fraction=0.0):
+def draw_burst(rng, tau, amplitude, bin_, fraction=0.0, branch_gain=None):
+    drawn = (1.0, float(rng.uniform(0.6, 1.0)))
     return Burst(tau=tau, amplitude=amplitude,
-                 branch_gain=(1.0, float(rng.uniform(0.6, 1.0))),
+                 branch_gain=drawn if branch_gain is None else branch_gain,
                  branch_phase=(float(rng.uniform(-math.pi, math.pi)),
                                float(rng.uniform(-math.pi, math.pi))),
                  freq=bin_frequency(bin_, fraction), dibits=random_dibits(rng),
                  start_phase=int(rng.integers(0, 8)))
 
 
-def collision(rng, count, step_low=8.0, step_high=11.0):
+def collision(rng, count, step_low=8.0, step_high=11.0, strongest=STRONG):
     """count overlapping bursts at spread offsets, each weaker than the last.
 
     Offsets differ by at least 10 and avoid the training sequence's own
@@ -74,7 +75,7 @@ def collision(rng, count, step_low=8.0, step_high=11.0):
         if min(gaps) >= 10 and all(abs(g - 20) > 3 and abs(g - 40) > 3 for g in gaps):
             break
     rng.shuffle(offsets)
-    amplitude = STRONG
+    amplitude = strongest
     bursts = []
     for i, offset in enumerate(offsets):
         fraction = int(rng.integers(-1, 2)) if i == 0 else 0
@@ -84,11 +85,11 @@ def collision(rng, count, step_low=8.0, step_high=11.0):
     return bursts
 
 
-def single(rng, amplitude=SINGLE, offset=None, fraction=None, bin_=None):
+def single(rng, amplitude=SINGLE, offset=None, fraction=None, bin_=None, branch_gain=None):
     offset = int(rng.integers(4, 92)) if offset is None else offset
     fraction = int(rng.integers(-1, 2)) if fraction is None else fraction
     bin_ = int(rng.choice([0, 1, 2, 6, 7])) if bin_ is None else bin_
-    return [draw_burst(rng, 4 * offset + fraction, amplitude, bin_)]
+    return [draw_burst(rng, 4 * offset + fraction, amplitude, bin_, branch_gain=branch_gain)]
 
 
 class Carrier:
@@ -106,8 +107,9 @@ class Carrier:
     def samples(self, rng):
         branches = []
         for b in range(2):
-            noise = self.sigma / math.sqrt(2) * (rng.standard_normal(SAMPLES)
-                                                 + 1j * rng.standard_normal(SAMPLES))
+            sigma = self.sigma[b] if isinstance(self.sigma, tuple) else self.sigma
+            noise = sigma / math.sqrt(2) * (rng.standard_normal(SAMPLES)
+                                            + 1j * rng.standard_normal(SAMPLES))
             wave = noise + sum((burst.waveform(b) for burst in self.bursts), np.zeros(SAMPLES))
             branches.append(quantise(wave))
         return branches
@@ -199,9 +201,33 @@ def case_config(rng):
                     config={"max_cancel": 2, "shift": 7})]
 
 
+# The ends of the estimator's amplitude range and a branch whose antenna
+# gives nothing at all, first with SHIFT 8 and no cancellation, so that each
+# record is exact.  Then two colliding bursts beyond full scale, whose
+# regenerated samples and subtract results must saturate and not wrap.  Of
+# two bursts apart, the stronger one, at the later offset, heads the list.
+# Carrier 5 first runs in subslot 2, whose noise the bench repeats to reach
+# a subslot number of 32 with the floor unchanged.
+def case_amplitude(rng):
+    top = {"shift": 8, "max_cancel": 0}
+    dead = Carrier(single(rng, amplitude=12000.0, branch_gain=(1.0, 0.0)), sigma=(NOISE_SIGMA, 0.0))
+    return [Subslot(noise_all([0, 1, 2, 3, 4, 6, 7]), config=top),
+            Subslot({0: exact(rng, amplitude=16000.0),
+                     2: dead,
+                     6: exact(rng, amplitude=16000.0, offset=0, fraction=0),
+                     7: exact(rng, amplitude=16000.0, offset=95, fraction=-1)}, config=top),
+            Subslot(noise_all()),
+            Subslot({0: exact(rng, amplitude=16000.0),
+                     1: exact(rng, amplitude=500.0, branch_gain=(1.0, 1.0)),
+                     3: Carrier(collision(rng, 2, 0.5, 1.5, strongest=26000.0)),
+                     4: Carrier(collision(rng, 2, 0.5, 1.5, strongest=26000.0)),
+                     5: Carrier(single(rng, 1500.0, offset=20) + single(rng, 5000.0, offset=70))})]
+
+
 CASES = [("storm", case_storm), ("core_reset", case_core_reset), ("reg_reset", case_reg_reset),
          ("reset_min", case_reset_min), ("cancel", case_cancel), ("tready_low", case_tready_low),
-         ("ingest", case_ingest), ("config", case_config)]
+         ("ingest", case_ingest), ("config", case_config),
+         ("amplitude", case_amplitude)]
 
 # ---------------------------------------------------------------------------
 # Model run
@@ -254,9 +280,9 @@ def record_words(carrier, subslot, record, carrier_content):
     estimate = record.estimate
     bursts = carrier_content.bursts
     burst = bursts[record.burst] if record.burst >= 0 else None
+    sigma = max(carrier_content.sigma) if isinstance(carrier_content.sigma, tuple) else carrier_content.sigma
     strong = (burst is not None and record.index == 0
-              and burst.amplitude * min(burst.branch_gain) >= max(AMPLITUDE_LOW,
-                                                                  CLEAN_RATIO * carrier_content.sigma))
+              and burst.amplitude * min(burst.branch_gain) >= max(AMPLITUDE_LOW, CLEAN_RATIO * sigma))
     clean = strong and len(bursts) == 1
     if burst is not None:
         tolerance = TAU_TOLERANCE if strong else TAU_RESIDUE

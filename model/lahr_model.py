@@ -394,10 +394,12 @@ def update_floor(floor, result, loose=False):
     if loose:
         result.mean_low *= 0.25
         result.mean_high *= 4.0
+    # The RTL truncates the mean and the quarter step to integers, which
+    # loses up to 1 LSB of each per update.
     if floor.valid:
         floor.value += (result.mean - floor.value) / 4
-        floor.low += (result.mean_low - floor.low) / 4
-        floor.high += (result.mean_high - floor.high) / 4
+        floor.low += (result.mean_low - floor.low) / 4 - 1
+        floor.high += (result.mean_high - floor.high) / 4 + 1
     else:
         floor.valid = True
         floor.value, floor.low, floor.high = result.mean, result.mean_low, result.mean_high

@@ -75,7 +75,7 @@ module lahr_tb;
     logic [63:0] m_axis_tdata;
     logic        m_axis_tlast;
     logic        m_axis_tvalid;
-    logic        m_axis_tready  = 1'b1;
+    logic        m_axis_tready  = 1'b0;
 
     logic [11:0] s_axil_awaddr  = '0;
     logic        s_axil_awvalid = 1'b0;
@@ -189,6 +189,7 @@ module lahr_tb;
             "tready_low": run_tready_low();
             "ingest":     run_ingest();
             "config":     run_config();
+            "amplitude":  run_amplitude();
             default:      fail($sformatf("unknown run %s", test_name));
         endcase
         finish_run();

@@ -24,6 +24,8 @@
     localparam logic [11:0] REG_RECORDS_SENT    = 12'h100;
     localparam logic [11:0] REG_RECORDS_DROPPED = 12'h104;
 
+    localparam int          SCAN_REG_CHAIN = 7;
+
     localparam logic [1:0]  OKAY   = 2'b00;
     localparam logic [1:0]  SLVERR = 2'b10;
 
@@ -287,6 +289,10 @@
         m_axis_stalled   = m_axis_tvalid && !m_axis_tready && core_low_edges == 0;
         m_axis_hold_data = m_axis_tdata;
         m_axis_hold_last = m_axis_tlast;
-        if (scan_out !== 16'h0000 && cycle > 4)
-            fail("scan_out not low");
+        // Each chain ends on a flop with a reset, so scan_out is low while
+        // its domain is held in reset, in the RTL and the stitched netlist.
+        if (core_held && (scan_out & ~(16'h1 << SCAN_REG_CHAIN)) !== 16'h0000)
+            fail("scan_out of a clk_core chain not low in reset");
+        if (reg_held && scan_out[SCAN_REG_CHAIN] !== 1'b0)
+            fail("scan_out of the clk_reg chain not low in reset");
     end

@@ -32,6 +32,9 @@
         repeat (16) core_tick();
         rst_core_n = 1'b1;
         rst_reg_n  = 1'b1;
+
+        // Beats count only once the first reset has cleared the core.
+        m_axis_tready = 1'b1;
         repeat (8) core_tick();
         check_defaults();
         reg_write(REG_IRQ_ENABLE, 32'h7);
@@ -111,6 +114,55 @@
         check_counts(0, 2);
         check_counters();
         write_config(subslot_config(0));
+    endtask
+
+    // =======================================================================
+    // amplitude: range ends, a dead branch, colliding bursts past full scale
+    // =======================================================================
+
+    task automatic run_amplitude();
+        start_run("amplitude");
+        write_config(subslot_config(0));
+        feed_subslot(0);
+        wait_idle();
+
+        // carrier 4 drops samples while carrier 0 takes its subslot
+        write_config(subslot_config(1));
+        core_tick();
+        stream_beat(8, 32'h0, 1'b1);
+        stream_idle();
+        tally_tlast_err[8]++;
+        feed_subslot(1);
+        core_tick();
+        stream_beat(9, 32'h0, 1'b1);
+        stream_idle();
+        tally_skipped[4]++;
+        wait_idle();
+
+        write_config(subslot_config(2));
+        feed_subslot(2);
+        wait_idle();
+
+        // Carrier 5 repeats its first subslot, which leaves its floor as it
+        // is, and reaches subslot number 32, so its record sets bit 5.
+        for (int repeat_count = 0; repeat_count < 31; repeat_count++) begin
+            core_tick();
+            for (int n = 0; n < SAMPLES; n++)
+                for (int b = 0; b < 2; b++)
+                    stream_beat(10 + b, sample_of(2, 5, b, n), n == SAMPLES - 1);
+            stream_idle();
+            note_processed(5, 2);
+        end
+        wait_idle();
+
+        write_config(subslot_config(3));
+        feed_subslot(3);
+        wait_idle();
+        write_config(subslot_config(2));
+        check_counts(0, case_subslots - 1);
+        check_counters();
+        if (records_exact < 7)
+            fail($sformatf("%0d records held to the model's fields, expected 7", records_exact));
     endtask
 
     // =======================================================================
