@@ -45,5 +45,12 @@ DRAW = QT_QPA_PLATFORM=offscreen $(OPENROAD) -no_init -exit $(1)
 EQUIVALENCE = $(EQCHECK) --config $(1)
 
 
+# ---------------------------------------------------------------------------
+# Gate-level simulation
+# ---------------------------------------------------------------------------
+
+# $(1) scan or xprop, $(2) netlist, $(3) work folder, $(4) scan chain report
+GATE_SIM = tools/gate_sim.sh $(1) $(2) $(3) $(4)
+
 # Files of the layout tool that the layout stages depend on
 TOOL_LAYOUT_FILES := tools/laypnr_hook.tcl
