@@ -18,10 +18,10 @@ RTL_FILES     = $(shell python3 -c 'import json; print(" ".join(json.load(open("
 LAYOUT_TCL   := flow/config.mk flow/settings.tcl flow/load.tcl flow/report.tcl constraints/lahr_rad_func.sdc \
                 $(TOOL_LAYOUT_FILES)
 
-.PHONY: all synth units floorplan place cts grt equiv early check-floorplan flow-check picture \
+.PHONY: all synth units floorplan place cts grt route final gatesim-scan gatesim-xprop check-layout check-power equiv early check-floorplan flow-check picture \
         design-bench ci signoff lock FORCE
 
-all: grt
+all: final
 
 # ---------------------------------------------------------------------------
 # Stage inputs
@@ -34,9 +34,10 @@ INPUTS_synth     = sha256sum design.json $(RTL_FILES) rtl/*.svh flow/config.mk t
                    echo "LANES=$(LANES)"; $(TOOL_VERSIONS)
 INPUTS_floorplan = cat $(BUILD)/synth/inputs.sha; sha256sum $(LAYOUT_TCL) flow/floorplan.tcl flow/scan_replace.tcl \
                    flow/pdn.tcl flow/pins.tcl; $(TOOL_VERSIONS)
-INPUTS_place     = cat $(BUILD)/floorplan/inputs.sha; sha256sum $(LAYOUT_TCL) flow/place.tcl flow/scan_stitch.tcl
+INPUTS_place     = cat $(BUILD)/floorplan/inputs.sha; sha256sum $(LAYOUT_TCL) flow/place.tcl flow/scan_stitch.tcl flow/spares.tcl flow/decap.tcl
 INPUTS_cts       = cat $(BUILD)/place/inputs.sha; sha256sum $(LAYOUT_TCL) flow/cts.tcl
 INPUTS_grt       = cat $(BUILD)/cts/inputs.sha; sha256sum $(LAYOUT_TCL) flow/route.tcl
+INPUTS_route     = cat $(BUILD)/grt/inputs.sha; sha256sum $(LAYOUT_TCL) flow/droute.tcl
 
 $(BUILD)/%/inputs.sha: FORCE
 	@mkdir -p $(@D)
@@ -47,6 +48,7 @@ $(BUILD)/floorplan/inputs.sha: $(BUILD)/synth/inputs.sha
 $(BUILD)/place/inputs.sha:     $(BUILD)/floorplan/inputs.sha
 $(BUILD)/cts/inputs.sha:       $(BUILD)/place/inputs.sha
 $(BUILD)/grt/inputs.sha:       $(BUILD)/cts/inputs.sha
+$(BUILD)/route/inputs.sha:     $(BUILD)/grt/inputs.sha
 
 # ---------------------------------------------------------------------------
 # Synthesis
@@ -78,16 +80,19 @@ floorplan: $(BUILD)/floorplan/done
 place:     $(BUILD)/place/done
 cts:       $(BUILD)/cts/done
 grt:       $(BUILD)/grt/done
+route:     $(BUILD)/route/done
 
 $(BUILD)/floorplan/done: $(BUILD)/synth/done
 $(BUILD)/place/done:     $(BUILD)/floorplan/done
 $(BUILD)/cts/done:       $(BUILD)/place/done
 $(BUILD)/grt/done:       $(BUILD)/cts/done
+$(BUILD)/route/done:     $(BUILD)/grt/done
 
 STAGE_SCRIPT_floorplan := flow/floorplan.tcl
 STAGE_SCRIPT_place     := flow/place.tcl
 STAGE_SCRIPT_cts       := flow/cts.tcl
 STAGE_SCRIPT_grt       := flow/route.tcl
+STAGE_SCRIPT_route     := flow/droute.tcl
 
 $(BUILD)/%/done: $(BUILD)/%/inputs.sha
 	@rm -f $@
@@ -97,12 +102,41 @@ $(BUILD)/%/done: $(BUILD)/%/inputs.sha
 	cp $< $@
 
 # ---------------------------------------------------------------------------
+# GDS
+# ---------------------------------------------------------------------------
+
+# The routed DEF is streamed with the cells' and SRAMs' own layouts, then
+# density fill goes into the top cell, clear of the SRAMs and the keep-out.
+GDS_PLATFORM := $(FLOW_HOME)/platforms/ihp-sg13g2
+GDS_SRAM     := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+KEEPOUT_BOX   = $(shell echo 'source flow/settings.tcl; puts $$KEEPOUT_BOX' | tclsh)
+INPUTS_final  = cat $(BUILD)/route/inputs.sha; sha256sum scripts/stream_gds.py scripts/fill_gds.py
+
+$(BUILD)/final/inputs.sha: $(BUILD)/route/inputs.sha
+
+final: $(BUILD)/final/done
+
+$(BUILD)/final/done: $(BUILD)/final/inputs.sha $(BUILD)/route/done
+	@rm -f $@
+	cp $(BUILD)/route/$(DESIGN).def $(BUILD)/final/$(DESIGN).def
+	$(PYTHON_EXE) scripts/stream_gds.py --def $(BUILD)/final/$(DESIGN).def --top $(DESIGN) \
+	    --tech-lef $(GDS_PLATFORM)/lef/sg13g2_tech.lef --lef $(GDS_PLATFORM)/lef/sg13g2_stdcell.lef \
+	    --gds $(GDS_PLATFORM)/gds/sg13g2_stdcell.gds --map $(GDS_PLATFORM)/sg13g2.map \
+	    $(foreach macro,$(SRAM_MACROS),--lef $(GDS_SRAM)/lef/$(macro).lef --gds $(GDS_SRAM)/gds/$(macro).gds) \
+	    --output $(BUILD)/final/$(DESIGN)_unfilled.gds > $(BUILD)/final/stream.log 2>&1 \
+	    || { grep -v ^Warning $(BUILD)/final/stream.log | tail; exit 1; }
+	$(PYTHON_EXE) scripts/fill_gds.py --input $(BUILD)/final/$(DESIGN)_unfilled.gds --output $(BUILD)/final/$(DESIGN).gds \
+	    --top $(DESIGN) --keepout $(KEEPOUT_BOX) --threads 4 > $(BUILD)/final/fill.log 2>&1 \
+	    || { tail -15 $(BUILD)/final/fill.log; exit 1; }
+	cp $< $@
+
+# ---------------------------------------------------------------------------
 # Checks of the layout
 # ---------------------------------------------------------------------------
 
 # Misses that signoff/pending does not list fail the stage's check.
-flow-check: $(BUILD)/grt/done
-	for stage in place cts grt; do tclsh flow/gate.tcl $$stage $(BUILD)/$$stage/figures.txt signoff/pending; done
+flow-check: $(BUILD)/route/done
+	for stage in place cts grt route; do tclsh flow/gate.tcl $$stage $(BUILD)/$$stage/figures.txt signoff/pending; done
 
 check-floorplan: $(BUILD)/place/done
 	python3 scripts/check_floorplan.py --def $(BUILD)/place/$(DESIGN).def --settings flow/settings.tcl \
@@ -113,17 +147,37 @@ early: $(BUILD)/place/done
 
 # The layout netlist is proved equal to the synthesized one, and that one
 # to the RTL.
-equiv: $(BUILD)/grt/done
+equiv: $(BUILD)/route/done
 	mkdir -p $(SCRATCH)
-	tools/equivalence.sh $(BUILD)/synth/files.f $(BUILD)/synth/$(DESIGN).v $(BUILD)/grt/$(DESIGN).v \
+	tools/equivalence.sh $(BUILD)/synth/files.f $(BUILD)/synth/$(DESIGN).v $(BUILD)/route/$(DESIGN).v \
 	    $(BUILD)/synth/stages $(BUILD)/equiv $(LANES) > $(SCRATCH)/equiv.log 2>&1 || { tail -30 $(SCRATCH)/equiv.log; exit 1; }
 	grep -h "Verdict" $(SCRATCH)/equiv.log | cut -c1-200
 
 # The picture is drawn at 1.5 um a pixel, which keeps the cells visible, then
 # reduced to a width of 560 pixels for the documents.
-picture: $(BUILD)/grt/done
-	DEF=$(BUILD)/grt/$(DESIGN).def IMAGE=$(BUILD)/grt/$(DESIGN).png $(call DRAW,flow/picture.tcl)
-	magick $(BUILD)/grt/$(DESIGN).png -resize 560x -colors 64 $(BUILD)/grt/layout.png
+picture: $(BUILD)/route/done
+	DEF=$(BUILD)/route/$(DESIGN).def IMAGE=$(BUILD)/route/$(DESIGN).png $(call DRAW,flow/picture.tcl)
+	magick $(BUILD)/route/$(DESIGN).png -resize 560x -colors 64 $(BUILD)/route/layout.png
+
+# Scan shift through every chain, and a four-state run in which no control
+# output is unknown after reset, both on the routed netlist
+gatesim-scan: $(BUILD)/route/done
+	$(call GATE_SIM,scan,$(BUILD)/route/$(DESIGN).v,$(BUILD)/gatesim/scan,$(BUILD)/place/scan_chains.rpt)
+
+gatesim-xprop: $(BUILD)/route/done
+	$(call GATE_SIM,xprop,$(BUILD)/route/$(DESIGN).v,$(BUILD)/gatesim/xprop)
+
+# Utilization, decap and spares on the routed layout, and the clock trees'
+# skew and insertion delay per domain
+check-layout: $(BUILD)/route/done
+	python3 scripts/check_layout.py --def $(BUILD)/route/$(DESIGN).def
+	LAYOUT_DEF=$(BUILD)/route/$(DESIGN).def $(OPENROAD) -no_init -exit -threads 2 scripts/check_clock.tcl
+
+# IR drop at 1.25 times the storm power and current density, from the last
+# whole sign-off run
+SIGNOFF_OUT ?= build/signoff/$(DESIGN)
+check-power:
+	python3 scripts/check_power.py --ir $(SIGNOFF_OUT)/ir --def $(BUILD)/final/$(DESIGN).def --report $(SIGNOFF_OUT)/report.json
 
 # ---------------------------------------------------------------------------
 # Sign-off

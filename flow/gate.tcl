@@ -38,7 +38,10 @@ if {$stage ne "place"} {
     lappend bars flow_hold_slack hold_slack_slow {$value < 0} flow_hold_slack hold_slack_fast {$value < 0}
 }
 if {$stage eq "grt"} {
-    lappend bars flow_overflow overflow {$value > 0} flow_router_drc router_violations {$value > 0}
+    lappend bars flow_overflow overflow {$value > 0}
+}
+if {$stage eq "route"} {
+    lappend bars flow_router_drc router_violations {$value > 0}
 }
 
 set failed 0

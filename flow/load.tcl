@@ -56,3 +56,15 @@ set_dont_use $DONT_USE_CELLS
 if {[info exists ::env(LAYOUT_HOOK)]} {
     source $::env(LAYOUT_HOOK)
 }
+
+# ---------------------------------------------------------------------------
+# Stages behind the clock tree
+# ---------------------------------------------------------------------------
+
+if {[info exists clock_tree_built]} {
+    set_propagated_clock [all_clocks]
+    set_routing_layers -signal $MIN_ROUTING_LAYER-$MAX_ROUTING_LAYER
+    foreach {layer adjustment} $ROUTING_LAYER_ADJUSTMENTS {
+        set_global_routing_layer_adjustment $layer $adjustment
+    }
+}

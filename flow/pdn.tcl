@@ -47,10 +47,102 @@ set half_wide  [expr {round($PDN_TM1_WIDTH * $dbu / 2)}]
 set stack_columns {}
 set wide_columns  {}
 
+# ---------------------------------------------------------------------------
+# Distribution bars
+# ---------------------------------------------------------------------------
+
+# Each supply pin feeds a TopMetal1 bar along the die edge that joins every
+# strap of its net beneath it, so that no single strap carries a pin's current
+# across a macro row. A bar reaches halfway to the next pin on its edge, or to
+# the die corner.
+set die_top   [expr {round($DIE_HEIGHT * $dbu)}]
+set die_right [expr {round($DIE_WIDTH * $dbu)}]
+set bar_width [expr {round($PDN_BAR_WIDTH * $dbu)}]
+set half_gap  [expr {round($PDN_BAR_GAP * $dbu / 2)}]
+set tm1_spacing [expr {round(1.64 * $dbu)}]
+set bars {}
+foreach {edge pins} [list north $PDN_NORTH_PINS south $PDN_SOUTH_PINS] {
+    set y1 [expr {$edge eq "north" ? $die_top - $bar_width : 0}]
+    set y2 [expr {$edge eq "north" ? $die_top : $bar_width}]
+    set centres {}
+    dict for {net_name fractions} $pins {
+        foreach fraction $fractions {
+            lappend centres [list [expr {round($fraction * $DIE_WIDTH * $dbu / 10) * 10}] $net_name]
+        }
+    }
+    set centres [lsort -integer -index 0 $centres]
+    set last [expr {[llength $centres] - 1}]
+    for {set i 0} {$i <= $last} {incr i} {
+        lassign [lindex $centres $i] centre net_name
+        set x1 0
+        set x2 $die_right
+        if {$i > 0} {
+            set x1 [expr {($centre + [lindex $centres $i-1 0]) / 2 + $half_gap}]
+        }
+        if {$i < $last} {
+            set x2 [expr {($centre + [lindex $centres $i+1 0]) / 2 - $half_gap}]
+        }
+        lappend bars [list $net_name $x1 $y1 $x2 $y2]
+    }
+}
+
+# A strap of the other net keeps its wide width plus spacing clear of a bar.
+# Its stacks below the bar stay up to Metal5, and a Metal5 jumper along the
+# strap's centre joins them to the cut end, so that the rows and SRAM pins
+# under the bar keep their supply.
+set clear_x [expr {$half_wide + $tm1_spacing}]
+set overlap [expr {round($PDN_JUMPER_OVERLAP * $dbu)}]
+set jumpers {}
+foreach net_name {VDD VSS} {
+    foreach swire [[$block findNet $net_name] getSWires] {
+        foreach sbox [$swire getWires] {
+            set is_via [$sbox isVia]
+            if {$is_via} {
+                set via [$sbox getBlockVia]
+                if {$via eq "NULL"} {
+                    set via [$sbox getTechVia]
+                }
+                if {[$via getTopLayer] ne $tm1} continue
+            } elseif {[$sbox getTechLayer] ne $tm1} {
+                continue
+            }
+            set x1 [$sbox xMin]
+            set y1 [$sbox yMin]
+            set x2 [$sbox xMax]
+            set y2 [$sbox yMax]
+            set low $y1
+            set high $y2
+            set hit 0
+            foreach bar $bars {
+                lassign $bar bar_net bx1 by1 bx2 by2
+                if {$bar_net eq $net_name || $x2 + $clear_x <= $bx1 || $x1 - $clear_x >= $bx2} continue
+                if {$y2 + $tm1_spacing <= $by1 || $y1 - $tm1_spacing >= $by2} continue
+                set hit 1
+                if {$by1 > $y1} {
+                    set high [expr {min($high, $by1 - $tm1_spacing)}]
+                } else {
+                    set low [expr {max($low, $by2 + $tm1_spacing)}]
+                }
+            }
+            if {!$hit} continue
+            odb::dbSBox_destroy $sbox
+            if {$is_via} continue
+            if {$high > $low} {
+                odb::dbSBox_create $swire $tm1 $x1 $low $x2 $high STRIPE
+            }
+            if {$high < $y2} {
+                lappend jumpers [list $net_name $x1 [expr {$high - $overlap}] $x2 $y2]
+            }
+            if {$low > $y1} {
+                lappend jumpers [list $net_name $x1 $y1 $x2 [expr {$low + $overlap}]]
+            }
+        }
+    }
+}
+
 # Straps on the regular pitch are widened in place, so that each keeps its
 # narrow stacks at its centre. Extra straps that pdngen adds near the core
 # edges stay narrow, and a wide strap stops short of them.
-set tm1_spacing [expr {round(1.64 * $dbu)}]
 set narrow {}
 foreach net_name {VDD VSS} {
     foreach swire [[$block findNet $net_name] getSWires] {
@@ -105,6 +197,15 @@ foreach net_name {VDD VSS} {
                 dict lappend via_rows $net_name,$row [list [$sbox xMin] [$sbox yMin] [$sbox xMax] [$sbox yMax]]
             }
         }
+    }
+}
+
+foreach jumper $jumpers {
+    lassign $jumper net_name x1 y1 x2 y2
+    set first [expr {($y1 - $core_bottom) / $row_height_dbu}]
+    set last  [expr {($y2 - $core_bottom) / $row_height_dbu}]
+    for {set row $first} {$row <= $last} {incr row} {
+        dict lappend via_rows $net_name,$row [list $x1 $y1 $x2 $y2]
     }
 }
 
@@ -171,6 +272,16 @@ for {set row 0} {$row < $rows} {incr row} {
     }
 }
 
+foreach bar $bars {
+    lassign $bar net_name x1 y1 x2 y2
+    odb::dbSBox_create [dict get $mesh_wires $net_name] $tm1 $x1 $y1 $x2 $y2 STRIPE
+}
+foreach jumper $jumpers {
+    lassign $jumper net_name x1 y1 x2 y2
+    if {$x2 > $keepout_x && $y1 < $keepout_y} continue
+    odb::dbSBox_create [dict get $mesh_wires $net_name] $m5 $x1 $y1 $x2 $y2 STRIPE
+}
+
 set_voltage_domain -name CORE -power VDD -ground VSS
 define_pdn_grid -name mesh -existing
 add_pdn_connect -grid mesh -layers {Metal5 TopMetal1}
@@ -182,13 +293,64 @@ add_pdn_connect -grid fifo_grid -layers {Metal4 Metal5}
 pdngen -dont_add_pins
 
 # ---------------------------------------------------------------------------
+# Metal5 gaps within a net
+# ---------------------------------------------------------------------------
+
+# A stack that rises from an SRAM supply pin can end its Metal5 pad a few
+# tens of nanometres from a strap of the same net, which breaks the Metal5
+# spacing rule. Such a gap is filled with metal of that net.
+set m5_gap [expr {round(0.24 * $dbu)}]
+foreach net_name {VDD VSS} {
+    set straps {}
+    set pads   {}
+    foreach swire [[$block findNet $net_name] getSWires] {
+        foreach sbox [$swire getWires] {
+            if {![$sbox isVia]} {
+                if {[$sbox getTechLayer] eq $m5} {
+                    dict lappend straps [expr {[$sbox yMin] / $row_height_dbu}] \
+                        [list [$sbox xMin] [$sbox yMin] [$sbox xMax] [$sbox yMax]]
+                }
+                continue
+            }
+            foreach shape [$sbox getViaBoxes] {
+                if {[$shape getTechLayer] eq $m5} {
+                    lappend pads [list [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
+                }
+            }
+        }
+    }
+    set filled 0
+    foreach pad $pads {
+        lassign $pad px1 py1 px2 py2
+        set row [expr {$py1 / $row_height_dbu}]
+        foreach near [list [expr {$row - 1}] $row [expr {$row + 1}]] {
+            if {![dict exists $straps $near]} continue
+            foreach strap [dict get $straps $near] {
+                lassign $strap sx1 sy1 sx2 sy2
+                set x1 [expr {max($px1, $sx1)}]
+                set x2 [expr {min($px2, $sx2)}]
+                if {$x1 >= $x2} continue
+                if {$py1 > $sy2 && $py1 - $sy2 < $m5_gap} {
+                    odb::dbSBox_create [dict get $mesh_wires $net_name] $m5 $x1 $sy2 $x2 $py1 STRIPE
+                    incr filled
+                } elseif {$sy1 > $py2 && $sy1 - $py2 < $m5_gap} {
+                    odb::dbSBox_create [dict get $mesh_wires $net_name] $m5 $x1 $py2 $x2 $sy1 STRIPE
+                    incr filled
+                }
+            }
+        }
+    }
+    puts "Metal5 gaps filled on $net_name: $filled"
+}
+
+# ---------------------------------------------------------------------------
 # Supply pins
 # ---------------------------------------------------------------------------
 
-# Each net enters at three TopMetal1 pins on the north edge and two on the
-# south, on the straps nearest the planned places.
+# Each pin sits at the middle of its bar, on the die edge. Centres lie on
+# a 10 nm grid, so that bar ends stay on the manufacturing grid.
 proc add_supply_pins {net_name edge fractions} {
-    global block tech dbu DIE_WIDTH DIE_HEIGHT PDN_PIN_LENGTH
+    global block tech dbu DIE_WIDTH DIE_HEIGHT PDN_PIN_LENGTH PDN_PIN_WIDTH
     set net   [$block findNet $net_name]
     set layer [$tech findLayer TopMetal1]
     set bterm [$block findBTerm $net_name]
@@ -197,33 +359,19 @@ proc add_supply_pins {net_name edge fractions} {
     }
     $bterm setSigType [$net getSigType]
     $bterm setIoType INOUT
-    set edge_y [expr {$edge eq "north" ? round($DIE_HEIGHT * $dbu) : 0}]
+    set length [expr {round($PDN_PIN_LENGTH * $dbu)}]
+    set half   [expr {round($PDN_PIN_WIDTH * $dbu / 2)}]
+    set y1 [expr {$edge eq "north" ? round($DIE_HEIGHT * $dbu) - $length : 0}]
+    set y2 [expr {$y1 + $length}]
     foreach fraction $fractions {
-        set target [expr {round($fraction * $DIE_WIDTH * $dbu)}]
-        set best {}
-        foreach swire [$net getSWires] {
-            foreach sbox [$swire getWires] {
-                if {[$sbox isVia] || [$sbox getTechLayer] ne $layer} continue
-                if {[$sbox yMin] > $edge_y || [$sbox yMax] < $edge_y} continue
-                set distance [expr {abs(([$sbox xMin] + [$sbox xMax]) / 2 - $target)}]
-                if {$best eq "" || $distance < [lindex $best 0] || ($distance == [lindex $best 0] && [$sbox xMax] - [$sbox xMin] > [lindex $best 2] - [lindex $best 1])} {
-                    set best [list $distance [$sbox xMin] [$sbox xMax]]
-                }
-            }
-        }
-        if {$best eq ""} {
-            error "no TopMetal1 strap of $net_name reaches the $edge edge"
-        }
-        set length [expr {round($PDN_PIN_LENGTH * $dbu)}]
-        set y1 [expr {$edge eq "north" ? $edge_y - $length : 0}]
-        set y2 [expr {$edge eq "north" ? $edge_y : $length}]
+        set centre [expr {round($fraction * $DIE_WIDTH * $dbu / 10) * 10}]
         set bpin [odb::dbBPin_create $bterm]
-        odb::dbBox_create $bpin $layer [lindex $best 1] $y1 [lindex $best 2] $y2
+        odb::dbBox_create $bpin $layer [expr {$centre - $half}] $y1 [expr {$centre + $half}] $y2
         $bpin setPlacementStatus FIRM
     }
 }
 
 foreach net_name {VDD VSS} {
-    add_supply_pins $net_name north $PDN_NORTH_PINS
-    add_supply_pins $net_name south $PDN_SOUTH_PINS
+    add_supply_pins $net_name north [dict get $PDN_NORTH_PINS $net_name]
+    add_supply_pins $net_name south [dict get $PDN_SOUTH_PINS $net_name]
 }

@@ -20,6 +20,13 @@ source flow/scan_stitch.tcl
 global_placement -incremental -timing_driven -routability_driven -density $PLACE_DENSITY
 
 # ---------------------------------------------------------------------------
+# Spare cells
+# ---------------------------------------------------------------------------
+
+source flow/spares.tcl
+source flow/decap.tcl
+
+# ---------------------------------------------------------------------------
 # SRAM read capture
 # ---------------------------------------------------------------------------
 

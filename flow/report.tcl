@@ -5,9 +5,11 @@
 set stage_dir $BUILD_DIR/$stage
 file mkdir $stage_dir
 
-write_db  $stage_dir/$DESIGN_NAME.odb
-write_def $stage_dir/$DESIGN_NAME.def
-write_verilog $stage_dir/$DESIGN_NAME.v
+if {![info exists database_written]} {
+    write_db      $stage_dir/$DESIGN_NAME.odb
+    write_def     $stage_dir/$DESIGN_NAME.def
+    write_verilog $stage_dir/$DESIGN_NAME.v
+}
 
 set figures [open $stage_dir/figures.txt w]
 proc figure {name value} {
@@ -117,6 +119,16 @@ foreach corner {slow fast} {
     figure hold_tns_$corner    [format %.3f [total_negative_slack -min -corner $corner]]
 }
 report_check_types -violators -max_slew -max_capacitance -max_fanout > $stage_dir/electrical.rpt
+}
+
+# ---------------------------------------------------------------------------
+# Routing
+# ---------------------------------------------------------------------------
+
+if {$stage eq "route"} {
+    set channel [open $stage_dir/drc.rpt]
+    figure router_violations [regexp -all -line {^violation type:} [read $channel]]
+    close $channel
 }
 
 close $figures

@@ -5,17 +5,12 @@
 set clock_tree_built 1
 set input_stage cts
 source flow/load.tcl
-set_propagated_clock [all_clocks]
 file mkdir $BUILD_DIR/grt
 
 # ---------------------------------------------------------------------------
 # Global route
 # ---------------------------------------------------------------------------
 
-set_routing_layers -signal $MIN_ROUTING_LAYER-$MAX_ROUTING_LAYER
-foreach {layer adjustment} $ROUTING_LAYER_ADJUSTMENTS {
-    set_global_routing_layer_adjustment $layer $adjustment
-}
 global_route -allow_congestion -verbose
 
 # ---------------------------------------------------------------------------

@@ -85,8 +85,8 @@ foreach inst [$block getInsts] {
     set name [$inst getName]
     # A synchroniser's second stage follows its first directly, so that the
     # first stage feeds no flop but the next one.
-    if {[regexp {^(.*)stage_second$} $name -> prefix]} {
-        dict set followers ${prefix}stage_first $inst
+    if {[regexp {^(.*)stage_second(\$_.*)?$} $name -> prefix suffix]} {
+        dict set followers ${prefix}stage_first$suffix $inst
         continue
     }
     set port [clock_port [$inst findITerm CLK]]
@@ -118,6 +118,73 @@ foreach chain $core_chains stripe $stripes {
     dict set chains $chain [order_stripe $stripe]
 }
 dict set chains $SCAN_REG_CHAIN [order_stripe [dict get $domains clk_reg]]
+
+# ---------------------------------------------------------------------------
+# Chain ends
+# ---------------------------------------------------------------------------
+
+# A flop whose reset pin is tied off keeps no value through a reset.
+set reset_nets {}
+proc has_reset {flop} {
+    global reset_nets
+    set net [[$flop findITerm RESET_B] getNet]
+    if {![dict exists $reset_nets $net]} {
+        set live 1
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal] && [string match sg13g2_tie* [[[$iterm getInst] getMaster] getName]]} {
+                set live 0
+            }
+        }
+        dict set reset_nets $net $live
+    }
+    return [dict get $reset_nets $net]
+}
+
+# scan_out is low in reset, so each chain ends on a flop with a reset: its
+# own last one, or the nearest one of a chain of the same domain that has
+# two or more.
+proc reset_flops {flops} {
+    set found {}
+    foreach flop [lrange $flops 0 end-1] {
+        if {[has_reset $flop]} {
+            lappend found $flop
+        }
+    }
+    return $found
+}
+
+foreach chain [dict keys $chains] {
+    set flops [dict get $chains $chain]
+    set own [reset_flops [concat $flops [list {}]]]
+    if {[llength $own] > 0} {
+        set last [lindex $own end]
+        set index [lsearch -exact $flops $last]
+        dict set chains $chain [concat [lreplace $flops $index $index] [list $last]]
+        continue
+    }
+    lassign [centre [lindex $flops end]] end_x end_y
+    set best {}
+    dict for {other other_flops} $chains {
+        if {$other == $chain || ($other == $SCAN_REG_CHAIN) != ($chain == $SCAN_REG_CHAIN)} continue
+        set candidates [reset_flops $other_flops]
+        if {[llength $candidates] < 2} continue
+        foreach flop [lrange $candidates 0 end-1] {
+            lassign [centre $flop] x y
+            set distance [expr {abs($x - $end_x) + abs($y - $end_y)}]
+            if {$best eq "" || $distance < [lindex $best 0]} {
+                set best [list $distance $other $flop]
+            }
+        }
+    }
+    if {$best eq ""} {
+        error "scan chain $chain finds no flop with a reset to end on"
+    }
+    lassign $best - other flop
+    set other_flops [dict get $chains $other]
+    set index [lsearch -exact $other_flops $flop]
+    dict set chains $other [lreplace $other_flops $index $index]
+    dict set chains $chain [concat $flops [list $flop]]
+}
 
 # ---------------------------------------------------------------------------
 # Stitching

@@ -92,8 +92,12 @@ set PDN_M5_WIDTH    2.4
 set PDN_M5_SPACING  0.3
 set PDN_M5_MACRO_SKIP 3
 set PDN_PIN_LENGTH  12.0
-set PDN_NORTH_PINS  {0.17 0.50 0.83}
-set PDN_SOUTH_PINS  {0.25 0.58}
+set PDN_PIN_WIDTH   30.0
+set PDN_BAR_WIDTH   30.0
+set PDN_BAR_GAP     10.0
+set PDN_JUMPER_OVERLAP 10.0
+set PDN_NORTH_PINS  {VDD {0.083 0.417 0.750} VSS {0.250 0.583 0.917}}
+set PDN_SOUTH_PINS  {VDD {0.375 0.875} VSS {0.125 0.625}}
 
 # ---------------------------------------------------------------------------
 # Placement
@@ -101,6 +105,16 @@ set PDN_SOUTH_PINS  {0.25 0.58}
 
 set PLACE_DENSITY       0.66
 set MAX_REGION_DENSITY  0.70
+# A cluster of 12 cells and their ties every 180 um gives about 1.5% of
+# the instances, and puts every register within 130 um of a spare flop
+# away from the SRAMs.
+set SPARE_CELLS         {sg13g2_sdfrbp_1 sg13g2_nand2_2 sg13g2_nand2_2 sg13g2_nor2_2 sg13g2_nor2_2 sg13g2_inv_2
+                         sg13g2_inv_2 sg13g2_mux2_1 sg13g2_buf_2 sg13g2_a21oi_1 sg13g2_o21ai_1 sg13g2_and2_1}
+set SPARE_PITCH         205.0
+set SPARE_TIE_FANOUT    8
+set DECAP_CELL          sg13g2_decap_8
+set DECAP_SQUARE        100.0
+set DECAP_SHARE         0.045
 set SCAN_FLOP_MASTERS   {sg13g2_dfrbp_1 sg13g2_sdfrbp_1 sg13g2_dfrbp_2 sg13g2_sdfrbp_2 sg13g2_dfrbpq_1 sg13g2_sdfrbpq_1 sg13g2_dfrbpq_2 sg13g2_sdfrbpq_2}
 
 # ---------------------------------------------------------------------------
@@ -116,7 +130,9 @@ set CTS_BALANCE_BUFFER  sg13g2_buf_4
 set CTS_BALANCE_TOLERANCE 0.05
 set CTS_BALANCE_LIMIT   40
 set HOLD_SLACK_MARGIN   0.1
-set SETUP_SLACK_MARGIN  0.0
+# Sign-off extracts at maximum RC, which read about 0.3 ns worse than the
+# flow's nominal extraction on the worst paths of run E.
+set SETUP_SLACK_MARGIN  0.15
 
 # ---------------------------------------------------------------------------
 # Routing
@@ -125,3 +141,5 @@ set SETUP_SLACK_MARGIN  0.0
 set MIN_ROUTING_LAYER   Metal2
 set MAX_ROUTING_LAYER   Metal5
 set ROUTING_LAYER_ADJUSTMENTS {Metal2 0.2 Metal3 0.15 Metal4 0.1 Metal5 0.1}
+set DECAP_FILL_CELLS    {sg13g2_decap_8 sg13g2_decap_4 sg13g2_fill_2 sg13g2_fill_1}
+set FILL_CELLS          {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}

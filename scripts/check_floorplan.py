@@ -336,7 +336,9 @@ def check_chains(layout, settings, report):
             net = net_of.get((driver[0], "CLK")) or net_of.get((driver[0], "A"))
         return None
 
-    flops = {name for name, component in layout.components.items() if component[0].startswith("sg13g2_sdfrbp")}
+    # Spare flops stand apart from the chains, with every input tied low.
+    flops = {name for name, component in layout.components.items()
+             if component[0].startswith("sg13g2_sdfrbp") and not name.startswith("spare_")}
     plain = [name for name, component in layout.components.items() if re.match(r"sg13g2_dfrbp", component[0])]
     report.check("every flop a scan flop", not plain and flops, "%d scan, %d plain" % (len(flops), len(plain)))
 
@@ -388,16 +390,18 @@ def check_chains(layout, settings, report):
         domains = {clock_port(flop) for flop in members}
         if len(domains) != 1:
             problems.append("chain %d spans %s" % (chain, " ".join(sorted(str(domain) for domain in domains))))
-        if members[-1].endswith("stage_first"):
+        # Register names may carry a suffix from synthesis ($_DFF_P_).
+        if re.search(r"stage_first(\$_\w*)?$", members[-1]):
             problems.append("chain %d ends on a synchroniser's first stage" % chain)
         for index, flop in enumerate(members[:-1]):
-            if flop.endswith("stage_first") and members[index + 1] != flop[:-len("first")] + "second":
+            if re.search(r"stage_first(\$_\w*)?$", flop) and members[index + 1] != flop.replace("stage_first", "stage_second"):
                 problems.append("%s feeds a flop other than its second stage" % flop)
         wanted = "clk_reg" if chain == int(settings["SCAN_REG_CHAIN"]) else "clk_core"
         if domains != {wanted}:
             problems.append("chain %d is not on %s" % (chain, wanted))
     # scan_en reaches every SCE pin, in phase, through a tree of buffers
-    sce_pins = sum(1 for pins in layout.nets.values() for inst, pin in pins if pin == "SCE")
+    sce_pins = sum(1 for pins in layout.nets.values() for inst, pin in pins
+                   if pin == "SCE" and not inst.startswith("spare_"))
     reached_pins = 0
     inverted = 0
     widest = 0

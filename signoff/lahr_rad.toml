@@ -64,17 +64,43 @@ modes  = ["shift"]
 reason = "test_mode bypasses the synchronisers while the test controller holds both resets inactive and shifts"
 
 # ---------------------------------------------------------------------------
+# Coverage
+# ---------------------------------------------------------------------------
+
+[[coverage.exclude]]
+module = "lahr_regen_path"
+text   = ["pulse_tap"]
+reason = "the regenerator calls pulse_tap only in the localparam tap tables, so it is evaluated at elaboration and never in simulation"
+
+[[coverage.exclude]]
+module = "lahr_estimator_filter"
+text   = ["7'd35 :", "7'd36 :", "7'd37 :", "7'd38 :", "7'd39 :", "7'd40 :", "7'd41 :", "7'd42 :", "7'd43 :", "7'd44 :", "7'd45 :", "7'd46 :", "7'd47 :", "7'd48 :", "7'd49 :", "7'd50 :", "7'd51 :", "7'd52 :", "7'd53 :", "7'd54 :", "7'd55 :", "7'd56 :", "7'd57 :", "7'd58 :", "7'd59 :", "7'd60 :", "7'd61 :", "7'd62 :", "7'd63 :", "7'd64 :",
+          "default: pulse_tap"]
+reason = "the decision filter spans two symbols each side with fine timing -2 to 2, so its table index is at most 4 x 8 + 2 = 34"
+
+# ---------------------------------------------------------------------------
+# Structure
+# ---------------------------------------------------------------------------
+
+[[allow]]
+what   = "unread_input"
+names  = ["s_axil_awaddr[0]", "s_axil_awaddr[1]", "s_axil_araddr[0]", "s_axil_araddr[1]"]
+reason = "registers are 32-bit words at word addresses, so the byte offset is not decoded"
+
+[[allow]]
+what   = "unread_input"
+names  = ["s_axil_wdata[8]", "s_axil_wdata[9]", "s_axil_wdata[10]", "s_axil_wdata[11]", "s_axil_wdata[12]", "s_axil_wdata[13]", "s_axil_wdata[14]", "s_axil_wdata[15]", "s_axil_wdata[16]", "s_axil_wdata[17]", "s_axil_wdata[18]", "s_axil_wdata[19]", "s_axil_wdata[20]", "s_axil_wdata[21]", "s_axil_wdata[22]", "s_axil_wdata[23]", "s_axil_wdata[24]", "s_axil_wdata[25]", "s_axil_wdata[26]", "s_axil_wdata[27]", "s_axil_wdata[28]", "s_axil_wdata[29]", "s_axil_wdata[30]", "s_axil_wdata[31]",
+          "s_axil_wstrb[1]", "s_axil_wstrb[2]", "s_axil_wstrb[3]"]
+reason = "every writable field lies in byte 0 of its register, so the upper write lanes are ignored"
+
+# ---------------------------------------------------------------------------
 # Power
 # ---------------------------------------------------------------------------
 
-# Each rail is fed at its three north and two south TopMetal1 pins, at the
-# pin centres that the floorplan places.
+# Each rail is fed over its five TopMetal1 pins, three on the north edge and
+# two on the south.
 [power]
-mode        = "func"
-sources.VDD = [["TopMetal1", 439.08, 3377.10], ["TopMetal1", 1319.08, 3377.10], ["TopMetal1", 2159.08, 3377.10],
-               ["TopMetal1", 639.08, 6.00], ["TopMetal1", 1519.08, 6.00]]
-sources.VSS = [["TopMetal1", 459.08, 3377.10], ["TopMetal1", 1299.08, 3377.10], ["TopMetal1", 2179.08, 3377.10],
-               ["TopMetal1", 659.08, 6.00], ["TopMetal1", 1499.08, 6.00]]
+mode = "func"
 
 [decks]
 extra_rules = false

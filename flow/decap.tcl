@@ -1,0 +1,55 @@
+# ===========================================================================
+# decap.tcl   Decoupling cells spread by square over the logic
+# ===========================================================================
+
+# Each square of DECAP_SQUARE that holds logic gets decoupling cells worth
+# DECAP_SHARE of its cell area, at least one, spread over a small grid in
+# the square. Legalisation then moves them into the nearest gaps.
+set decap_master [[ord::get_db] findMaster $DECAP_CELL]
+set decap_area   [expr {double([$decap_master getWidth]) * [$decap_master getHeight]}]
+set square       [expr {round($DECAP_SQUARE * $dbu)}]
+set origin_x     [[$block getCoreArea] xMin]
+set origin_y     [[$block getCoreArea] yMin]
+
+set logic_area {}
+set anchor     {}
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] || [$master isFiller]} continue
+    set box [$inst getBBox]
+    set key [list [expr {(([$box xMin] + [$box xMax]) / 2 - $origin_x) / $square}] \
+                  [expr {(([$box yMin] + [$box yMax]) / 2 - $origin_y) / $square}]]
+    dict incr logic_area $key [expr {[$master getWidth] * [$master getHeight]}]
+    if {![dict exists $anchor $key]} {
+        dict set anchor $key [list [$box xMin] [$box yMin]]
+    }
+}
+
+set decaps 0
+dict for {key area} $logic_area {
+    lassign $key column row
+    set count   [expr {max(1, int(ceil($area * $DECAP_SHARE / $decap_area)))}]
+    set columns [expr {int(ceil(sqrt($count)))}]
+    set placed  0
+    for {set slot 0} {$slot < $columns * $columns && $placed < $count} {incr slot} {
+        set x [expr {$origin_x + $column * $square + ($slot % $columns * 2 + 1) * $square / (2 * $columns)}]
+        set y [expr {$origin_y + $row * $square + ($slot / $columns * 2 + 1) * $square / (2 * $columns)}]
+        if {![spare_site_free $x $y]} continue
+        set inst [odb::dbInst_create $block $decap_master decap_${column}_${row}_$placed]
+        $inst setLocation $x $y
+        $inst setPlacementStatus PLACED
+        incr placed
+    }
+
+    # Squares that lie mostly under SRAMs take the rest beside their logic.
+    while {$placed < $count} {
+        set inst [odb::dbInst_create $block $decap_master decap_${column}_${row}_$placed]
+        $inst setLocation {*}[dict get $anchor $key]
+        $inst setPlacementStatus PLACED
+        incr placed
+    }
+    incr decaps $placed
+}
+global_connect
+puts [format "decoupling cells: %d, %.1f%% of the logic area" $decaps \
+    [expr {100.0 * $decaps * $decap_area / [tcl::mathop::+ 0 {*}[dict values $logic_area]]}]]
