@@ -345,6 +345,18 @@ module lahr_buffer_port (
     logic capture_clock;
     logic result_clock;
     logic output_clock;
+    logic output_clear;
+
+    // rd_data holds its start value until the first return, and the top ORs
+    // it onto the engine buses, so it is cleared in the first cycle after
+    // reset.
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            output_clear <= 1'b1;
+        end else begin
+            output_clear <= 1'b0;
+        end
+    end
 
     lahr_clock_gate u_even_gate (
         .clk     (clk),
@@ -383,7 +395,7 @@ module lahr_buffer_port (
 
     lahr_clock_gate u_output_gate (
         .clk     (clk),
-        .enable  ((capture_valid & capture_engine) | rd_valid),
+        .enable  ((capture_valid & capture_engine) | rd_valid | output_clear),
         .scan_en (scan_en),
         .gclk    (output_clock)
     );
@@ -448,11 +460,21 @@ module lahr_buffer_port (
     // Checks
     // ========================================================================
 
+    // Checks start at the first reset, because the state before it is
+    // random and the internal reset can be high for the first edges.
+    bit checks_armed = 1'b0;
+
+    always @(posedge clk) begin
+        if (!rst_n) begin
+            checks_armed <= 1'b1;
+        end
+    end
+
     // Every stage of the subtract pipeline advances each cycle, so a result
     // written back in the cycle it is ready lands 3 edges after its read,
     // inside the limit of 5.
-    always_ff @(posedge clk or negedge rst_n) begin
-        if (rst_n) begin
+    always @(posedge clk) begin
+        if (checks_armed && rst_n) begin
             assert (!result_valid || grant_writeback)
                 else $error("owed write-back not issued, read to write-back above 3 cycles");
             assert (!(request_valid && (pass_active || result_valid)))

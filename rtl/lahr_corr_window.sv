@@ -96,8 +96,18 @@ module lahr_corr_window #(
         end
     end
 
-    always_ff @(posedge clk or negedge rst_n) begin
-        if (rst_n) begin
+    // Checks start at the first reset, because the state before it is
+    // random and the internal reset can be high for the first edges.
+    bit checks_armed = 1'b0;
+
+    always @(posedge clk) begin
+        if (!rst_n) begin
+            checks_armed <= 1'b1;
+        end
+    end
+
+    always @(posedge clk) begin
+        if (checks_armed && rst_n) begin
             assert (!(search_start && issuing)) else $error("search_start while the correlator is reading");
         end
     end
@@ -277,8 +287,8 @@ module lahr_corr_window #(
         end
     end
 
-    always_ff @(posedge clk or negedge rst_n) begin
-        if (rst_n && pair_ready && pair_first && !pair_first_group) begin
+    always @(posedge clk) begin
+        if (checks_armed && rst_n && pair_ready && pair_first && !pair_first_group) begin
             assert (sums_phase == 3'd7) else $error("correlator group sums not 8 cycles apart");
         end
     end

@@ -576,10 +576,8 @@ module lahr_estimator_solve (
     logic signed [19:0] combine_q;
     logic [3:0]         round_places;
     logic [15:0]        rounded;
-    logic [1:0]         gain_field;
 
     assign combine_branch = step >= 7'd57;
-    assign gain_field     = {step >= 7'd105, step[0] ^ step[6]};
     assign combine_i      = combined_i[combine_branch] + 20'(cordic_x);
     assign combine_q      = step == 7'd56 || step == 7'd101 ? combined_q[combine_branch] - 20'(cordic_y)
                                                             : combined_q[combine_branch] + 20'(cordic_y);
@@ -617,8 +615,12 @@ module lahr_estimator_solve (
                     combined_i[combine_branch] <= combine_i;
                     combined_q[combine_branch] <= combine_q;
                 end
-                7'd26, 7'd71: frequency[16 * step[6] +: 16] <= 16'((cordic_z + 18'sd32) >>> 6);
-                7'd60, 7'd61, 7'd105, 7'd106: gain[16 * gain_field +: 16] <= rounded;
+                7'd26: frequency[15:0] <= 16'((cordic_z + 18'sd32) >>> 6);
+                7'd71: frequency[31:16] <= 16'((cordic_z + 18'sd32) >>> 6);
+                7'd60: gain[15:0] <= rounded;
+                7'd61: gain[31:16] <= rounded;
+                7'd105: gain[47:32] <= rounded;
+                7'd106: gain[63:48] <= rounded;
                 default: ;
             endcase
         end

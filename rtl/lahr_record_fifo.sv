@@ -193,8 +193,18 @@ module lahr_record_fifo (
         read_data <= {memory_high, memory_low};
     end
 
-    always_ff @(posedge clk) begin
-        if (read_request) begin
+    // Checks start at the first reset, because the state before it is
+    // random and the internal reset can be high for the first edges.
+    bit checks_armed = 1'b0;
+
+    always @(posedge clk) begin
+        if (!rst_n) begin
+            checks_armed <= 1'b1;
+        end
+    end
+
+    always @(posedge clk) begin
+        if (checks_armed && rst_n && read_request) begin
             assert (!writing) else $error("record read issued during a record write");
         end
     end

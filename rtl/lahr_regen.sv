@@ -63,6 +63,16 @@ module lahr_regen (
     logic [1:0] slot_in_span;
     logic [1:0] slot_even_axis;
 
+    // Checks start at the first reset, because the state before it is
+    // random and the internal reset can be high for the first edges.
+    bit checks_armed = 1'b0;
+
+    always @(posedge clk) begin
+        if (!rst_n) begin
+            checks_armed <= 1'b1;
+        end
+    end
+
     for (genvar s = 0; s < 2; s++) begin : g_slot
 
         logic [2:0] state;
@@ -308,8 +318,8 @@ module lahr_regen (
             end
         end
 
-        always_ff @(posedge clk) begin
-            if (regen_start[s]) begin
+        always @(posedge clk) begin
+            if (checks_armed && rst_n && regen_start[s]) begin
                 assert (state == IDLE) else $error("regen_start to busy regenerator slot %0d", s);
             end
         end

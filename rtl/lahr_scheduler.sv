@@ -298,9 +298,12 @@ module lahr_scheduler (
             .gclk    (cut_clock)
         );
 
+        // The gate is held open in reset, so that subslot_number is cleared
+        // also where the internal reset is low from the first edge on and
+        // never falls.
         lahr_clock_gate u_end_gate (
             .clk     (clk),
-            .enable  (ending[c]),
+            .enable  (ending[c] | ~rst_n),
             .scan_en (scan_en),
             .gclk    (end_clock)
         );
