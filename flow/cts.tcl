@@ -42,6 +42,41 @@ for {set added 0} {$added < $CTS_BALANCE_LIMIT} {incr added} {
 detailed_placement
 
 # ---------------------------------------------------------------------------
+# Early SRAM clocks
+# ---------------------------------------------------------------------------
+
+# An SRAM's read data leaves 6.4 to 6.8 ns after its clock at the slow
+# corner, while its address and write inputs have several nanoseconds in
+# hand. Each SRAM therefore takes its clock from the net above its leaf
+# buffer, one tree level early, and a leaf buffer left without loads goes.
+set srams {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+        lappend srams $inst
+    }
+}
+set moved 0
+foreach inst $srams {
+    set clock_pin [$inst findITerm A_CLK]
+    set leaf_net  [$clock_pin getNet]
+    set driver ""
+    foreach iterm [$leaf_net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            set driver [$iterm getInst]
+        }
+    }
+    if {$driver eq "" || [$driver findITerm A] eq "NULL"} continue
+    $clock_pin disconnect
+    $clock_pin connect [[$driver findITerm A] getNet]
+    incr moved
+    if {[llength [$leaf_net getITerms]] == 1} {
+        odb::dbInst_destroy $driver
+        odb::dbNet_destroy $leaf_net
+    }
+}
+puts "SRAM clocks taken one level early: $moved"
+
+# ---------------------------------------------------------------------------
 # Repair
 # ---------------------------------------------------------------------------
 

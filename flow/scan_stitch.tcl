@@ -140,13 +140,24 @@ proc has_reset {flop} {
     return [dict get $reset_nets $net]
 }
 
-# scan_out is low in reset, so each chain ends on a flop with a reset: its
-# own last one, or the nearest one of a chain of the same domain that has
-# two or more.
+# A flop behind a clock gate is left out as a chain end, since its gate can
+# be shut while the reset is asserted.
+proc ungated {flop} {
+    foreach iterm [[[$flop findITerm CLK] getNet] getITerms] {
+        if {[$iterm isOutputSignal] && [string match *lgcp* [[[$iterm getInst] getMaster] getName]]} {
+            return 0
+        }
+    }
+    return 1
+}
+
+# scan_out is low in reset, so each chain ends on an ungated flop with a
+# reset: its own last one, or the nearest one of a chain of the same domain
+# that has two or more.
 proc reset_flops {flops} {
     set found {}
     foreach flop [lrange $flops 0 end-1] {
-        if {[has_reset $flop]} {
+        if {[has_reset $flop] && [ungated $flop]} {
             lappend found $flop
         }
     }
