@@ -18,7 +18,7 @@ RTL_FILES     = $(shell python3 -c 'import json; print(" ".join(json.load(open("
 LAYOUT_TCL   := flow/config.mk flow/settings.tcl flow/load.tcl flow/report.tcl constraints/lahr_rad_func.sdc \
                 $(TOOL_LAYOUT_FILES)
 
-.PHONY: all synth units floorplan place cts grt route final gatesim-scan gatesim-xprop check-layout check-power equiv early check-floorplan flow-check picture \
+.PHONY: all synth units floorplan place cts grt route final views gatesim-scan gatesim-xprop check-layout check-power equiv early check-floorplan flow-check picture \
         design-bench ci signoff lock FORCE
 
 all: final
@@ -129,6 +129,22 @@ $(BUILD)/final/done: $(BUILD)/final/inputs.sha $(BUILD)/route/done
 	    --top $(DESIGN) --keepout $(KEEPOUT_BOX) --threads 4 > $(BUILD)/final/fill.log 2>&1 \
 	    || { tail -15 $(BUILD)/final/fill.log; exit 1; }
 	cp $< $@
+
+# ---------------------------------------------------------------------------
+# Hand-off views
+# ---------------------------------------------------------------------------
+
+# Netlist, SDC, LEF abstract, SPEF and a timing model per corner, each in a
+# session of its own, from the routed database, beside the final GDS
+views: $(BUILD)/final/done
+	BUILD_DIR=$(BUILD) timeout $(STAGE_TIME) $(call PLACE_AND_ROUTE,flow/views.tcl) > $(BUILD)/views.log 2>&1 \
+	    || { tail -20 $(BUILD)/views.log; exit 1; }
+	for corner in slow fast; do \
+	    VIEW_CORNER=$$corner BUILD_DIR=$(BUILD) timeout $(STAGE_TIME) $(call PLACE_AND_ROUTE,flow/views.tcl) \
+	        > $(BUILD)/views_$$corner.log 2>&1 || { tail -20 $(BUILD)/views_$$corner.log; exit 1; }; \
+	done
+	cp $(BUILD)/final/$(DESIGN).gds $(BUILD)/views/
+	ls -l $(BUILD)/views
 
 # ---------------------------------------------------------------------------
 # Checks of the layout

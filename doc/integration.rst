@@ -91,7 +91,9 @@ at the block's port registers.  The chip must meet its side of each budget.
 
 The supply nets are ``VDD`` and ``VSS``.  Each enters at five TopMetal1 taps,
 three on the north edge and two on the south edge west of the keep-out, and
-these are the block's only supply pins.  Inside the block the grid is a mesh
+these are the block's only supply pins.  Each tap is 30 um wide and 12 um
+deep, at the fractions of the die width that the specification's power grid
+section lists.  Inside the block the grid is a mesh
 of Metal5 straps running east to west and TopMetal1 straps running north to
 south.
 
@@ -119,8 +121,9 @@ The block has two modes.  In ``func`` the chip holds ``test_mode`` and
 synchronisers, opens the clock gates and holds the SRAMs disabled.  Every flop
 is on one of 16 scan chains (``scan_in[15:0]`` to ``scan_out[15:0]``), each
 within one clock domain.  The scan ports are timed at 12 ns of the 40 ns
-period.  The chain lengths are stated by the final netlist and are not yet
-known.  The SRAMs' built-in test inputs are tied inactive inside the block, so
+period.  Chain 7 holds the 105 flops of ``clk_reg``, and the other 15 chains
+hold 1,694 to 1,696 flops of ``clk_core`` each (run J).  Each ``scan_out``
+bit is low while its domain is in reset.  The SRAMs' built-in test inputs are tied inactive inside the block, so
 the chip's memory test cannot reach them.
 
 8 Hand-off views

@@ -16,12 +16,17 @@ foreach lef $ADDITIONAL_LEFS {
 }
 
 # Both corners are loaded so that repair sees setup at slow and hold at fast.
-define_corners slow fast
-foreach lib $SLOW_LIB_FILES {
-    read_liberty -corner slow $lib
+# A timing model is written with its own corner alone, because a model
+# written with several loaded takes the slow clock-to-output into the fast.
+set corners {slow fast}
+if {[info exists ::env(VIEW_CORNER)]} {
+    set corners $::env(VIEW_CORNER)
 }
-foreach lib $FAST_LIB_FILES {
-    read_liberty -corner fast $lib
+define_corners {*}$corners
+foreach corner $corners {
+    foreach lib [set [string toupper $corner]_LIB_FILES] {
+        read_liberty -corner $corner $lib
+    }
 }
 
 # ---------------------------------------------------------------------------

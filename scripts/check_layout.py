@@ -16,6 +16,7 @@ from check_floorplan import read_lef_sizes, read_settings
 
 FILLER = "sg13g2_fill_"
 DECAP = "sg13g2_decap_"
+GAP_DECAP_PREFIX = "DECAP_"
 FLOP = re.compile(r"sg13g2_s?df")
 SCAN_FLOP = re.compile(r"sg13g2_sdf")
 SPARE = re.compile(r"spare_([^_]+)_")
@@ -163,14 +164,17 @@ def check_utilization(layout, report):
     free = core_area - macro_area - keepout_area
     areas = defaultdict(float)
     counts = defaultdict(int)
+    # Decoupling cells that the flow lays into the gaps after placement, with
+    # the filler prefix, are fill and count as free room.
     for name, master, x, y, area in layout.cells:
-        areas[layout.kind(master)] += area
-        counts[layout.kind(master)] += 1
+        kind = "filler" if name.startswith(GAP_DECAP_PREFIX) else layout.kind(master)
+        areas[kind] += area
+        counts[kind] += 1
     used = areas["logic"] + areas["decap"]
     share = used / free
     print("       core %.4f mm2, SRAMs %.4f, keep-out %.4f, free %.4f mm2" % (
         core_area / 1e6, macro_area / 1e6, keepout_area / 1e6, free / 1e6))
-    print("       cells %.4f mm2 (%d logic %.4f, %d decap %.4f), %d fillers left out" % (
+    print("       cells %.4f mm2 (%d logic %.4f, %d decap %.4f), %d fillers and gap decap left out" % (
         used / 1e6, counts["logic"], areas["logic"] / 1e6, counts["decap"], areas["decap"] / 1e6, counts["filler"]))
     report.check("utilization of the free core", share <= MAX_UTILIZATION,
                  "%.1f%% (sized for %.0f%%, limit %.0f%%)" % (100 * share, 100 * TARGET_UTILIZATION, 100 * MAX_UTILIZATION))
