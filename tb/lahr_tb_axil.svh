@@ -289,10 +289,11 @@
         m_axis_stalled   = m_axis_tvalid && !m_axis_tready && core_low_edges == 0;
         m_axis_hold_data = m_axis_tdata;
         m_axis_hold_last = m_axis_tlast;
-        // Each chain ends on a flop with a reset, so scan_out is low while
-        // its domain is held in reset, in the RTL and the stitched netlist.
-        if (core_held && (scan_out & ~(16'h1 << SCAN_REG_CHAIN)) !== 16'h0000)
+        // Each chain ends on a flop with a reset, so scan_out is low from the
+        // third edge that the reset port is low, in the RTL and the stitched
+        // netlist. The flop may take new data as soon as the reset ends.
+        if (core_low_edges >= 3 && (scan_out & ~(16'h1 << SCAN_REG_CHAIN)) !== 16'h0000)
             fail("scan_out of a clk_core chain not low in reset");
-        if (reg_held && scan_out[SCAN_REG_CHAIN] !== 1'b0)
+        if (reg_low_edges >= 3 && scan_out[SCAN_REG_CHAIN] !== 1'b0)
             fail("scan_out of the clk_reg chain not low in reset");
     end
