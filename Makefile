@@ -18,7 +18,7 @@ RTL_FILES     = $(shell python3 -c 'import json; print(" ".join(json.load(open("
 LAYOUT_TCL   := flow/config.mk flow/settings.tcl flow/load.tcl flow/report.tcl constraints/lahr_rad_func.sdc \
                 $(TOOL_LAYOUT_FILES)
 
-.PHONY: all synth units floorplan place cts grt route final views gatesim-scan gatesim-xprop check-layout check-power equiv early check-floorplan flow-check picture \
+.PHONY: all synth units floorplan place cts grt route final views gatesim-scan gatesim-xprop check-layout check-clock check-power equiv early check-floorplan flow-check picture \
         design-bench ci signoff lock FORCE
 
 all: final
@@ -183,10 +183,13 @@ gatesim-scan: $(BUILD)/route/done
 gatesim-xprop: $(BUILD)/route/done
 	$(call GATE_SIM,xprop,$(BUILD)/route/$(DESIGN).v,$(BUILD)/gatesim/xprop)
 
-# Utilization, decap and spares on the routed layout, and the clock trees'
-# skew and insertion delay per domain
+# Utilization, decap and spares on the routed layout
 check-layout: $(BUILD)/route/done
 	python3 scripts/check_layout.py --def $(BUILD)/route/$(DESIGN).def
+
+# Skew and insertion delay of the clock trees per domain, and the SRAM
+# clocks' offset
+check-clock: $(BUILD)/route/done
 	LAYOUT_DEF=$(BUILD)/route/$(DESIGN).def $(OPENROAD) -no_init -exit -threads 2 scripts/check_clock.tcl
 
 # IR drop at 1.25 times the storm power and current density, from the last

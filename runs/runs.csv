@@ -13,3 +13,7 @@ layout_lanes6 C,synthesis,,,,,,2.521,150943
 layout_lanes6 C,placement,-1.113,-151.5,-0.574,,,2.962,171429
 layout_lanes6 C,clock tree,-0.023,-0.086,0.098,,,3.116,181894
 layout_lanes6 C,global route,-0.147,-2.139,0.078,644,not run,3.162,185959
+layout_lanes6 D,global route,-0.032,-0.044,0.074,144,not run,3.173,186525
+layout_lanes6_routed E,detailed route,-0.612,-6.879,0.061,327,0,3.206,188607
+layout_lanes6_routed H,detailed route,0.020,0.000,0.099,122,0,,190172
+layout_lanes6_routed J,detailed route,-0.027,-0.077,0.100,110,0,3.233,190049
