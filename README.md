@@ -13,33 +13,45 @@ underneath. Each burst leaves as an 8-beat record on a 64-bit AXI4-Stream port.
 It is one flat hard block, `lahr_rad`, in IHP SG13G2 at 129.6 MHz, with 20
 single-port SRAMs.
 
-![Layout after global routing, run C](doc/layout.png)
+![Routed layout, run J](doc/layout.png)
 
-The block is **not signed off**. The RTL, the bench and the flow to global
-routing are in place. Detailed routing, fill, GDS and a whole sign-off run have
-not been done.
+The block is **not signed off**. It is routed, filled and streamed to GDS,
+and a whole sign-off run has been made on it; the misses are listed below
+and in `signoff/pending`. The RTL is frozen at commit 4c08c0a.
 
 ## Targets and measured results
 
-All figures come from commit 0c9e7de (RTL of e9d0b9b, scripts of 675ed26).
-The layout figures are from run C (`runs/layout_lanes6_c.rst`), estimated on
-placement and global-route parasitics; the storm figure is from the sign-off
-command's bench check in the CI run of that commit.
+The layout figures come from run J (`runs/layout_lanes6_routed.rst`), made
+by `make` from the scripts of commit 6df816f and the RTL of commit 4c08c0a.
+The sign-off figures come from the sign-off command's whole run on that
+layout (59 minutes, `runs/signoff.csv`); it ends SIGNOFF FAIL with 23 checks passed and 6 failed.
 
-| Target | Limit | Measured | Run | State |
+| Target | Limit | Measured | Source | State |
 |---|---|---|---|---|
-| Storm record latency | 14,400 cycles | 12,979 cycles | bench `storm` | met |
-| Bench runs | all pass | 8 of 8 pass | sign-off bench | met |
-| Standard cells | about 105,000 | 150,943 (synthesis, 6 lanes) | run C | open |
-| Outline | under 7 mm2 | 8.42 mm2 die | runs A to C | open |
-| Setup, slow, `func` | 0 ns | -0.147 ns (TNS -2.1 ns) after global route | run C | open |
-| Hold, slow and fast | 0 ns | +0.078 ns | run C | met at global route |
-| Global-route overflow | 0 | 644 tracks | run C | open |
-| Static IR per rail | 1.6% at storm power | 8.65% (estimate, 10% activity) | run A | open |
-| Antennas, DRC, LVS, fill | clean | not run | | open |
-| Scan chains | 16, one domain each | 16 stitched (15 `clk_core`, 1 `clk_reg`) | run A | met at placement |
-| Equivalence, netlist to RTL | proved | no verdict in 1,500 s | CI | open |
-| Coverage, mutants | 90%, 26 of 30 | not run | | open |
+| Storm record latency | 14,400 cycles | 12,979 cycles | sign-off bench, run J | met |
+| Bench runs | all pass | 9 of 9 on the RTL; the synthesized netlist passes from zeros, ones and random starts | sign-off bench and gatesim | met on RTL |
+| Gate simulation of the routed netlist | all pass | failed on a bench check of `scan_out` one edge after reset, fixed in the bench since | sign-off gatesim, run J | open |
+| Coverage | 90% of lines and branches | 99.4% lines, 98.7% branches | sign-off coverage | met |
+| Mutants | 85% of 30, 70% of 20 in control | 24 of 30 (80%); control passes | sign-off mutants | open |
+| Routed netlist equal to synthesized | proved | proved | sign-off equiv; own proof | met |
+| Routed netlist equal to RTL | proved | 1,611 of 25,402 registers not shown | sign-off rtl | open |
+| Setup, `func` and `shift`, slow and fast | 0 ns | -0.071 ns (15 endpoints, TNS -0.40 ns), slow `func`, SRAM read paths | sign-off slack | open |
+| Hold, all modes and corners | 0 ns | +0.071 ns | sign-off slack | met |
+| Slew, capacitance, fanout, clocks, SDC, exceptions | clean | clean | sign-off | met |
+| Router DRC, antennas | 0 | 0 | sign-off routing, antenna | met |
+| DRC (main rules and density) | 0 | 0 | sign-off drc | met |
+| LVS | clean | clean | sign-off lvs | met |
+| Crossings, reset bypass | listed schemes | pass | sign-off crossings | met |
+| Static IR per rail | 1.6% at storm power | not measured (workload stopped); estimate 1.44% VDD, 1.30% VSS at 313 mW | sign-off ir | open |
+| Power | measured | not measured | sign-off power | open |
+| SRAM clocks early | about 0.4 ns | 0.12 to 0.29 ns, mean 0.18 ns | `make check-clock` | open |
+| Clock skew per domain | under 0.35 ns | 0.130 ns `clk_core`, 0.006 ns `clk_reg`, means 0.097 ns apart | `make check-clock` | met |
+| Utilization of the free core | 62% at outline freeze | 56.2% | `make check-layout` | met |
+| Decap | 4% of cell area, every 100 um square of logic | 63% with gap decap; 3 of 685 squares without | `make check-layout` | open |
+| Spares | about 1.5%, every flop within 200 um | 1.65%, farthest flop 180 um | `make check-layout` | met |
+| Scan shift, four-state run | pass | pass | `make gatesim-scan`, `gatesim-xprop` | met |
+| Standard cells | about 105,000 | 150,514 synthesized, 190,049 routed | sign-off size, run J | open |
+| Outline | under 7 mm2 | 8.81 mm2 die; 8.25 mm2 at 62% | run J | open |
 
 Every open item with its figure stands in `signoff/pending`.
 
@@ -50,36 +62,43 @@ Closed:
 * The specification (`doc/spec.rst`), the interface (`doc/interface.rst`), the
   unit interfaces (`doc/microarchitecture.rst`), the review table
   (`doc/design_review.rst`) and the integration notes (`doc/integration.rst`).
-* The RTL of every unit at full size, lint-clean, with `LANES` = 6.
-* The reference model, the generated cases and the self-checking bench; the
-  sign-off command passes lock, design and bench.
-* Constraints for `func` and `shift`, the floorplan by query, the power grid
-  with Metal5 capped near 20% per net, scan replacement and stitching by
-  location, placement, clock tree and global routing.
+* The RTL of every unit at full size with `LANES` = 6, frozen at commit
+  4c08c0a. It behaves the same from any start state once the reset has acted.
+* The reference model, the generated cases and the self-checking bench of 9
+  runs; coverage of 99.4% of lines and 98.7% of branches.
+* Constraints for `func` and `shift`; the floorplan, power grid with supply
+  bars, scan replacement and stitching, spares and decap, placement, clock
+  tree, global and detailed routing with repair on extracted wires, fillers,
+  the GDS with density fill, and the hand-off views (`make views`).
+* The project's own checks: the scan shift through every chain and the
+  four-state run after reset on the routed netlist (both pass), the
+  floorplan and scan targets, and utilization, decap, spares and clock
+  trees on the routed layout.
 
 Open:
 
-* Timing closure (-0.147 ns), routing overflow (644), the die area (8.42 mm2
-  against 7), and the cell count (150,943 against about 105,000).
-* Detailed routing, antenna repair, fill, GDS, the hand-off views and a whole
-  sign-off run in both modes.
-* Static IR on the storm workload; the estimate on run A's grid is far over the
-  limit, so the grid needs rework before the outline is frozen.
-* The reset synchronisers' test bypass is merged by synthesis into the logic
-  behind it, so the reset port reaches asynchronous resets outside the
-  synchroniser; the wrapper needs a kept multiplexer cell.
-* Equivalence of the routed netlist, coverage and mutants in CI, the scan shift
-  simulation, the four-state reset run, and the project's own IR, current
-  density, decap and spare coverage scripts.
-* The SRAM clocks are not yet taken 0.4 ns early, and decap and spare cells are
-  not yet inserted.
-* The bench checks the fields of a record against the transmitted burst only
-  where the burst is alone and clear of the noise; after a collision's first
-  cancellation it holds records to framing, counts and the general rules.  The
-  storm makes 40 records, not 32, because each fifth search finds a residue
-  peak.  The specification leaves open the estimator's 7-bit scaling rule and
-  the sign of the bin derotation, and measures cancellation depth at an offset
-  that the suppression rule hides.
+* Setup misses by 0.071 ns at the slow corner on the 512x64 SRAM read paths,
+  because the SRAM clocks arrive only 0.18 ns early where the plan asks about
+  0.4 ns. Taking them two tree levels up has not been tried on a full run.
+* The sign-off command's rtl check does not show 1,611 registers of the
+  scheduler and the regenerator to match the RTL (12 differ in some state),
+  and the project's own proof of the synthesized netlist against the RTL
+  ends without a verdict. The cause has not been found.
+* Mutants: 24 of 30 caught where 26 are needed. The survivors are listed in
+  `signoff/pending`.
+* The gate simulation, power and IR of the sign-off run stopped on a bench
+  check of `scan_out` that was one edge too wide; the bench is fixed and
+  these checks are to be run again. IR has only the static estimate.
+* Three 100 um squares of logic beside the record FIFO's SRAMs hold no decap.
+* The die is 8.81 mm2 against 7 mm2, and the design has 150,514 synthesized
+  cells against about 105,000.
+* Current density at 1.25 times the storm power has not been judged, since
+  it needs the sign-off IR files (`make check-power`).
+* The bench holds the fields of a record to the transmitted burst only where
+  the burst is alone and clear of the noise. The storm makes 40 records, not
+  32, because each fifth search finds a residue peak. The specification
+  leaves open the estimator's 7-bit scaling rule and the sign of the bin
+  derotation.
 * The extended training sequence in the specification was typed from ETSI EN
   300 392-2, clause 9, without a copy of the standard at hand to check it.
 
@@ -93,14 +112,19 @@ The test command is
 
     make ci
 
-which runs `.ci/run`: the sign-off command's lock, design and bench checks,
-the flow to global routing, the layout figures against `signoff/pending`, the
-equivalence check, early sign-off on the placed design and the floorplan and
-scan check. A miss that `signoff/pending` lists is reported open, and any other
-miss fails. `make signoff` runs the whole sign-off command.
+which runs `.ci/run`: the sign-off command's lock, design, bench and mutants
+checks, the flow through detailed routing, the layout figures against
+`signoff/pending`, the equivalence check, early sign-off on the placed design,
+the floorplan and scan check, the scan shift and four-state simulations of
+the routed netlist, and the utilization, decap, spare and clock tree check. A
+miss that `signoff/pending` lists is reported open, and any other miss fails.
+`make final` streams the GDS, `make views` writes the hand-off views, and
+`make signoff` runs the whole sign-off command; `make check-power` then holds
+its IR and current figures at 1.25 times the storm power.
 
 The project needs the installed `signoff` command (the sign-off), the IHP
-SG13G2 PDK in `$PDK_ROOT`, OpenROAD for pictures, and the synthesis, layout,
+SG13G2 PDK in `$PDK_ROOT`, OpenROAD for pictures and the clock tree check, KLayout's
+Python module in `$PYTHON_EXE` for the GDS, and the synthesis, layout,
 simulation and equivalence tools named in `tools/README.rst`, which also says
 which tool runs each step. Results go to `build/`, which may be a link to a
 cache folder; every stage is redone when the content of its inputs changes.
@@ -110,13 +134,13 @@ cache folder; every stage is redone when the content of its inputs changes.
 | Folder | Content |
 |---|---|
 | `rtl/` | SystemVerilog RTL, one module per file |
-| `tb/` | top-level testbench and a model of the clock-gate cell |
+| `tb/` | top-level testbench, gate-level testbenches in `tb/gate/`, cell models |
 | `model/` | reference model, case generator, pulse table generator |
 | `tests/cases/` | generated bench cases |
 | `constraints/` | SDC for `func` and `shift` |
-| `flow/` | floorplan, grid, placement, scan, clock tree and routing scripts |
-| `tools/` | tool-specific make include, synthesis script and notes |
-| `scripts/` | floorplan and scan target check |
+| `flow/` | floorplan, grid, placement, scan, spares, decap, clock tree, routing and views scripts |
+| `tools/` | tool-specific make include, synthesis script, hooks and notes |
+| `scripts/` | GDS stream and fill, floorplan, layout, clock, power and scan chain checks |
 | `signoff/` | sign-off configuration, locked limits, open items |
-| `runs/` | run table and run records |
+| `runs/` | run table, run records and the sign-off figures |
 | `doc/` | specification, interfaces, review, integration notes |
