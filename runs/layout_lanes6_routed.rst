@@ -126,7 +126,41 @@ statement of work plans about 105,000. Run J itself uses the run D outline
 5 Sign-off of run J
 ===================
 
-Pending.
+The whole sign-off run on run J (commit 7ac91ec's configuration) took 59
+minutes on six cores and ended SIGNOFF FAIL, with the verdicts below. Its
+figures are in ``signoff.csv`` of this folder, which the sign-off command
+writes with ``--record``.
+
+==============================================  ===========================
+Checks                                          Verdict
+==============================================  ===========================
+lock, design, bench, coverage, size             pass
+equiv, structure, crossings                     pass
+placement, macros, grid, routing, antenna       pass
+drc (main rules and density), lvs               pass
+corners, parasitics, clocks, electrical         pass
+sdc, constrained, exceptions, goals             pass
+slack                                           fail, -0.071 ns setup
+mutants                                         fail, 24 of 30
+rtl                                             fail, 1,611 registers
+gatesim                                         fail, routed netlist only
+power, ir                                       error, workload stopped
+==============================================  ===========================
+
+From the run's report::
+
+    FAIL  slack        41 of 42 items passed, 955 s
+            fail setup/func/slow_1p08V_125C: -0.070857 ns (at least 0), g_carrier[1].u_port.u_sram_branch1.u_macro/A_DOUT[0] to g_carrier[1].u_port.capture_data[64]$_DFF_P_/D; 15 of 52636 endpoints miss, by 0.402 ns in all
+    PASS  drc          3 of 3 items passed, 2967 s
+    PASS  routing      6 of 6 items passed, 3091 s
+    PASS  lvs          11 of 11 items passed, 2199 s
+
+The gate simulation of the synthesized netlist passed from zeros, all ones
+and three random starts. That of the routed netlist, and the storm workload
+for power and IR, stopped on the bench's check that ``scan_out`` is low in
+reset, which the bench applied one edge after the internal reset had ended.
+The bench now applies it while the reset port has been low for three edges
+(commit 1b09525).
 
 6 What failed or went unchecked
 ===============================
