@@ -24,13 +24,13 @@ and in `signoff/pending`. The RTL is frozen at commit 4c08c0a.
 The layout figures come from run J (`runs/layout_lanes6_routed.rst`), made
 by `make` from the scripts of commit 6df816f and the RTL of commit 4c08c0a.
 The sign-off figures come from the sign-off command's whole run on that
-layout (59 minutes, `runs/signoff.csv`); it ends SIGNOFF FAIL with 23 checks passed and 6 failed.
+layout (59 minutes, `runs/signoff.csv`); it ends SIGNOFF FAIL with 23 checks passed and 6 failed. Gate simulation, power and IR stopped there on a bench check of `scan_out` one edge too wide, and were run again after the bench fix (commit 1b09525), where all three pass.
 
 | Target | Limit | Measured | Source | State |
 |---|---|---|---|---|
 | Storm record latency | 14,400 cycles | 12,979 cycles | sign-off bench, run J | met |
 | Bench runs | all pass | 9 of 9 on the RTL; the synthesized netlist passes from zeros, ones and random starts | sign-off bench and gatesim | met on RTL |
-| Gate simulation of the routed netlist | all pass | failed on a bench check of `scan_out` one edge after reset, fixed in the bench since | sign-off gatesim, run J | open |
+| Gate simulation, synthesized and routed netlists | all pass from zeros, ones and random starts | 18 of 18 | sign-off gatesim, run J, rerun after commit 1b09525 | met |
 | Coverage | 90% of lines and branches | 99.4% lines, 98.7% branches | sign-off coverage | met |
 | Mutants | 85% of 30, 70% of 20 in control | 24 of 30 (80%); control passes | sign-off mutants | open |
 | Routed netlist equal to synthesized | proved | proved | sign-off equiv; own proof | met |
@@ -42,8 +42,9 @@ layout (59 minutes, `runs/signoff.csv`); it ends SIGNOFF FAIL with 23 checks pas
 | DRC (main rules and density) | 0 | 0 | sign-off drc | met |
 | LVS | clean | clean | sign-off lvs | met |
 | Crossings, reset bypass | listed schemes | pass | sign-off crossings | met |
-| Static IR per rail | 1.6% at storm power | not measured (workload stopped); estimate 1.44% VDD, 1.30% VSS at 313 mW | sign-off ir | open |
-| Power | measured | not measured | sign-off power | open |
+| Storm power | measured | 93.1 mW (typical corner) | sign-off power, rerun | met |
+| Static IR per rail | 1.6% at storm power | 0.28% VDD, 0.33% VSS | sign-off ir, rerun | met |
+| IR and current density at 1.25 times storm power | 2%, 70% of the DC limit | under 0.42% drop; worst 23% of the limit (Metal1 rails) | `make check-power` | met |
 | SRAM clocks early | about 0.4 ns | 0.12 to 0.29 ns, mean 0.18 ns | `make check-clock` | open |
 | Clock skew per domain | under 0.35 ns | 0.130 ns `clk_core`, 0.006 ns `clk_reg`, means 0.097 ns apart | `make check-clock` | met |
 | Utilization of the free core | 62% at outline freeze | 56.2% | `make check-layout` | met |
@@ -86,14 +87,9 @@ Open:
   ends without a verdict. The cause has not been found.
 * Mutants: 24 of 30 caught where 26 are needed. The survivors are listed in
   `signoff/pending`.
-* The gate simulation, power and IR of the sign-off run stopped on a bench
-  check of `scan_out` that was one edge too wide; the bench is fixed and
-  these checks are to be run again. IR has only the static estimate.
 * Three 100 um squares of logic beside the record FIFO's SRAMs hold no decap.
 * The die is 8.81 mm2 against 7 mm2, and the design has 150,514 synthesized
   cells against about 105,000.
-* Current density at 1.25 times the storm power has not been judged, since
-  it needs the sign-off IR files (`make check-power`).
 * The bench holds the fields of a record to the transmitted burst only where
   the burst is alone and clear of the noise. The storm makes 40 records, not
   32, because each fifth search finds a residue peak. The specification
