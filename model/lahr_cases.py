@@ -25,6 +25,9 @@ BASE_SEED      = 20260
 NOISE_SIGMA    = 45.0        # LSB per branch, complex
 STRONG         = 2400.0      # LSB, strongest burst of a collision
 SINGLE         = 800.0       # LSB, a burst alone, 25 dB over the noise
+WEAK_SINGLE    = 120.0       # LSB, a weak burst alone
+PAIR_STRONGER  = 2000.0      # LSB, bursts of a pair
+PAIR_WEAKER    = 1860.0
 CARRIERS       = 8
 RECORD_WORDS   = 48
 SUBSLOT_WORDS  = 8
@@ -96,13 +99,15 @@ class Carrier:
     """One carrier's content in a subslot.
 
     A carrier given a draw function is drawn again until the model predicts
-    its records with margin, which keeps such cases exact.
+    its records with margin, which keeps such cases exact, and until accept,
+    if given, holds for the outcome.
     """
 
-    def __init__(self, bursts=(), sigma=NOISE_SIGMA, draw=None):
+    def __init__(self, bursts=(), sigma=NOISE_SIGMA, draw=None, accept=None):
         self.bursts = list(bursts) if draw is None else draw()
         self.sigma = sigma
         self.draw = draw
+        self.accept = accept
 
     def samples(self, rng):
         branches = []
@@ -224,10 +229,55 @@ def case_amplitude(rng):
                      5: Carrier(single(rng, 1500.0, offset=20) + single(rng, 5000.0, offset=70))})]
 
 
+# A weak burst alone at 30 dB over the noise, read by the correlator at
+# SHIFT 1 and so at full resolution, must be cancelled by the
+# specification's depth like a strong one.  Then pairs of bursts RADIUS + 1
+# and RADIUS + 2 offsets apart, the stronger one later or first, must both
+# be listed by the first search.  A pair is drawn again until the model
+# lists both with a candidate count that no tolerance moves, heads the list
+# with the stronger one and times it as closely as a burst alone.  The
+# threshold of 2 keeps them clear of the search mean that their own metrics
+# raise.  The clean burst beside them gives a record that is checked field
+# by field while the bench holds the record stream back.
+def peak_pair(rng, first, gap, stronger_first):
+    gains = (1.0, 0.8)
+    stronger_offset = first if stronger_first else first + gap
+    weaker_offset = first + gap if stronger_first else first
+    return [draw_burst(rng, 4 * stronger_offset, PAIR_STRONGER, int(rng.choice([0, 1, 7])),
+                       branch_gain=gains),
+            draw_burst(rng, 4 * weaker_offset, PAIR_WEAKER, int(rng.choice([0, 1, 7])),
+                       branch_gain=gains)]
+
+
+def pair_carrier(rng, first, gap, stronger_first=False):
+    carrier = Carrier(draw=lambda: peak_pair(rng, first, gap, stronger_first))
+
+    def both_listed(outcome):
+        offsets = [entry[0] for entry in outcome.searches[0].listed]
+        head = outcome.records[0]
+        tau = carrier.bursts[0].tau
+        return (first in offsets and first + gap in offsets and head.count_low == head.count_high
+                and head.burst == 0 and head.estimate.tau_low >= tau - TAU_TOLERANCE
+                and head.estimate.tau_high <= tau + TAU_TOLERANCE)
+
+    carrier.accept = both_listed
+    return carrier
+
+
+def case_boundary(rng):
+    radius = DEFAULT_CONFIG["radius"]
+    weak = Carrier(single(rng, amplitude=WEAK_SINGLE, fraction=0), sigma=WEAK_SINGLE * 10 ** (-30 / 20))
+    return [Subslot({7: weak}, config={"shift": 1, "threshold": 1, "radius": 0, "max_cancel": 1}),
+            Subslot({0: pair_carrier(rng, 27, radius + 1),
+                     1: pair_carrier(rng, 51, radius + 2),
+                     2: pair_carrier(rng, 40, radius + 1, stronger_first=True),
+                     3: exact(rng)}, config={"threshold": 0x20, "max_cancel": 0})]
+
+
 CASES = [("storm", case_storm), ("core_reset", case_core_reset), ("reg_reset", case_reg_reset),
          ("reset_min", case_reset_min), ("cancel", case_cancel), ("tready_low", case_tready_low),
          ("ingest", case_ingest), ("config", case_config),
-         ("amplitude", case_amplitude)]
+         ("amplitude", case_amplitude), ("boundary", case_boundary)]
 
 # ---------------------------------------------------------------------------
 # Model run
@@ -247,7 +297,9 @@ def run_case(subslots, rng):
                 floor = copy.deepcopy(floors[c])
                 samples = carrier.samples(rng)
                 outcome = process_subslot(samples, carrier.bursts, subslot.config, floor)
-                if carrier.draw is None or not outcome.problem:
+                if carrier.draw is None:
+                    break
+                if not outcome.problem and (carrier.accept is None or carrier.accept(outcome)):
                     break
                 carrier.bursts = carrier.draw()
             else:
