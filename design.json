@@ -74,7 +74,9 @@
       "tests/cases/config.samples.hex",
       "tests/cases/config.expect.hex",
       "tests/cases/amplitude.samples.hex",
-      "tests/cases/amplitude.expect.hex"
+      "tests/cases/amplitude.expect.hex",
+      "tests/cases/boundary.samples.hex",
+      "tests/cases/boundary.expect.hex"
     ],
     "seconds": 40,
     "timescale": "1ns/1ps",
@@ -87,7 +89,8 @@
       "+test=tready_low",
       "+test=ingest",
       "+test=config",
-      "+test=amplitude"
+      "+test=amplitude",
+      "+test=boundary"
     ]
   },
   "spec": "doc/spec.rst",

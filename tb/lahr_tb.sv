@@ -190,6 +190,7 @@ module lahr_tb;
             "ingest":     run_ingest();
             "config":     run_config();
             "amplitude":  run_amplitude();
+            "boundary":   run_boundary();
             default:      fail($sformatf("unknown run %s", test_name));
         endcase
         finish_run();

@@ -69,6 +69,24 @@
             fail("irq stays high after IRQ_STATUS is cleared");
     endtask
 
+    // Cancellation depth of a burst alone: the rescan's head, wherever it
+    // lies, is at least 15 dB under the burst's first metric.
+    task automatic check_depth(input int subslot, input int carrier);
+        real ratio;
+        if (received[subslot][carrier] != 2) begin
+            fail($sformatf("depth subslot %0d carrier %0d: %0d records, expected 2", subslot, carrier,
+                           received[subslot][carrier]));
+            return;
+        end
+        ratio = real'(record_metric[subslot][carrier][0])
+                / real'(record_metric[subslot][carrier][1] > 0 ? record_metric[subslot][carrier][1] : 1);
+        $display("[%0d] carrier %0d: cancellation depth %0.1f dB (metric %0d, rescan head %0d)", cycle,
+                 carrier, 10.0 * $log10(ratio), record_metric[subslot][carrier][0],
+                 record_metric[subslot][carrier][1]);
+        if (ratio < 31.62)
+            fail($sformatf("carrier %0d: cancellation depth below 15 dB", carrier));
+    endtask
+
     function automatic longint latency(input int subslot);
         return last_record_cycle[subslot] - last_beat_cycle[subslot];
     endfunction
@@ -226,17 +244,7 @@
         check_counts(0, 3);
         check_counters();
 
-        // Cancellation depth of a burst alone: the rescan's head, wherever
-        // it lies, is at least 15 dB under the burst's first metric.
-        if (received[2][0] != 2) begin
-            fail($sformatf("depth subslot: %0d records, expected 2", received[2][0]));
-        end else begin
-            real ratio = real'(record_metric[2][0][0]) / real'(record_metric[2][0][1] > 0 ? record_metric[2][0][1] : 1);
-            $display("[%0d] cancellation depth %0.1f dB (metric %0d, rescan head %0d)", cycle,
-                     10.0 * $log10(ratio), record_metric[2][0][0], record_metric[2][0][1]);
-            if (ratio < 31.62)
-                fail("cancellation depth below 15 dB");
-        end
+        check_depth(2, 0);
 
         // With the threshold at 1/16 of the floor every search lists a
         // candidate, so five bursts give four cancellations and a fifth record.
@@ -244,6 +252,51 @@
             fail($sformatf("five bursts: %0d records, expected 5", received[3][1]));
         if (received[1][4] < 1)
             fail("the weak burst beside the storm carrier was not found");
+    endtask
+
+    // =======================================================================
+    // boundary: a weak burst's depth, peaks just beyond RADIUS, back-pressure
+    // =======================================================================
+
+    bit record_stalls = 1'b0;
+
+    // The receiver takes a beat in about half of the cycles.
+    task automatic start_record_stalls();
+        record_stalls = 1'b1;
+        fork
+            while (record_stalls) begin
+                m_axis_tready = ($urandom_range(1) != 0);
+                core_tick();
+            end
+        join_none
+    endtask
+
+    task automatic stop_record_stalls();
+        record_stalls = 1'b0;
+        core_tick();
+        m_axis_tready = 1'b1;
+    endtask
+
+    task automatic run_boundary();
+        start_run("boundary");
+
+        // both records of the weak burst wait for the receiver
+        m_axis_tready = 1'b0;
+        write_config(subslot_config(0));
+        feed_subslot(0);
+        wait_idle(8'hFF, 0);
+        start_record_stalls();
+        wait_idle();
+
+        write_config(subslot_config(1));
+        feed_subslot(1);
+        wait_idle();
+        stop_record_stalls();
+        check_counts(0, 1);
+        check_counters();
+        check_depth(0, 7);
+        if (records_exact < 5)
+            fail($sformatf("%0d records held to the model's fields, expected 5", records_exact));
     endtask
 
     // =======================================================================
