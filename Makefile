@@ -36,7 +36,7 @@ INPUTS_floorplan = cat $(BUILD)/synth/inputs.sha; sha256sum $(LAYOUT_TCL) flow/f
                    flow/pdn.tcl flow/pins.tcl; $(TOOL_VERSIONS)
 INPUTS_place     = cat $(BUILD)/floorplan/inputs.sha; sha256sum $(LAYOUT_TCL) flow/place.tcl flow/scan_stitch.tcl flow/spares.tcl flow/decap.tcl
 INPUTS_cts       = cat $(BUILD)/place/inputs.sha; sha256sum $(LAYOUT_TCL) flow/cts.tcl
-INPUTS_grt       = cat $(BUILD)/cts/inputs.sha; sha256sum $(LAYOUT_TCL) flow/route.tcl
+INPUTS_grt       = cat $(BUILD)/cts/inputs.sha; sha256sum $(LAYOUT_TCL) flow/route.tcl flow/decap.tcl
 INPUTS_route     = cat $(BUILD)/grt/inputs.sha; sha256sum $(LAYOUT_TCL) flow/droute.tcl
 
 $(BUILD)/%/inputs.sha: FORCE

@@ -47,34 +47,82 @@ detailed_placement
 
 # An SRAM's read data leaves 6.4 to 6.8 ns after its clock at the slow
 # corner, while its address and write inputs have several nanoseconds in
-# hand. Each SRAM therefore takes its clock from the net above its leaf
-# buffer, one tree level early, and a leaf buffer left without loads goes.
+# hand. Each SRAM therefore takes its clock from a net higher up its branch
+# of the tree, one level at a time, until it leads the registers that
+# capture its read data by SRAM_CLOCK_LEAD's minimum. A move that would
+# overshoot the maximum by more than it gains on the minimum is not made,
+# and a buffer left without loads goes. Leads are nominal, late arrivals
+# at the slow corner taken back by the late derate.
+set SRAM_CLOCK_LEAD   {0.3 0.4 0.5}
+set SRAM_CLOCK_LEVELS 4
+lassign $SRAM_CLOCK_LEAD lead_min lead_aim lead_max
+set late_derate 1.05
+
 set srams {}
 foreach inst [$block getInsts] {
     if {[[$inst getMaster] isBlock]} {
         lappend srams $inst
     }
 }
-set moved 0
-foreach inst $srams {
-    set clock_pin [$inst findITerm A_CLK]
-    set leaf_net  [$clock_pin getNet]
-    set driver ""
-    foreach iterm [$leaf_net getITerms] {
-        if {[$iterm isOutputSignal]} {
-            set driver [$iterm getInst]
+
+proc late_arrival {pin} {
+    return [get_property $pin arrival_max_rise]
+}
+
+proc capture_mean {inst} {
+    set sum 0.0
+    set count 0
+    foreach cell [get_cells -of_objects [get_fanout -from [get_pins [$inst getName]/A_DOUT*] -endpoints_only -flat]] {
+        foreach clock_pin [get_pins -of_objects $cell -filter "name == CLK"] {
+            set sum [expr {$sum + [late_arrival $clock_pin]}]
+            incr count
         }
     }
-    if {$driver eq "" || [$driver findITerm A] eq "NULL"} continue
-    $clock_pin disconnect
-    $clock_pin connect [[$driver findITerm A] getNet]
-    incr moved
-    if {[llength [$leaf_net getITerms]] == 1} {
-        odb::dbInst_destroy $driver
-        odb::dbNet_destroy $leaf_net
-    }
+    return [expr {$sum / $count}]
 }
-puts "SRAM clocks taken one level early: $moved"
+
+# The buffer that drives a clock net, or "" at a port or a clock gate
+proc clock_driver {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            set driver [$iterm getInst]
+            if {[$driver findITerm A] ne "NULL"} {
+                return $driver
+            }
+        }
+    }
+    return ""
+}
+
+for {set level 1} {$level <= $SRAM_CLOCK_LEVELS} {incr level} {
+    estimate_parasitics -placement
+    set moved 0
+    foreach inst $srams {
+        set capture [capture_mean $inst]
+        set lead [expr {($capture - [late_arrival [get_pins [$inst getName]/A_CLK]]) / $late_derate}]
+        if {$lead >= $lead_min} continue
+        set clock_pin [$inst findITerm A_CLK]
+        set leaf_net  [$clock_pin getNet]
+        set driver    [clock_driver $leaf_net]
+        if {$driver eq ""} continue
+        set higher [expr {($capture - [late_arrival [get_pins [$driver getName]/A]]) / $late_derate}]
+        if {$higher > $lead_max && $higher - $lead_aim > $lead_aim - $lead} continue
+        $clock_pin disconnect
+        $clock_pin connect [[$driver findITerm A] getNet]
+        incr moved
+        if {[llength [$leaf_net getITerms]] == 1} {
+            odb::dbInst_destroy $driver
+            odb::dbNet_destroy $leaf_net
+        }
+    }
+    puts "SRAM clocks moved up at level $level: $moved"
+}
+
+estimate_parasitics -placement
+foreach inst $srams {
+    set lead [expr {([capture_mean $inst] - [late_arrival [get_pins [$inst getName]/A_CLK]]) / $late_derate}]
+    puts [format "SRAM clock %-48s leads its capture registers by %.3f ns" [$inst getName] $lead]
+}
 
 # ---------------------------------------------------------------------------
 # Repair

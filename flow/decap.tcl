@@ -4,7 +4,12 @@
 
 # Each square of DECAP_SQUARE that holds logic gets decoupling cells worth
 # DECAP_SHARE of its cell area, at least one, spread over a small grid in
-# the square. Legalisation then moves them into the nearest gaps.
+# the square. Legalisation then moves them into the nearest gaps. With
+# decap_top_up set, as after the repairs at global route, only squares that
+# have come to hold logic without any decap get one cell, beside their logic.
+if {![info exists decap_top_up]} {
+    set decap_top_up 0
+}
 set decap_master [[ord::get_db] findMaster $DECAP_CELL]
 set decap_area   [expr {double([$decap_master getWidth]) * [$decap_master getHeight]}]
 set square       [expr {round($DECAP_SQUARE * $dbu)}]
@@ -13,15 +18,20 @@ set origin_y     [[$block getCoreArea] yMin]
 
 set logic_area {}
 set anchor     {}
+set decapped   {}
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
+    set box    [$inst getBBox]
+    set key    [list [expr {(([$box xMin] + [$box xMax]) / 2 - $origin_x) / $square}] \
+                     [expr {(([$box yMin] + [$box yMax]) / 2 - $origin_y) / $square}]]
+    if {[string match sg13g2_decap_* [$master getName]]} {
+        dict set decapped $key 1
+        continue
+    }
     if {[$master isBlock] || [$master isFiller]} continue
-    set box [$inst getBBox]
-    set key [list [expr {(([$box xMin] + [$box xMax]) / 2 - $origin_x) / $square}] \
-                  [expr {(([$box yMin] + [$box yMax]) / 2 - $origin_y) / $square}]]
     dict incr logic_area $key [expr {[$master getWidth] * [$master getHeight]}]
     if {![dict exists $anchor $key]} {
-        dict set anchor $key [list [$box xMin] [$box yMin]]
+        dict set anchor $key [list [$box xMin] [$box yMin] [$inst getOrient]]
     }
 }
 
@@ -29,6 +39,19 @@ set decaps 0
 dict for {key area} $logic_area {
     lassign $key column row
     set count   [expr {max(1, int(ceil($area * $DECAP_SHARE / $decap_area)))}]
+    # A top-up cell takes the site of a logic cell and stays there, while
+    # legalisation moves that cell aside: in a full sliver of rows between
+    # SRAMs the nearest free site lies outside the square.
+    if {$decap_top_up} {
+        if {[dict exists $decapped $key]} continue
+        lassign [dict get $anchor $key] x y orient
+        set inst [odb::dbInst_create $block $decap_master decap_top_${column}_${row}]
+        $inst setOrient $orient
+        $inst setLocation $x $y
+        $inst setPlacementStatus FIRM
+        incr decaps
+        continue
+    }
     set columns [expr {int(ceil(sqrt($count)))}]
     set placed  0
     for {set slot 0} {$slot < $columns * $columns && $placed < $count} {incr slot} {
@@ -44,7 +67,7 @@ dict for {key area} $logic_area {
     # Squares that lie mostly under SRAMs take the rest beside their logic.
     while {$placed < $count} {
         set inst [odb::dbInst_create $block $decap_master decap_${column}_${row}_$placed]
-        $inst setLocation {*}[dict get $anchor $key]
+        $inst setLocation {*}[lrange [dict get $anchor $key] 0 1]
         $inst setPlacementStatus PLACED
         incr placed
     }

@@ -21,6 +21,10 @@ estimate_parasitics -global_routing
 repair_design
 repair_timing -setup -setup_margin $SETUP_SLACK_MARGIN
 repair_timing -hold -hold_margin $HOLD_SLACK_MARGIN
+
+# Repair buffers can reach squares that held no logic at placement.
+set decap_top_up 1
+source flow/decap.tcl
 detailed_placement
 check_placement
 

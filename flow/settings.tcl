@@ -130,9 +130,10 @@ set CTS_BALANCE_BUFFER  sg13g2_buf_4
 set CTS_BALANCE_TOLERANCE 0.05
 set CTS_BALANCE_LIMIT   40
 set HOLD_SLACK_MARGIN   0.1
-# Sign-off extracts at maximum RC, which read about 0.3 ns worse than the
-# flow's nominal extraction on the worst paths of run E.
-set SETUP_SLACK_MARGIN  0.15
+# Sign-off reads the worst paths about 0.2 to 0.3 ns worse than the flow's
+# own extraction (run E, and run K: +0.170 ns in the flow, -0.017 ns at
+# sign-off on a capture-to-result path of carrier 7).
+set SETUP_SLACK_MARGIN  0.3
 
 # ---------------------------------------------------------------------------
 # Routing
