@@ -47,7 +47,9 @@ TAKE_OFF
 
 # Synthesis keeps registers by name, and its inner stages guide the search.
 # The synchronisers' stages, which no reset sets, may start at any value
-# after the reset.
+# after the reset. An x of the reference may match any value, because the
+# RTL reads past the end of the peak selector's six-entry stage arrays and
+# synthesis fills those reads freely.
 cp -r "$(readlink -f "$stages")" "$work/rtl/in/stages"
 take_off_scan_out "$synth_netlist" "$work/rtl/in/net.v"
 lib_args=()
@@ -63,7 +65,7 @@ verilog_design1_top: 'lahr_rad'
 verilog_design2_top: 'lahr_rad'
 liberty_files: $lib_list
 mode: replace
-golden_x: free
+golden_x: dont_care
 coarse_cells: true
 clock: ['clk_core', 'clk_reg']
 control_rule: off
