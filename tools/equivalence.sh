@@ -46,6 +46,7 @@ TAKE_OFF
 # ---------------------------------------------------------------------------
 
 # Synthesis keeps registers by name, and its inner stages guide the search.
+# The reference names the bits of unpacked arrays as synthesis does.
 # The synchronisers' stages, which no reset sets, may start at any value
 # after the reset. An x of the reference may match any value, because the
 # RTL reads past the end of the peak selector's six-entry stage arrays and
@@ -54,7 +55,7 @@ cp -r "$(readlink -f "$stages")" "$work/rtl/in/stages"
 take_off_scan_out "$synth_netlist" "$work/rtl/in/net.v"
 lib_args=()
 for lib in "${libs[@]}"; do lib_args+=(--lib "$lib"); done
-gatesyn ref --top lahr_rad -I rtl ${lanes:+-G LANES=$lanes} "${lib_args[@]}" \
+gatesyn ref --top lahr_rad -I rtl --names slang ${lanes:+-G LANES=$lanes} "${lib_args[@]}" \
     --remove-port scan_out --findings "$work/rtl/in/findings.txt" -o "$work/rtl/in/ref.v" $(cat "$file_list")
 
 cat > "$work/rtl/job.yaml" <<JOB

@@ -53,7 +53,10 @@ close $channel
 if {$lanes ne ""} {
     read_rtl -parameter LANES=$lanes
 }
-read_rtl -top lahr_rad -include rtl {*}$files
+# Bits of unpacked arrays are named by their place in the whole array, as the
+# sign-off reader names them (half[7] for element half[0]), because its
+# register comparison pairs registers by name.
+read_rtl -top lahr_rad -include rtl -arrays bits {*}$files
 
 # Registers keep their names and polarity for the equivalence check, and
 # equal or constant ones stay for the sign-off register comparison.
