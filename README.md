@@ -34,7 +34,8 @@ layout (59 minutes, `runs/signoff.csv`); it ends SIGNOFF FAIL with 23 checks pas
 | Coverage | 90% of lines and branches | 99.4% lines, 98.7% branches | sign-off coverage | met |
 | Mutants | 85% of 30, 70% of 20 in control | 24 of 30 (80%); control passes | sign-off mutants | open |
 | Routed netlist equal to synthesized | proved | proved | sign-off equiv; own proof | met |
-| Routed netlist equal to RTL | proved | 1,611 of 25,402 registers not shown | sign-off rtl | open |
+| Synthesized netlist equal to RTL | proved | proved, run J's netlist and the current one | own proof (`make equiv`) | met |
+| Routed netlist equal to RTL | proved | run J: 1,611 of 25,402 registers not shown (register names); current synthesis: passes on a routed layout | sign-off rtl | open |
 | Setup, `func` and `shift`, slow and fast | 0 ns | -0.071 ns (15 endpoints, TNS -0.40 ns), slow `func`, SRAM read paths | sign-off slack | open |
 | Hold, all modes and corners | 0 ns | +0.071 ns | sign-off slack | met |
 | Slew, capacitance, fanout, clocks, SDC, exceptions | clean | clean | sign-off | met |
@@ -81,10 +82,12 @@ Open:
 * Setup misses by 0.071 ns at the slow corner on the 512x64 SRAM read paths,
   because the SRAM clocks arrive only 0.18 ns early where the plan asks about
   0.4 ns. Taking them two tree levels up has not been tried on a full run.
-* The sign-off command's rtl check does not show 1,611 registers of the
-  scheduler and the regenerator to match the RTL (12 differ in some state),
-  and the project's own proof of the synthesized netlist against the RTL
-  ends without a verdict. The cause has not been found.
+* The sign-off command's rtl check failed on run J because it pairs
+  registers by name, and run J's synthesis named the bits of unpacked arrays
+  by element where the check's reader names them by place in the whole
+  array. Synthesis now names them as the reader does, and the check passes
+  on a routed layout of the new netlist (`runs/equivalence_rtl.rst`). A
+  whole sign-off run on such a layout has not been made yet.
 * Mutants: 24 of 30 caught where 26 are needed. The survivors are listed in
   `signoff/pending`.
 * Three 100 um squares of logic beside the record FIFO's SRAMs hold no decap.
