@@ -17,8 +17,11 @@ global_route -allow_congestion -verbose
 # Repair on routed wires
 # ---------------------------------------------------------------------------
 
+# Sign-off's maximum RC takes the nominal extraction's capacitance times
+# 1.12, which put one SRAM read pin of run M at 66 fF against its 64 fF
+# limit, so capacitance limits keep 15% in hand.
 estimate_parasitics -global_routing
-repair_design
+repair_design -cap_margin 15
 repair_timing -setup -setup_margin $SETUP_SLACK_MARGIN
 repair_timing -hold -hold_margin $HOLD_SLACK_MARGIN
 
