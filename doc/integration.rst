@@ -122,7 +122,7 @@ synchronisers, opens the clock gates and holds the SRAMs disabled.  Every flop
 is on one of 16 scan chains (``scan_in[15:0]`` to ``scan_out[15:0]``), each
 within one clock domain.  The scan ports are timed at 12 ns of the 40 ns
 period.  Chain 7 holds the 105 flops of ``clk_reg``, and the other 15 chains
-hold 1,694 to 1,696 flops of ``clk_core`` each (run J).  Each ``scan_out``
+hold 1,693 to 1,696 flops of ``clk_core`` each (run N).  Each ``scan_out``
 bit is low while its domain is in reset.  The SRAMs' built-in test inputs are tied inactive inside the block, so
 the chip's memory test cannot reach them.
 

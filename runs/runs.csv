@@ -17,3 +17,7 @@ layout_lanes6 D,global route,-0.032,-0.044,0.074,144,not run,3.173,186525
 layout_lanes6_routed E,detailed route,-0.612,-6.879,0.061,327,0,3.206,188607
 layout_lanes6_routed H,detailed route,0.020,0.000,0.099,122,0,,190172
 layout_lanes6_routed J,detailed route,-0.027,-0.077,0.100,110,0,3.233,190049
+layout_lanes6_closing K,detailed route,0.170,0.000,0.100,98,0,3.212,190048
+layout_lanes6_closing L,detailed route,0.247,0.000,0.099,105,0,3.251,190689
+layout_lanes6_closing M,detailed route,0.240,0.000,0.098,116,0,3.251,190695
+layout_lanes6_closing N,detailed route,0.339,0.000,0.100,221,0,3.220,190094

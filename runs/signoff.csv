@@ -5,9 +5,10 @@ lahr_rad,core_area_um2,8.68763e+06
 lahr_rad,die_area_um2,8.81446e+06
 lahr_rad,excepted_endpoints,0
 lahr_rad,exceptions,4
-lahr_rad,hold_slack_ns,0.071337
+lahr_rad,hold_slack_ns,0.065029
 lahr_rad,period_ns,7.716
-lahr_rad,setup_slack_ns,-0.070857
-lahr_rad,synth_cells,150494
+lahr_rad,power_mw,92.679
+lahr_rad,setup_slack_ns,0.1275
+lahr_rad,synth_cells,149886
 lahr_rad,timed_endpoints,111168
 lahr_rad,wire_length_um,1.17185e+07

@@ -13,47 +13,56 @@ underneath. Each burst leaves as an 8-beat record on a 64-bit AXI4-Stream port.
 It is one flat hard block, `lahr_rad`, in IHP SG13G2 at 129.6 MHz, with 20
 single-port SRAMs.
 
-![Routed layout, run J](doc/layout.png)
+![Routed layout, run N](doc/layout.png)
 
 The block is **not signed off**. It is routed, filled and streamed to GDS,
-and a whole sign-off run has been made on it; the misses are listed below
-and in `signoff/pending`. The RTL is frozen at commit 4c08c0a.
+and every check of the sign-off command has passed on run N's layout, but
+not in one whole run: the whole run was stopped twice by the machine's
+out-of-memory killer, and the checks it had not finished were run in two
+further parts. The project's own open items are listed below and in
+`signoff/pending`. The RTL is frozen at commit 4c08c0a.
 
 ## Targets and measured results
 
-The layout figures come from run J (`runs/layout_lanes6_routed.rst`), made
-by `make` from the scripts of commit 6df816f and the RTL of commit 4c08c0a.
-The sign-off figures come from the sign-off command's whole run on that
-layout (59 minutes, `runs/signoff.csv`); it ends SIGNOFF FAIL with 23 checks passed and 6 failed. Gate simulation, power and IR stopped there on a bench check of `scan_out` one edge too wide, and were run again after the bench fix (commit 1b09525), where all three pass.
+The layout figures come from run N (`runs/layout_lanes6_closing.rst`), made
+by `make` from the scripts of commit c39922b and the RTL of commit 4c08c0a.
+The sign-off figures come from the sign-off command's runs on that layout:
+a whole run that the out-of-memory killer stopped after 23 checks, all of
+which had passed, then `--only drc,lvs,routing` and `--only
+rtl,ir,power,slack,electrical,size,bench,coverage,goals`, each ending
+SIGNOFF PARTIAL with every check passed. The last part wrote
+`runs/signoff.csv` (`--record`); its cell area, areas, endpoint counts and
+wire length were not written by run N's parts and remain run J's.
 
 | Target | Limit | Measured | Source | State |
 |---|---|---|---|---|
-| Storm record latency | 14,400 cycles | 12,979 cycles | sign-off bench, run J | met |
-| Bench runs | all pass | 9 of 9 on the RTL; the synthesized netlist passes from zeros, ones and random starts | sign-off bench and gatesim | met on RTL |
-| Gate simulation, synthesized and routed netlists | all pass from zeros, ones and random starts | 18 of 18 | sign-off gatesim, run J, rerun after commit 1b09525 | met |
-| Coverage | 90% of lines and branches | 99.4% lines, 98.7% branches | sign-off coverage | met |
-| Mutants | 85% of 30, 70% of 20 in control | 24 of 30 (80%); control passes | sign-off mutants | open |
+| Storm record latency | 14,400 cycles | 12,979 cycles | sign-off bench, run N | met |
+| Bench runs | all pass | 10 of 10 on the RTL | sign-off bench | met |
+| Gate simulation, synthesized and routed netlists | all pass from zeros, ones and random starts | 20 of 20 | sign-off gatesim, run N | met |
+| Coverage | 90% of lines and branches | 99.4% lines, 98.8% branches | sign-off coverage | met |
+| Mutants | 85% of 30, 70% of 20 in control | 27 of 30 (90%), control 14 of 20 (70%) | sign-off mutants | met |
 | Routed netlist equal to synthesized | proved | proved | sign-off equiv; own proof | met |
-| Synthesized netlist equal to RTL | proved | proved, run J's netlist and the current one | own proof (`make equiv`) | met |
-| Routed netlist equal to RTL | proved | run J: 1,611 of 25,402 registers not shown (register names); current synthesis: passes on a routed layout | sign-off rtl | open |
-| Setup, `func` and `shift`, slow and fast | 0 ns | -0.071 ns (15 endpoints, TNS -0.40 ns), slow `func`, SRAM read paths | sign-off slack | open |
-| Hold, all modes and corners | 0 ns | +0.071 ns | sign-off slack | met |
-| Slew, capacitance, fanout, clocks, SDC, exceptions | clean | clean | sign-off | met |
-| Router DRC, antennas | 0 | 0 | sign-off routing, antenna | met |
+| Synthesized netlist equal to RTL | proved | proved | own proof (`make equiv`) | met |
+| Routed netlist equal to RTL | proved | 23,925 of 25,527 registers proved, the rest with 0 differences in 64 random runs | sign-off rtl | met |
+| Setup, `func` and `shift`, slow and fast | 0 ns | +0.128 ns (slow, `func`); `shift` +19.6 ns | sign-off slack | met |
+| Hold, all modes and corners | 0 ns | +0.065 ns (fast, `func`) | sign-off slack | met |
+| Slew, capacitance, fanout, clocks, SDC, exceptions | clean | clean | sign-off electrical, clocks, sdc, exceptions | met |
+| Router DRC, antennas | 0 | 0, 0 | sign-off routing, antenna | met |
 | DRC (main rules and density) | 0 | 0 | sign-off drc | met |
-| LVS | clean | clean | sign-off lvs | met |
+| LVS | clean | clean (SRAMs as black boxes) | sign-off lvs | met |
 | Crossings, reset bypass | listed schemes | pass | sign-off crossings | met |
-| Storm power | measured | 93.1 mW (typical corner) | sign-off power, rerun | met |
-| Static IR per rail | 1.6% at storm power | 0.28% VDD, 0.33% VSS | sign-off ir, rerun | met |
-| IR and current density at 1.25 times storm power | 2%, 70% of the DC limit | under 0.42% drop; worst 23% of the limit (Metal1 rails) | `make check-power` | met |
-| SRAM clocks early | about 0.4 ns | 0.12 to 0.29 ns, mean 0.18 ns | `make check-clock` | open |
-| Clock skew per domain | under 0.35 ns | 0.130 ns `clk_core`, 0.006 ns `clk_reg`, means 0.097 ns apart | `make check-clock` | met |
-| Utilization of the free core | 62% at outline freeze | 56.2% | `make check-layout` | met |
-| Decap | 4% of cell area, every 100 um square of logic | 63% with gap decap; 3 of 685 squares without | `make check-layout` | open |
-| Spares | about 1.5%, every flop within 200 um | 1.65%, farthest flop 180 um | `make check-layout` | met |
+| Storm power | measured | 92.7 mW (typical corner, storm workload) | sign-off power | met |
+| Static IR per rail | 1.6% at storm power | 0.27% VDD, 0.33% VSS | sign-off ir | met |
+| IR and current density at 1.25 times storm power | 2%, 70% of the DC limit | 0.34% VDD, 0.42% VSS; worst 28% of the limit (Metal1 rails) | `make check-power` | met |
+| SRAM clocks early | about 0.4 ns (own band 0.3 to 0.5 ns) | 0.312 to 0.501 ns, mean 0.359 ns; one SRAM 0.001 ns over the band | `make check-clock` | open |
+| Clock skew per domain | under 0.35 ns | 0.192 ns `clk_core`, 0.012 ns `clk_reg`, means 0.063 ns apart | `make check-clock` | met |
+| Utilization of the free core | 62% at outline freeze | 56.0% | `make check-layout` | met |
+| Decap | 4% of cell area, every 100 um square of logic | 64% with gap decap; every square | `make check-layout` | met |
+| Spares | about 1.5%, every flop within 200 um | 1.65%, farthest flop 183 um | `make check-layout` | met |
 | Scan shift, four-state run | pass | pass | `make gatesim-scan`, `gatesim-xprop` | met |
-| Standard cells | about 105,000 | 150,514 synthesized, 190,049 routed | sign-off size, run J | open |
-| Outline | under 7 mm2 | 8.81 mm2 die; 8.25 mm2 at 62% | run J | open |
+| Global-route overflow | 0 | 221 tracks, all over the reserved share with free tracks left; detailed routing clean | flow, run N | open |
+| Standard cells | about 105,000 | 149,906 synthesized, 190,094 routed | sign-off size, run N | open |
+| Outline | under 7 mm2 | 8.81 mm2 die; 8.25 mm2 at 62% | run N; run J's record | open |
 
 Every open item with its figure stands in `signoff/pending`.
 
@@ -66,38 +75,54 @@ Closed:
   (`doc/design_review.rst`) and the integration notes (`doc/integration.rst`).
 * The RTL of every unit at full size with `LANES` = 6, frozen at commit
   4c08c0a. It behaves the same from any start state once the reset has acted.
-* The reference model, the generated cases and the self-checking bench of 9
-  runs; coverage of 99.4% of lines and 98.7% of branches.
+* The reference model, the generated cases and the self-checking bench of 10
+  runs; coverage of 99.4% of lines and 98.8% of branches; 27 of 30 mutants
+  caught.
 * Constraints for `func` and `shift`; the floorplan, power grid with supply
   bars, scan replacement and stitching, spares and decap, placement, clock
-  tree, global and detailed routing with repair on extracted wires, fillers,
-  the GDS with density fill, and the hand-off views (`make views`).
+  tree with early SRAM clocks, global and detailed routing with repair on
+  extracted wires, fillers, the GDS with density fill, and the hand-off views
+  (`make views`).
+* Timing at sign-off in both modes at every corner, and the rtl check, which
+  failed on run J because synthesis named the bits of unpacked arrays by
+  element where the check's reader names them by place in the whole array
+  (`runs/equivalence_rtl.rst`).
 * The project's own checks: the scan shift through every chain and the
-  four-state run after reset on the routed netlist (both pass), the
-  floorplan and scan targets, and utilization, decap, spares and clock
-  trees on the routed layout.
+  four-state run after reset on the routed netlist, the floorplan and scan
+  targets, utilization, decap and spares, and the clock trees' skew.
 
 Open:
 
-* Setup misses by 0.071 ns at the slow corner on the 512x64 SRAM read paths,
-  because the SRAM clocks arrive only 0.18 ns early where the plan asks about
-  0.4 ns. Taking them two tree levels up has not been tried on a full run.
-* The sign-off command's rtl check failed on run J because it pairs
-  registers by name, and run J's synthesis named the bits of unpacked arrays
-  by element where the check's reader names them by place in the whole
-  array. Synthesis now names them as the reader does, and the check passes
-  on a routed layout of the new netlist (`runs/equivalence_rtl.rst`). A
-  whole sign-off run on such a layout has not been made yet.
-* Mutants: 24 of 30 caught where 26 are needed. The survivors are listed in
-  `signoff/pending`.
-* Three 100 um squares of logic beside the record FIFO's SRAMs hold no decap.
-* The die is 8.81 mm2 against 7 mm2, and the design has 150,514 synthesized
+* tool: the sign-off command has not finished one whole run on run N. The
+  machine's out-of-memory killer (48 GB) stopped it twice: on run M beside a
+  second rtl check, and on run N alone, with its own process at 19 GB while
+  the deck checks ran beside it; the drc, lvs and routing checks alone
+  reached 43 GB. Its checks were completed in parts, each of which passed,
+  and the row `whole_run` in `signoff/pending` says so. Only a whole run that
+  ends SIGNOFF PASS signs the block off.
+* Global routing leaves 221 overflow tracks in the SRAM channels, all over
+  the reserved share of the capacity with free tracks left; detailed routing
+  ends with no violation. Three trials at global routing did not remove it
+  (`runs/layout_lanes6_closing.rst`).
+* One SRAM clock leads its capture registers by 0.501 ns, 0.001 ns over the
+  project's band of 0.3 to 0.5 ns for the plan's "about 0.4 ns".
+* The die is 8.81 mm2 against 7 mm2, and the design has 149,906 synthesized
   cells against about 105,000.
+* Three mutants survive that the specification leaves unobservable at the
+  ports: a saturation constant bit of the regenerator (values of -32,767 to
+  -32,765 only), list entries 24 to 31 of the peak selector, and a filter
+  tap index bit whose effect lies inside the estimator's unspecified 7-bit
+  scaling rule. Control logic is caught at exactly the 70% bar.
 * The bench holds the fields of a record to the transmitted burst only where
   the burst is alone and clear of the noise. The storm makes 40 records, not
   32, because each fifth search finds a residue peak. The specification
   leaves open the estimator's 7-bit scaling rule and the sign of the bin
-  derotation.
+  derotation, and its cancellation depth statement gives no condition on
+  SHIFT: in the model a burst that saturates the correlator window (SHIFT 0
+  at 500 LSB or more) is cancelled by only 4 to 23 dB.
+* The peak selector reads its six-entry stage arrays past the end while no
+  pass is active (`rtl/lahr_peak_select.sv`, lines 214 and 215); the values
+  are unused and the simulator reads x there.
 * The extended training sequence in the specification was typed from ETSI EN
   300 392-2, clause 9, without a copy of the standard at hand to check it.
 
