@@ -82,10 +82,13 @@ set small_short   [expr {double([$small_master getHeight]) / $dbu}]
 
 # Stream buffers: pairs face each other across their channel, pairs stand
 # back to back, and the corridor opens between carriers 1 and 2. R90 turns the
-# pin edge east and R270 west.
+# pin edge east and R270 west. The rows end at the core's east edge: the
+# candidate lists stand at the band's west end, so cells in a pocket west of
+# the rows would reach the band only through the gap between a list and the
+# row (run O: overflow there once the channels had widened).
 set pair_width [expr {2 * $stream_width + $CHANNEL_WIDTH}]
 set row_width  [expr {4 * $pair_width + 2 * $PAIR_GAP + $CORRIDOR_WIDTH}]
-set row_start  [expr {$core_llx + ($CORE_WIDTH - $row_width) / 2}]
+set row_start  [expr {$core_urx - $row_width - 2 * $site_width}]
 set pair_offsets [list 0 $PAIR_GAP [expr {$PAIR_GAP + $CORRIDOR_WIDTH}] [expr {2 * $PAIR_GAP + $CORRIDOR_WIDTH}]]
 
 set north_y [snap [expr {$core_ury - $stream_height}] $row_height $core_lly down]
@@ -139,16 +142,24 @@ foreach layer_name $KEEPOUT_LAYERS {
 set pocket_west [expr {double([[[dict get $stream_srams 6 1] getBBox] xMax]) / $dbu + $MACRO_HALO}]
 create_blockage -region [list $pocket_west $core_lly $core_urx $raised_y]
 
-# Channel and corridor traffic turns into the band at each mouth, so cells there
-# are held to a lower density to leave room for the vertical routes.
+# Channel and corridor traffic turns into the band at each mouth, so the mouths
+# hold no cells, to leave room for the turning routes. A partial blockage of
+# 30% served worse: the placed mouths held next to no cells either, and the
+# cells piled up at 75 to 90% just behind them in the channels, where the
+# routes gather and the overflow lay (runs N and P).
 set corridor_box [list [expr {double([[[dict get $stream_srams 1 1] getBBox] xMax]) / $dbu}] $north_y \
     [expr {double([[[dict get $stream_srams 2 0] getBBox] xMin]) / $dbu}] $core_ury]
 dict for {carrier box} [dict merge $channel_boxes [dict create corridor $corridor_box]] {
     lassign $box x1 y1 x2 y2
     set edge [expr {$carrier eq "corridor" || $carrier < 4 ? $y1 : $y2}]
-    create_blockage -region [list $x1 [expr {$edge - $MOUTH_DEPTH}] $x2 [expr {$edge + $MOUTH_DEPTH}]] \
-        -max_density $MOUTH_DENSITY
+    create_blockage -region [list $x1 [expr {$edge - $MOUTH_DEPTH}] $x2 [expr {$edge + $MOUTH_DEPTH}]]
 }
+
+# The south row's gap between carriers 5 and 6 takes no cells: placed there,
+# carrier 6's port reached its channel over an SRAM, on Metal5 alone, and
+# global routing found only 1 to 6 tracks at the SRAM's edges (run S).
+create_blockage -region [list [expr {double([[[dict get $stream_srams 5 1] getBBox] xMax]) / $dbu}] $south_y \
+    [expr {double([[[dict get $stream_srams 6 0] getBBox] xMin]) / $dbu}] [expr {$south_y + $stream_height}]]
 
 cut_rows -halo_width_x $MACRO_HALO -halo_width_y $MACRO_HALO
 

@@ -61,13 +61,12 @@ set KEEPOUT_BOX     [list [expr {$DIE_WIDTH - $KEEPOUT_SIZE}] 0.0 $DIE_WIDTH $KE
 set KEEPOUT_LAYERS  {Metal1 Metal2 Metal3 Metal4 Metal5}
 
 # Stream buffer rows, west to east
-set CHANNEL_WIDTH   110.0
+set CHANNEL_WIDTH   140.0
 set PAIR_GAP        10.0
-set CORRIDOR_WIDTH  120.0
+set CORRIDOR_WIDTH  140.0
 set FIFO_CHANNEL_WIDTH 100.0
 set MACRO_HALO      10.0
-set MOUTH_DEPTH     40.0
-set MOUTH_DENSITY   30
+set MOUTH_DEPTH     80.0
 
 # ---------------------------------------------------------------------------
 # Pins
