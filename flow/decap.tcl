@@ -16,6 +16,26 @@ set square       [expr {round($DECAP_SQUARE * $dbu)}]
 set origin_x     [[$block getCoreArea] xMin]
 set origin_y     [[$block getCoreArea] yMin]
 
+# The x nearest to x at which a cell of the given width lies wholly in the
+# row segment at y that holds x, with its centre between x1 and x2, or ""
+# where none does.
+proc top_up_x {x y width x1 x2} {
+    foreach row [$::block getRows] {
+        set box [$row getBBox]
+        if {[$box yMin] != $y || $x < [$box xMin] || $x >= [$box xMax]} continue
+        set site [$row getSpacing]
+        set low  [expr {max([$box xMin], $x1 - $width / 2)}]
+        set high [expr {min([$box xMax] - $width, $x2 - $width / 2 - 1)}]
+        set low  [expr {[$box xMin] + (($low - [$box xMin] + $site - 1) / $site) * $site}]
+        set high [expr {[$box xMin] + (($high - [$box xMin]) / $site) * $site}]
+        if {$low > $high} {
+            return ""
+        }
+        return [expr {min(max($x, $low), $high)}]
+    }
+    return ""
+}
+
 set logic_area {}
 set anchor     {}
 set decapped   {}
@@ -44,7 +64,21 @@ dict for {key area} $logic_area {
     # SRAMs the nearest free site lies outside the square.
     if {$decap_top_up} {
         if {[dict exists $decapped $key]} continue
-        lassign [dict get $anchor $key] x y orient
+        # Where the square's logic lies too near its edge for that, the cell
+        # stands beside the logic across the edge (run V: three squares whose
+        # only logic lies within a micrometre of the halo of carrier 1).
+        lassign [dict get $anchor $key] anchor_x y orient
+        set square_x [expr {$origin_x + $column * $square}]
+        set width    [$decap_master getWidth]
+        set x [top_up_x $anchor_x $y $width $square_x [expr {$square_x + $square}]]
+        if {$x eq ""} {
+            puts "decoupling cell: square $column $row has its logic at its edge; the cell stands across it"
+            set x [top_up_x $anchor_x $y $width [expr {$anchor_x - $square}] [expr {$anchor_x + $square}]]
+        }
+        if {$x eq ""} {
+            puts "decoupling cell: no room beside the logic of square $column $row"
+            continue
+        }
         set inst [odb::dbInst_create $block $decap_master decap_top_${column}_${row}]
         $inst setOrient $orient
         $inst setLocation $x $y

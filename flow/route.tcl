@@ -11,7 +11,7 @@ file mkdir $BUILD_DIR/grt
 # Global route
 # ---------------------------------------------------------------------------
 
-global_route -allow_congestion -verbose
+global_route -allow_congestion -congestion_report_file $BUILD_DIR/grt/congestion_first.rpt -verbose
 
 # ---------------------------------------------------------------------------
 # Repair on routed wires
@@ -30,6 +30,15 @@ set decap_top_up 1
 source flow/decap.tcl
 detailed_placement
 check_placement
+
+# Repair after detailed routing takes decoupling cells out where it places
+# buffers (run T: 111, seven of them the only cell of a square), so they are
+# locked in place from here on.
+foreach inst [$block getInsts] {
+    if {[string match decap_* [$inst getName]]} {
+        $inst setPlacementStatus LOCKED
+    }
+}
 
 global_route -allow_congestion -congestion_report_file $BUILD_DIR/grt/congestion.rpt -verbose
 
