@@ -208,8 +208,12 @@ design-bench:
 lock:
 	$(SIGNOFF) lock
 
+# The whole run's checks go side by side. On a machine of 48 GB, run N's
+# whole run at the command's default core count was stopped by the
+# out-of-memory killer, and on six cores it passed in 78 minutes.
+SIGNOFF_CORES ?= 6
 signoff:
-	$(SIGNOFF) run $(CONFIG)
+	$(SIGNOFF) run $(CONFIG) -j $(SIGNOFF_CORES)
 
 ci:
 	bash .ci/run

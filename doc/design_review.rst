@@ -46,7 +46,11 @@ The findings are listed below.
      - Row buses shared by the ports, correlator data reduced to 8 bits in the
        port, ingest writes in two 32-bit beats, channels of 110 um.  With the
        read bus of F2 a mouth carries 275 signals, 60% of its 458 tracks.
+       Run N's global route still overflowed by 221 tracks at the mouths, so
+       the channels were widened to 140 um (47% of 583 tracks), with mouths
+       free of cells; run W leaves 12 tracks (open).
      - First placement and global route, overflow at the mouths
+       (``runs/layout_lanes6_channels.rst``)
    * - R3
      - A strong burst cancelled with a timing error of T/8 leaves a residue
        about 12 dB down, still 17 to 23 dB above the floor.  The rescan lists

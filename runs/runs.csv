@@ -21,3 +21,12 @@ layout_lanes6_closing K,detailed route,0.170,0.000,0.100,98,0,3.212,190048
 layout_lanes6_closing L,detailed route,0.247,0.000,0.099,105,0,3.251,190689
 layout_lanes6_closing M,detailed route,0.240,0.000,0.098,116,0,3.251,190695
 layout_lanes6_closing N,detailed route,0.339,0.000,0.100,221,0,3.220,190094
+layout_lanes6_channels O,global route,0.085,0.000,0.083,94,,3.205,188817
+layout_lanes6_channels P,global route,0.202,0.000,0.080,68,,3.203,188572
+layout_lanes6_channels Q,global route,0.161,,0.068,142,,,
+layout_lanes6_channels R,global route (stopped),,,,17490,,,
+layout_lanes6_channels S,global route,0.272,0.000,0.064,52,,3.213,189085
+layout_lanes6_channels T,detailed route,0.329,0.000,0.100,12,0,3.194,188152
+layout_lanes6_channels U,detailed route,0.328,0.000,0.100,12,0,,188155
+layout_lanes6_channels V,detailed route,0.338,0.000,0.101,12,0,3.194,188149
+layout_lanes6_channels W,detailed route,0.328,0.000,0.100,12,0,3.194,188155

@@ -13,56 +13,53 @@ underneath. Each burst leaves as an 8-beat record on a 64-bit AXI4-Stream port.
 It is one flat hard block, `lahr_rad`, in IHP SG13G2 at 129.6 MHz, with 20
 single-port SRAMs.
 
-![Routed layout, run N](doc/layout.png)
+![Routed layout, run W](doc/layout.png)
 
-The block is **not signed off**. It is routed, filled and streamed to GDS,
-and every check of the sign-off command has passed on run N's layout, but
-not in one whole run: the whole run was stopped twice by the machine's
-out-of-memory killer, and the checks it had not finished were run in two
-further parts. The project's own open items are listed below and in
-`signoff/pending`. The RTL is frozen at commit 4c08c0a.
+The sign-off command's whole run on run W's layout ended **SIGNOFF PASS**
+(29 checks passed, the rest not applicable). The block is routed, filled and
+streamed to GDS. The project's own items that remain open are listed below
+and in `signoff/pending`: global-route overflow (12 tracks), the outline and
+cell count against the statement of work, one SRAM clock a fraction of a
+picosecond outside the project's band, and one 100 um square of logic
+without decap by its centre. The RTL is frozen at commit 4c08c0a.
 
 ## Targets and measured results
 
-The layout figures come from run N (`runs/layout_lanes6_closing.rst`), made
-by `make` from the scripts of commit c39922b and the RTL of commit 4c08c0a.
-The sign-off figures come from the sign-off command's runs on that layout:
-a whole run that the out-of-memory killer stopped after 23 checks, all of
-which had passed, then `--only drc,lvs,routing` and `--only
-rtl,ir,power,slack,electrical,size,bench,coverage,goals`, each ending
-SIGNOFF PARTIAL with every check passed. The last part wrote
-`runs/signoff.csv` (`--record`); its cell area, areas, endpoint counts and
-wire length were not written by run N's parts and remain run J's.
+The layout figures come from run W (`runs/layout_lanes6_channels.rst`), made
+by `make` from the scripts of commit 3a91c73 and the RTL of commit 4c08c0a.
+The sign-off figures come from the sign-off command's whole run on that
+layout with six cores (`make signoff`), which ended SIGNOFF PASS in 83
+minutes and wrote `runs/signoff.csv` (`--record`).
 
 | Target | Limit | Measured | Source | State |
 |---|---|---|---|---|
-| Storm record latency | 14,400 cycles | 12,979 cycles | sign-off bench, run N | met |
+| Storm record latency | 14,400 cycles | 12,979 cycles | sign-off bench, run W | met |
 | Bench runs | all pass | 10 of 10 on the RTL | sign-off bench | met |
-| Gate simulation, synthesized and routed netlists | all pass from zeros, ones and random starts | 20 of 20 | sign-off gatesim, run N | met |
+| Gate simulation, synthesized and routed netlists | all pass from zeros, ones and random starts | 20 of 20 | sign-off gatesim, run W | met |
 | Coverage | 90% of lines and branches | 99.4% lines, 98.8% branches | sign-off coverage | met |
 | Mutants | 85% of 30, 70% of 20 in control | 27 of 30 (90%), control 14 of 20 (70%) | sign-off mutants | met |
 | Routed netlist equal to synthesized | proved | proved | sign-off equiv; own proof | met |
 | Synthesized netlist equal to RTL | proved | proved | own proof (`make equiv`) | met |
-| Routed netlist equal to RTL | proved | 23,925 of 25,527 registers proved, the rest with 0 differences in 64 random runs | sign-off rtl | met |
-| Setup, `func` and `shift`, slow and fast | 0 ns | +0.128 ns (slow, `func`); `shift` +19.6 ns | sign-off slack | met |
-| Hold, all modes and corners | 0 ns | +0.065 ns (fast, `func`) | sign-off slack | met |
+| Routed netlist equal to RTL | proved | 23,934 of 25,527 registers proved, the rest with 0 differences in 64 random runs | sign-off rtl, run W | met |
+| Setup, `func` and `shift`, slow and fast | 0 ns | +0.328 ns (slow, `func`); `shift` +20.6 ns | sign-off slack, run W | met |
+| Hold, all modes and corners | 0 ns | +0.055 ns (fast) | sign-off slack, run W | met |
 | Slew, capacitance, fanout, clocks, SDC, exceptions | clean | clean | sign-off electrical, clocks, sdc, exceptions | met |
 | Router DRC, antennas | 0 | 0, 0 | sign-off routing, antenna | met |
-| DRC (main rules and density) | 0 | 0 | sign-off drc | met |
-| LVS | clean | clean (SRAMs as black boxes) | sign-off lvs | met |
+| DRC (main rules and density) | 0 | 0 | sign-off drc, run W | met |
+| LVS | clean | clean (SRAMs as black boxes) | sign-off lvs, run W | met |
 | Crossings, reset bypass | listed schemes | pass | sign-off crossings | met |
-| Storm power | measured | 92.7 mW (typical corner, storm workload) | sign-off power | met |
-| Static IR per rail | 1.6% at storm power | 0.27% VDD, 0.33% VSS | sign-off ir | met |
-| IR and current density at 1.25 times storm power | 2%, 70% of the DC limit | 0.34% VDD, 0.42% VSS; worst 28% of the limit (Metal1 rails) | `make check-power` | met |
-| SRAM clocks early | about 0.4 ns (own band 0.3 to 0.5 ns) | 0.312 to 0.501 ns, mean 0.359 ns; one SRAM 0.001 ns over the band | `make check-clock` | open |
-| Clock skew per domain | under 0.35 ns | 0.192 ns `clk_core`, 0.012 ns `clk_reg`, means 0.063 ns apart | `make check-clock` | met |
-| Utilization of the free core | 62% at outline freeze | 56.0% | `make check-layout` | met |
-| Decap | 4% of cell area, every 100 um square of logic | 64% with gap decap; every square | `make check-layout` | met |
-| Spares | about 1.5%, every flop within 200 um | 1.65%, farthest flop 183 um | `make check-layout` | met |
+| Storm power | measured | 91.4 mW (typical corner, storm workload) | sign-off power, run W | met |
+| Static IR per rail | 1.6% at storm power | 0.318% VDD, 0.220% VSS | sign-off ir, run W | met |
+| IR and current density at 1.25 times storm power | 2%, 70% of the DC limit | 0.398% VDD, 0.275% VSS; worst 33% of the limit (Metal1 rails) | `make check-power`, run W | met |
+| SRAM clocks early | about 0.4 ns (own band 0.3 to 0.5 ns) | 0.300 to 0.445 ns, mean 0.369 ns; one SRAM a fraction of a picosecond under 0.3 ns | `make check-clock`, run W | open |
+| Clock skew per domain | under 0.35 ns | 0.202 ns `clk_core`, 0.003 ns `clk_reg`, means 0.060 ns apart | `make check-clock`, run W | met |
+| Utilization of the free core | 62% at outline freeze | 55.5% | `make check-layout`, run W | met |
+| Decap | 4% of cell area, every 100 um square of logic | 61% with gap decap; 656 of 657 squares | `make check-layout`, run W | open |
+| Spares | about 1.5%, every flop within 200 um | 1.67%, farthest flop 180 um | `make check-layout`, run W | met |
 | Scan shift, four-state run | pass | pass | `make gatesim-scan`, `gatesim-xprop` | met |
-| Global-route overflow | 0 | 221 tracks, all over the reserved share with free tracks left; detailed routing clean | flow, run N | open |
-| Standard cells | about 105,000 | 149,906 synthesized, 190,094 routed | sign-off size, run N | open |
-| Outline | under 7 mm2 | 8.81 mm2 die; 8.25 mm2 at 62% | run N; run J's record | open |
+| Global-route overflow | 0 | 12 tracks, all over the reserved share with free tracks left; detailed routing clean | flow, run W | open |
+| Standard cells | about 105,000 | 149,906 synthesized, 188,155 routed | sign-off size, run W | open |
+| Outline | under 7 mm2 | 8.81 mm2 die; 8.25 mm2 at 62% | run W; run J's record | open |
 
 Every open item with its figure stands in `signoff/pending`.
 
@@ -83,31 +80,37 @@ Closed:
   tree with early SRAM clocks, global and detailed routing with repair on
   extracted wires, fillers, the GDS with density fill, and the hand-off views
   (`make views`).
+* The sign-off command's whole run on run W: SIGNOFF PASS, 29 checks
+  passed, in 83 minutes on six cores. Its earlier whole runs on runs M and N
+  used the command's default core count and were stopped by the machine's
+  out-of-memory killer (48 GB); on six cores run N's whole run passed too
+  (`runs/layout_lanes6_channels.rst`, section 4).
 * Timing at sign-off in both modes at every corner, and the rtl check, which
   failed on run J because synthesis named the bits of unpacked arrays by
   element where the check's reader names them by place in the whole array
   (`runs/equivalence_rtl.rst`).
+* The SRAM channels and corridor at 140 um, with mouths free of cells and no
+  cells in the south row's gap, which took global-route overflow from 221
+  tracks (run N) to 12 (run W).
 * The project's own checks: the scan shift through every chain and the
   four-state run after reset on the routed netlist, the floorplan and scan
   targets, utilization, decap and spares, and the clock trees' skew.
 
 Open:
 
-* tool: the sign-off command has not finished one whole run on run N. The
-  machine's out-of-memory killer (48 GB) stopped it twice: on run M beside a
-  second rtl check, and on run N alone, with its own process at 19 GB while
-  the deck checks ran beside it; the drc, lvs and routing checks alone
-  reached 43 GB. Its checks were completed in parts, each of which passed,
-  and the row `whole_run` in `signoff/pending` says so. Only a whole run that
-  ends SIGNOFF PASS signs the block off.
-* Global routing leaves 221 overflow tracks in the SRAM channels, all over
-  the reserved share of the capacity with free tracks left; detailed routing
-  ends with no violation. Three trials at global routing did not remove it
-  (`runs/layout_lanes6_closing.rst`).
-* One SRAM clock leads its capture registers by 0.501 ns, 0.001 ns over the
-  project's band of 0.3 to 0.5 ns for the plan's "about 0.4 ns".
+* Global routing leaves 12 overflow tracks, one each in 12 gcells at SRAM
+  edges, pair gaps and channel mouths, all over the reserved share of the
+  capacity with free tracks left; detailed routing ends with no violation
+  (`runs/layout_lanes6_channels.rst`).
+* One 100 um square of logic holds no decap cell by its centre: its only
+  cell, an inverter, has its centre 0.3 um inside the square beside an SRAM
+  halo, and the decap cell that took its site stands across the edge.
+* One SRAM clock leads its capture registers by a fraction of a picosecond
+  under 0.3 ns, the lower end of the project's band of 0.3 to 0.5 ns for the
+  plan's "about 0.4 ns".
 * The die is 8.81 mm2 against 7 mm2, and the design has 149,906 synthesized
   cells against about 105,000.
+* The kit's extra DRC rules were not run (`[decks] extra_rules = false`).
 * Three mutants survive that the specification leaves unobservable at the
   ports: a saturation constant bit of the regenerator (values of -32,767 to
   -32,765 only), list entries 24 to 31 of the peak selector, and a filter
@@ -143,13 +146,13 @@ the floorplan and scan check, the scan shift and four-state simulations of
 the routed netlist, and the utilization, decap, spare and clock tree check. A
 miss that `signoff/pending` lists is reported open, and any other miss fails.
 `make final` streams the GDS, `make views` writes the hand-off views, and
-`make signoff` runs the whole sign-off command; `make check-power` then holds
-its IR and current figures at 1.25 times the storm power.
+`make signoff` runs the whole sign-off command on six cores (about 80
+minutes, up to about 43 GB); `make check-power` then holds its IR and current
+figures at 1.25 times the storm power.
 
-CI of commit 9163880, run in a fresh clone with an empty `HOME` and an empty
-build folder, ended "ci: 10 passed, 0 failed, 1 open and listed" (the SRAM
-clock lead) in 14 minutes, and its layout matched run N (190,094 cells,
-+0.339 ns after routing).
+CI of this layout's scripts has not yet been run in a fresh clone; the last
+such run, of commit 9163880, ended "ci: 10 passed, 0 failed, 1 open and
+listed" in 14 minutes and matched run N.
 
 The project needs the installed `signoff` command (the sign-off), the IHP
 SG13G2 PDK in `$PDK_ROOT`, OpenROAD for pictures and the clock tree check, KLayout's
