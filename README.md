@@ -150,9 +150,11 @@ miss that `signoff/pending` lists is reported open, and any other miss fails.
 minutes, up to about 43 GB); `make check-power` then holds its IR and current
 figures at 1.25 times the storm power.
 
-CI of this layout's scripts has not yet been run in a fresh clone; the last
-such run, of commit 9163880, ended "ci: 10 passed, 0 failed, 1 open and
-listed" in 14 minutes and matched run N.
+CI of commit 547f556, run in a fresh clone with an empty `HOME` and an
+empty build folder, ended "ci: 9 passed, 0 failed, 2 open and listed" (the
+decap square and the SRAM clock lead) in 17 minutes, and its routed DEF was
+byte for byte run W's (188,155 cells, +0.328 ns after routing, 12 overflow
+tracks).
 
 The project needs the installed `signoff` command (the sign-off), the IHP
 SG13G2 PDK in `$PDK_ROOT`, OpenROAD for pictures and the clock tree check, KLayout's
