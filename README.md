@@ -28,8 +28,8 @@ without decap by its centre. The RTL is frozen at commit 4c08c0a.
 The layout figures come from run W (`runs/layout_lanes6_channels.rst`), made
 by `make` from the scripts of commit 3a91c73 and the RTL of commit 4c08c0a.
 The sign-off figures come from the sign-off command's whole run on that
-layout with six cores (`make signoff`), which ended SIGNOFF PASS in 83
-minutes and wrote `runs/signoff.csv` (`--record`).
+layout on six cores (`-j 6 --record`), which ended SIGNOFF PASS in 83
+minutes and wrote `runs/signoff.csv`.
 
 | Target | Limit | Measured | Source | State |
 |---|---|---|---|---|
