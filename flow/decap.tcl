@@ -17,21 +17,48 @@ set origin_x     [[$block getCoreArea] xMin]
 set origin_y     [[$block getCoreArea] yMin]
 
 # The x nearest to x at which a cell of the given width lies wholly in the
-# row segment at y that holds x, with its centre between x1 and x2, or ""
-# where none does.
+# row segment at y that holds x, clear of placement blockages, with its
+# centre between x1 and x2, or "" where none does. Rows run on under the
+# blockages, so without that a top-up cell could stand in a channel mouth
+# (a trial with wider pair gaps put two there).
 proc top_up_x {x y width x1 x2} {
     foreach row [$::block getRows] {
         set box [$row getBBox]
         if {[$box yMin] != $y || $x < [$box xMin] || $x >= [$box xMax]} continue
         set site [$row getSpacing]
+        set height [[$row getSite] getHeight]
         set low  [expr {max([$box xMin], $x1 - $width / 2)}]
         set high [expr {min([$box xMax] - $width, $x2 - $width / 2 - 1)}]
         set low  [expr {[$box xMin] + (($low - [$box xMin] + $site - 1) / $site) * $site}]
         set high [expr {[$box xMin] + (($high - [$box xMin]) / $site) * $site}]
-        if {$low > $high} {
-            return ""
+        set blocked {}
+        foreach blockage [$::block getBlockages] {
+            set area [$blockage getBBox]
+            if {[$area yMax] <= $y || [$area yMin] >= $y + $height} continue
+            lappend blocked [list [$area xMin] [$area xMax]]
         }
-        return [expr {min(max($x, $low), $high)}]
+        # The nearest clear site of the clamped one and those just outside
+        # each blockage
+        set best ""
+        foreach candidate [list [expr {min(max($x, $low), $high)}] {*}[concat {*}[lmap range $blocked {
+                    lassign $range bx1 bx2
+                    list [expr {[$box xMin] + (($bx1 - $width - [$box xMin]) / $site) * $site}] \
+                         [expr {[$box xMin] + (($bx2 - [$box xMin] + $site - 1) / $site) * $site}]
+                }]]] {
+            if {$candidate < $low || $candidate > $high} continue
+            set clear 1
+            foreach range $blocked {
+                lassign $range bx1 bx2
+                if {$candidate < $bx2 && $candidate + $width > $bx1} {
+                    set clear 0
+                    break
+                }
+            }
+            if {$clear && ($best eq "" || abs($candidate - $x) < abs($best - $x))} {
+                set best $candidate
+            }
+        }
+        return $best
     }
     return ""
 }

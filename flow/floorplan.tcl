@@ -97,7 +97,11 @@ set raised_y [snap [expr {$keepout_ury + $MACRO_HALO}] $row_height $core_lly up]
 
 for {set carrier 0} {$carrier < 8} {incr carrier} {
     set column [expr {$carrier % 4}]
-    set west_x [snap [expr {$row_start + $column * $pair_width + [lindex $pair_offsets $column]}] $site_width 0 down]
+    set west_x [expr {$row_start + $column * $pair_width + [lindex $pair_offsets $column]}]
+    if {$carrier == 6} {
+        set west_x [expr {$west_x - ($CARRIER_7_GAP - $PAIR_GAP)}]
+    }
+    set west_x [snap $west_x $site_width 0 down]
     set east_x [snap [expr {$west_x + $stream_width + $CHANNEL_WIDTH}] $site_width 0 up]
     set y [expr {$carrier < 4 ? $north_y : $south_y}]
     if {$carrier >= 4 && $east_x + $stream_width > $keepout_llx - $MACRO_HALO} {
@@ -160,6 +164,11 @@ dict for {carrier box} [dict merge $channel_boxes [dict create corridor $corrido
 # global routing found only 1 to 6 tracks at the SRAM's edges (run S).
 create_blockage -region [list [expr {double([[[dict get $stream_srams 5 1] getBBox] xMax]) / $dbu}] $south_y \
     [expr {double([[[dict get $stream_srams 6 0] getBBox] xMin]) / $dbu}] [expr {$south_y + $stream_height}]]
+
+# The gap between carriers 6 and 7 stays free for the routes of carrier 7 that
+# cross its west SRAM, for the same reason.
+create_blockage -region [list [expr {double([[[dict get $stream_srams 6 1] getBBox] xMax]) / $dbu}] $south_y \
+    [expr {double([[[dict get $stream_srams 7 0] getBBox] xMin]) / $dbu}] [expr {$south_y + $stream_height}]]
 
 cut_rows -halo_width_x $MACRO_HALO -halo_width_y $MACRO_HALO
 

@@ -181,8 +181,14 @@ foreach strap $narrow {
 }
 
 # Metal5 straps run east to west between rails, where no via stack rises,
-# over rows and SRAMs alike. Over the SRAMs they break where a stack of the
-# other net comes up from a supply pin, and they stay out of the keep-out.
+# over rows and SRAMs alike, one of each net in every PDN_M5_ROW_PERIOD rows.
+# Over the SRAMs they break where a stack of the other net comes up from a
+# supply pin, and they stay out of the keep-out. Two straps in every three
+# rows (run W) took over 40% of Metal5 over the rows, and every horizontal
+# overflow track lay at an SRAM edge or a mouth corner. At half that density
+# global routing finds 45% more Metal5 tracks, and the drop, which the
+# TopMetal1 straps set, barely moves (a trial with the layout tool's own
+# analysis at its default activity).
 set row_height_dbu [expr {round(3.78 * $dbu)}]
 set core_bottom    [expr {round($CORE_MARGIN_Y * $dbu)}]
 set spacing        [expr {round($PDN_M5_SPACING * $dbu)}]
@@ -236,13 +242,19 @@ set keepout_y [expr {round($keepout_ury * $dbu)}]
 set width     [expr {round($PDN_M5_WIDTH * $dbu)}]
 set rows      [expr {round($CORE_HEIGHT / 3.78)}]
 for {set row 0} {$row < $rows} {incr row} {
-    set net_name [lindex {VDD VSS {}} [expr {$row % 3}]]
-    if {$net_name eq ""} continue
+    set phase [expr {$row % $PDN_M5_ROW_PERIOD}]
+    if {$phase == 0} {
+        set net_name VDD
+    } elseif {$phase == $PDN_M5_ROW_PERIOD / 2} {
+        set net_name VSS
+    } else {
+        continue
+    }
     set other [expr {$net_name eq "VDD" ? "VSS" : "VDD"}]
     set y [expr {$core_bottom + $row * $row_height_dbu + ($row_height_dbu - $width) / 2}]
     set end [expr {$y < $keepout_y + $spacing ? $keepout_x - $spacing : $x_high}]
     set blocked {}
-    if {($row / 3) % $PDN_M5_MACRO_SKIP != 0} {
+    if {($row / $PDN_M5_ROW_PERIOD) % $PDN_M5_MACRO_SKIP != 0} {
         foreach box $macro_boxes {
             lassign $box x1 y1 x2 y2
             if {$y2 + $spacing > $y && $y1 - $spacing < $y + $width} {

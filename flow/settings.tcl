@@ -60,9 +60,16 @@ set KEEPOUT_SIZE    300.0
 set KEEPOUT_BOX     [list [expr {$DIE_WIDTH - $KEEPOUT_SIZE}] 0.0 $DIE_WIDTH $KEEPOUT_SIZE]
 set KEEPOUT_LAYERS  {Metal1 Metal2 Metal3 Metal4 Metal5}
 
-# Stream buffer rows, west to east
+# Stream buffer rows, west to east. A net between a channel and the band can
+# also cross an SRAM on Metal5 and turn into the gap behind it; at 10 um these
+# gaps were too narrow (run W: five of its twelve overflow tracks lay where
+# they meet the band). Carrier 7's raised channel opens north, away from the
+# band logic beside carrier 6, so most of its routes take the gap between
+# carriers 6 and 7, which is widened by moving carrier 6 west into the empty
+# gap between carriers 5 and 6.
 set CHANNEL_WIDTH   140.0
-set PAIR_GAP        10.0
+set PAIR_GAP        20.0
+set CARRIER_7_GAP   60.0
 set CORRIDOR_WIDTH  140.0
 set FIFO_CHANNEL_WIDTH 100.0
 set MACRO_HALO      10.0
@@ -89,6 +96,7 @@ set PDN_TM1_PITCH   40.0
 set PDN_TM1_OFFSET  9.0
 set PDN_M5_WIDTH    2.4
 set PDN_M5_SPACING  0.3
+set PDN_M5_ROW_PERIOD 6
 set PDN_M5_MACRO_SKIP 3
 set PDN_PIN_LENGTH  12.0
 set PDN_PIN_WIDTH   30.0

@@ -199,7 +199,8 @@ def main():
     report.check("channel widths", all(abs(width - planned) < 0.1 * planned for width in widths),
                  " ".join("%.1f" % width for width in widths) + " um")
     gaps = [boxes[(carrier + 1, 0)][0] - boxes[(carrier, 1)][2] for carrier in (0, 2, 4, 6)]
-    report.check("pairs back to back", all(abs(gap - float(settings["PAIR_GAP"])) < 5 for gap in gaps),
+    planned_gaps = [float(settings["PAIR_GAP"])] * 3 + [float(settings["CARRIER_7_GAP"])]
+    report.check("pairs back to back", all(abs(gap - planned) < 5 for gap, planned in zip(gaps, planned_gaps)),
                  " ".join("%.1f" % gap for gap in gaps) + " um")
     corridor = (boxes[(1, 1)][2], boxes[(1, 1)][1], boxes[(2, 0)][0], boxes[(1, 1)][3])
     report.check("corridor between carriers 1 and 2", abs(corridor[2] - corridor[0] - float(settings["CORRIDOR_WIDTH"])) < 12,
