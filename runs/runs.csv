@@ -30,3 +30,22 @@ layout_lanes6_channels T,detailed route,0.329,0.000,0.100,12,0,3.194,188152
 layout_lanes6_channels U,detailed route,0.328,0.000,0.100,12,0,,188155
 layout_lanes6_channels V,detailed route,0.338,0.000,0.101,12,0,3.194,188149
 layout_lanes6_channels W,detailed route,0.328,0.000,0.100,12,0,3.194,188155
+layout_lanes6_metal5 X1,placement (stopped),,,,,,,
+layout_lanes6_metal5 X2,global route,0.241,0.000,0.077,6,,,
+layout_lanes6_metal5 X3,global route,0.155,0.000,,18,,,
+layout_lanes6_metal5 X4,global route,0.176,0.000,0.085,17,,,
+layout_lanes6_metal5 X5,global route,0.208,0.000,,17,,,
+layout_lanes6_metal5 X6,global route (stopped),,,,,,,
+layout_lanes6_metal5 X7,global route,0.172,0.000,,13,,,
+layout_lanes6_metal5 X8,global route,0.315,0.000,0.062,14,,,
+layout_lanes6_metal5 X9,global route,0.245,0.000,0.071,7,,,
+layout_lanes6_metal5 X10,global route,-0.100,,0.082,8,,,
+layout_lanes6_metal5 X12 on X2,global route,0.352,0.000,0.065,9,,,
+layout_lanes6_metal5 X12 on W,global route,0.321,0.000,,14,,,
+layout_lanes6_metal5 X13 on X2,global route,0.264,0.000,0.077,1,,,
+layout_lanes6_metal5 X13 on W,global route,0.360,0.000,0.073,4,,,
+layout_lanes6_metal5 X14 40 um,global route,0.224,0.000,0.087,3,,,
+layout_lanes6_metal5 X15,global route,0.289,0.000,0.091,3,,,
+layout_lanes6_metal5 X16 150 um,global route,0.306,0.000,0.078,2,,3.194,187044
+layout_lanes6_metal5 X16 160 um,global route,0.283,0.000,0.039,3,,3.195,187364
+layout_lanes6_metal5 Y,detailed route,0.336,0.000,0.100,4,0,3.194,186862

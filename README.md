@@ -13,53 +13,52 @@ underneath. Each burst leaves as an 8-beat record on a 64-bit AXI4-Stream port.
 It is one flat hard block, `lahr_rad`, in IHP SG13G2 at 129.6 MHz, with 20
 single-port SRAMs.
 
-![Routed layout, run W](doc/layout.png)
+![Routed layout, run Y](doc/layout.png)
 
-The sign-off command's whole run on run W's layout ended **SIGNOFF PASS**
+The sign-off command's whole run on run Y's layout ended **SIGNOFF PASS**
 (29 checks passed, the rest not applicable). The block is routed, filled and
 streamed to GDS. The project's own items that remain open are listed below
-and in `signoff/pending`: global-route overflow (12 tracks), the outline and
-cell count against the statement of work, one SRAM clock a fraction of a
-picosecond outside the project's band, and one 100 um square of logic
-without decap by its centre. The RTL is frozen at commit 4c08c0a.
+and in `signoff/pending`: global-route overflow (4 tracks), placement-stage
+slack before the clock tree, and the outline and cell count against the
+statement of work. The RTL is frozen at commit 4c08c0a.
 
 ## Targets and measured results
 
-The layout figures come from run W (`runs/layout_lanes6_channels.rst`), made
-by `make` from the scripts of commit 3a91c73 and the RTL of commit 4c08c0a.
+The layout figures come from run Y (`runs/layout_lanes6_metal5.rst`), made
+by `make` from the scripts of commit a54444f and the RTL of commit 4c08c0a.
 The sign-off figures come from the sign-off command's whole run on that
-layout on six cores (`-j 6 --record`), which ended SIGNOFF PASS in 83
+layout on six cores (`-j 6 --record`), which ended SIGNOFF PASS in 54
 minutes and wrote `runs/signoff.csv`.
 
 | Target | Limit | Measured | Source | State |
 |---|---|---|---|---|
-| Storm record latency | 14,400 cycles | 12,979 cycles | sign-off bench, run W | met |
+| Storm record latency | 14,400 cycles | 12,979 cycles | sign-off bench, run Y | met |
 | Bench runs | all pass | 10 of 10 on the RTL | sign-off bench | met |
-| Gate simulation, synthesized and routed netlists | all pass from zeros, ones and random starts | 20 of 20 | sign-off gatesim, run W | met |
+| Gate simulation, synthesized and routed netlists | all pass from zeros, ones and random starts | 20 of 20 | sign-off gatesim, run Y | met |
 | Coverage | 90% of lines and branches | 99.4% lines, 98.8% branches | sign-off coverage | met |
 | Mutants | 85% of 30, 70% of 20 in control | 27 of 30 (90%), control 14 of 20 (70%) | sign-off mutants | met |
 | Routed netlist equal to synthesized | proved | proved | sign-off equiv; own proof | met |
 | Synthesized netlist equal to RTL | proved | proved | own proof (`make equiv`) | met |
-| Routed netlist equal to RTL | proved | 23,934 of 25,527 registers proved, the rest with 0 differences in 64 random runs | sign-off rtl, run W | met |
-| Setup, `func` and `shift`, slow and fast | 0 ns | +0.328 ns (slow, `func`); `shift` +20.6 ns | sign-off slack, run W | met |
-| Hold, all modes and corners | 0 ns | +0.055 ns (fast) | sign-off slack, run W | met |
+| Routed netlist equal to RTL | proved | 23,926 of 25,527 registers proved, the rest with 0 differences in 64 random runs | sign-off rtl, run Y | met |
+| Setup, `func` and `shift`, slow and fast | 0 ns | +0.258 ns (slow, `func`); `shift` +21.3 ns | sign-off slack, run Y | met |
+| Hold, all modes and corners | 0 ns | +0.082 ns (fast) | sign-off slack, run Y | met |
 | Slew, capacitance, fanout, clocks, SDC, exceptions | clean | clean | sign-off electrical, clocks, sdc, exceptions | met |
 | Router DRC, antennas | 0 | 0, 0 | sign-off routing, antenna | met |
-| DRC (main rules and density) | 0 | 0 | sign-off drc, run W | met |
-| LVS | clean | clean (SRAMs as black boxes) | sign-off lvs, run W | met |
+| DRC (main rules and density) | 0 | 0 | sign-off drc, run Y | met |
+| LVS | clean | clean (SRAMs as black boxes) | sign-off lvs, run Y | met |
 | Crossings, reset bypass | listed schemes | pass | sign-off crossings | met |
-| Storm power | measured | 91.4 mW (typical corner, storm workload) | sign-off power, run W | met |
-| Static IR per rail | 1.6% at storm power | 0.318% VDD, 0.220% VSS | sign-off ir, run W | met |
-| IR and current density at 1.25 times storm power | 2%, 70% of the DC limit | 0.398% VDD, 0.275% VSS; worst 33% of the limit (Metal1 rails) | `make check-power`, run W | met |
-| SRAM clocks early | about 0.4 ns (own band 0.3 to 0.5 ns) | 0.300 to 0.445 ns, mean 0.369 ns; one SRAM a fraction of a picosecond under 0.3 ns | `make check-clock`, run W | open |
-| Clock skew per domain | under 0.35 ns | 0.202 ns `clk_core`, 0.003 ns `clk_reg`, means 0.060 ns apart | `make check-clock`, run W | met |
-| Utilization of the free core | 62% at outline freeze | 55.5% | `make check-layout`, run W | met |
-| Decap | 4% of cell area, every 100 um square of logic | 61% with gap decap; 656 of 657 squares | `make check-layout`, run W | open |
-| Spares | about 1.5%, every flop within 200 um | 1.67%, farthest flop 180 um | `make check-layout`, run W | met |
+| Storm power | measured | 92.8 mW (typical corner, storm workload) | sign-off power, run Y | met |
+| Static IR per rail | 1.6% at storm power | 0.272% VDD, 0.237% VSS | sign-off ir, run Y | met |
+| IR and current density at 1.25 times storm power | 2%, 70% of the DC limit | 0.339% VDD, 0.297% VSS; worst 28% of the limit (TopMetal1 at a supply bar; Metal1 rails 27%) | `make check-power`, run Y | met |
+| SRAM clocks early | about 0.4 ns (own band 0.3 to 0.5 ns) | 0.305 to 0.454 ns, mean 0.345 ns | `make check-clock`, run Y | met |
+| Clock skew per domain | under 0.35 ns | 0.233 ns `clk_core`, 0.007 ns `clk_reg`, means 0.111 ns apart | `make check-clock`, run Y | met |
+| Utilization of the free core | 62% at outline freeze | 55.5% | `make check-layout`, run Y | met |
+| Decap | 4% of cell area, every 100 um square of logic | 60% with gap decap; 659 of 659 squares | `make check-layout`, run Y | met |
+| Spares | about 1.5%, every flop within 200 um | 1.65%, farthest flop 186 um | `make check-layout`, run Y | met |
 | Scan shift, four-state run | pass | pass | `make gatesim-scan`, `gatesim-xprop` | met |
-| Global-route overflow | 0 | 12 tracks, all over the reserved share with free tracks left; detailed routing clean | flow, run W | open |
-| Standard cells | about 105,000 | 149,906 synthesized, 188,155 routed | sign-off size, run W | open |
-| Outline | under 7 mm2 | 8.81 mm2 die; 8.25 mm2 at 62% | run W; run J's record | open |
+| Global-route overflow | 0 | 4 tracks, all over the reserved share with free tracks left; detailed routing clean | flow, run Y | open |
+| Standard cells | about 105,000 | 149,906 synthesized, 186,862 routed | sign-off size, run Y | open |
+| Outline | under 7 mm2 | 8.81 mm2 die; 8.25 mm2 at 62% | run Y; run J's record | open |
 
 Every open item with its figure stands in `signoff/pending`.
 
@@ -80,8 +79,9 @@ Closed:
   tree with early SRAM clocks, global and detailed routing with repair on
   extracted wires, fillers, the GDS with density fill, and the hand-off views
   (`make views`).
-* The sign-off command's whole run on run W: SIGNOFF PASS, 29 checks
-  passed, in 83 minutes on six cores. Its earlier whole runs on runs M and N
+* The sign-off command's whole run on run Y: SIGNOFF PASS, 29 checks
+  passed, in 54 minutes on six cores (run W's, 83 minutes, passed too).
+  Its earlier whole runs on runs M and N
   used the command's default core count and were stopped by the machine's
   out-of-memory killer (48 GB); on six cores run N's whole run passed too
   (`runs/layout_lanes6_channels.rst`, section 4).
@@ -90,24 +90,26 @@ Closed:
   element where the check's reader names them by place in the whole array
   (`runs/equivalence_rtl.rst`).
 * The SRAM channels and corridor at 140 um, with mouths free of cells and no
-  cells in the south row's gap, which took global-route overflow from 221
-  tracks (run N) to 12 (run W).
+  cells in the south row's gaps, pair gaps of 20 um (60 um between carriers
+  6 and 7) and half the Metal5 supply straps, which took global-route
+  overflow from 221 tracks (run N) to 12 (run W) and 4 (run Y).
+* Every 100 um square of logic holds decap, and every SRAM clock leads its
+  capture registers by 0.3 to 0.5 ns (run Y).
 * The project's own checks: the scan shift through every chain and the
   four-state run after reset on the routed netlist, the floorplan and scan
   targets, utilization, decap and spares, and the clock trees' skew.
 
 Open:
 
-* Global routing leaves 12 overflow tracks, one each in 12 gcells at SRAM
-  edges, pair gaps and channel mouths, all over the reserved share of the
-  capacity with free tracks left; detailed routing ends with no violation
-  (`runs/layout_lanes6_channels.rst`).
-* One 100 um square of logic holds no decap cell by its centre: its only
-  cell, an inverter, has its centre 0.3 um inside the square beside an SRAM
-  halo, and the decap cell that took its site stands across the edge.
-* One SRAM clock leads its capture registers by a fraction of a picosecond
-  under 0.3 ns, the lower end of the project's band of 0.3 to 0.5 ns for the
-  plan's "about 0.4 ns".
+* Global routing leaves 4 overflow tracks, one each in 4 gcells inside the
+  channels of carriers 1, 4 and 5 about 100 to 170 um from their mouths,
+  all over the reserved share of the capacity with free tracks left;
+  detailed routing ends with no violation. Trials of nearby floorplans gave
+  1 to 4 tracks, so no change judged at global routing closed the last few
+  (`runs/layout_lanes6_metal5.rst`).
+* Placement-stage slack before the clock tree and repair is -0.694 ns
+  against the aim of -0.39 ns; the clock tree stage reads +0.158 ns.
+* Setup slack at sign-off is +0.258 ns, down from run W's +0.328 ns.
 * The die is 8.81 mm2 against 7 mm2, and the design has 149,906 synthesized
   cells against about 105,000.
 * The kit's extra DRC rules were not run (`[decks] extra_rules = false`).
@@ -146,8 +148,8 @@ the floorplan and scan check, the scan shift and four-state simulations of
 the routed netlist, and the utilization, decap, spare and clock tree check. A
 miss that `signoff/pending` lists is reported open, and any other miss fails.
 `make final` streams the GDS, `make views` writes the hand-off views, and
-`make signoff` runs the whole sign-off command on six cores (about 80
-minutes, up to about 43 GB); `make check-power` then holds its IR and current
+`make signoff` runs the whole sign-off command on six cores (54 to 83
+minutes; run W's used up to about 41 GB); `make check-power` then holds its IR and current
 figures at 1.25 times the storm power.
 
 CI of commit 547f556, run in a fresh clone with an empty `HOME` and an
