@@ -152,11 +152,11 @@ miss that `signoff/pending` lists is reported open, and any other miss fails.
 minutes; run W's used up to about 41 GB); `make check-power` then holds its IR and current
 figures at 1.25 times the storm power.
 
-CI of commit 547f556, run in a fresh clone with an empty `HOME` and an
-empty build folder, ended "ci: 9 passed, 0 failed, 2 open and listed" (the
-decap square and the SRAM clock lead) in 17 minutes, and its routed DEF was
-byte for byte run W's (188,155 cells, +0.328 ns after routing, 12 overflow
-tracks).
+CI of commit 8bca011, run in a fresh clone with an empty `HOME` and an
+empty build folder, ended "ci: 11 passed, 0 failed, 0 open and listed" in
+17 minutes, and its routed DEF was byte for byte run Y's (186,862 cells,
++0.336 ns after routing, 4 overflow tracks). The global-route overflow is
+counted by the layout bars step against its row in `signoff/pending`.
 
 The project needs the installed `signoff` command (the sign-off), the IHP
 SG13G2 PDK in `$PDK_ROOT`, OpenROAD for pictures and the clock tree check, KLayout's
