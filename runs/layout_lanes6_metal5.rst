@@ -211,8 +211,9 @@ Metal1 rails).
 
 The stricter antenna deck that the sign-off command's notes give for this
 kit, which counts no diode as protection where only a higher metal joins it,
-was run with KLayout on run W's GDS as a probe: it reported no marker in any
-of its 31 rules, in 66 minutes on two threads.
+was run with KLayout as a probe on run W's GDS and on run Y's GDS: each
+reported no marker in any of its 31 rules, in 66 and 64 minutes on two
+threads. The sign-off command's own antenna check passes on both.
 
 5 What failed or went unchecked
 ===============================
@@ -222,8 +223,6 @@ of its 31 rules, in 66 minutes on two threads.
   no violation. The aim of no overflow at global routing is not met.
 * Setup slack at sign-off fell from +0.328 ns (run W) to +0.258 ns, on a
   path inside the correlator window.
-* The stricter antenna probe ran on run W's GDS; its run on run Y's GDS is
-  reported in the README once it ends.
 * Runs X1 to X16 were not routed, and their cell areas and some hold figures
   were not kept. Their working trees were not committed; their changes are
   described in section 1.

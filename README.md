@@ -95,6 +95,9 @@ Closed:
   overflow from 221 tracks (run N) to 12 (run W) and 4 (run Y).
 * Every 100 um square of logic holds decap, and every SRAM clock leads its
   capture registers by 0.3 to 0.5 ns (run Y).
+* The stricter antenna deck that the sign-off command's notes give for this
+  kit (a diode that only a higher metal joins counts as no protection),
+  run with KLayout as a probe on run Y's GDS: no marker in its 31 rules.
 * The project's own checks: the scan shift through every chain and the
   four-state run after reset on the routed netlist, the floorplan and scan
   targets, utilization, decap and spares, and the clock trees' skew.
