@@ -45,6 +45,7 @@ module lahr_corr_window #(
     localparam int FIRST_WORD  = 88;
     localparam int SUM_WIDTH   = 14;
     localparam int SET_WIDTH   = 16 * SUM_WIDTH;
+    localparam int OPERAND_WIDTH = 8 * 22;
     localparam int LANE_DELAY  = PAIRS + 1;
     localparam int LANE_HOLD   = 12;
 
@@ -192,10 +193,12 @@ module lahr_corr_window #(
         diagonal = SUM_WIDTH'(total >>> 5);
     endfunction
 
-    // Sums S0, S1, S1 w and S2 of one offset and branch. Training symbols on
+    // Operands of the sums S0, S1, S1 w and S2 of one offset and branch,
+    // eight pairs of an axis term and a term across it. Training symbols on
     // the axes are removed by sign changes and swaps, and the diagonal ones
-    // by one rotation of their sum.
-    function automatic logic [SET_WIDTH/2-1:0] segment_set(input logic [15*16-1:0] taps);
+    // by one rotation of their sum. Pair k is in bits 22k + 21 : 22k, the
+    // axis term above.
+    function automatic logic [OPERAND_WIDTH-1:0] segment_operands(input logic [15*16-1:0] taps);
         logic signed [10:0] i [15];
         logic signed [10:0] q [15];
         logic signed [10:0] e0_i, e0_q, f_i, f_q, g_i, g_q;
@@ -219,16 +222,24 @@ module lahr_corr_window #(
         p_i  = i[11] + i[13];
         p_q  = q[11] + q[13];
 
-        segment_set = {
-            diagonal(e2_i, p_q - p_i),
-            diagonal(-e2_q, p_i + p_q),
-            diagonal(h_i, g_i - g_q),
-            diagonal(-h_q, -g_i - g_q),
-            diagonal(g_i, h_i + h_q),
-            diagonal(-g_q, h_i - h_q),
-            diagonal(e0_q, -f_i - f_q),
-            diagonal(e0_i, f_q - f_i)
+        segment_operands = {
+            e2_i,       11'(p_q - p_i),
+            11'(-e2_q), 11'(p_i + p_q),
+            h_i,        11'(g_i - g_q),
+            11'(-h_q),  11'(-g_i - g_q),
+            g_i,        11'(h_i + h_q),
+            11'(-g_q),  11'(h_i - h_q),
+            e0_q,       11'(-f_i - f_q),
+            e0_i,       11'(f_q - f_i)
         };
+    endfunction
+
+    // The four sums of one offset and branch from their operands
+    function automatic logic [SET_WIDTH/2-1:0] segment_set(input logic [OPERAND_WIDTH-1:0] operands);
+        for (int k = 0; k < 8; k++) begin
+            segment_set[k * SUM_WIDTH +: SUM_WIDTH] = diagonal(signed'(operands[22 * k + 11 +: 11]),
+                                                               signed'(operands[22 * k +: 11]));
+        end
     endfunction
 
     // Taps of offset 2k + parity sit in word 2m, one half-word per parity
@@ -243,20 +254,58 @@ module lahr_corr_window #(
         end
     end
 
+    // The sums take two cycles: the operands are registered on the edge
+    // after the window shifts, and the sums one edge later.
+    logic                       operands_clock;
+    logic [4*OPERAND_WIDTH-1:0] sums_operands;
+
+    lahr_clock_gate u_operands_gate (
+        .clk     (clk),
+        .enable  (pair_ready),
+        .scan_en (scan_en),
+        .gclk    (operands_clock)
+    );
+
+    always_ff @(posedge operands_clock) begin
+        for (int parity = 0; parity < 2; parity++) begin
+            for (int branch = 0; branch < 2; branch++) begin
+                sums_operands[(2 * parity + branch) * OPERAND_WIDTH +: OPERAND_WIDTH] <= segment_operands(taps[parity][branch]);
+            end
+        end
+    end
+
+    // Controls of the pair whose operands are registered
+    logic operands_ready;
+    logic operands_first;
+    logic operands_first_group;
+    logic operands_last_group;
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            operands_ready       <= 1'b0;
+            operands_first       <= 1'b0;
+            operands_first_group <= 1'b0;
+            operands_last_group  <= 1'b0;
+        end else begin
+            operands_ready       <= pair_ready;
+            operands_first       <= pair_first;
+            operands_first_group <= pair_first_group;
+            operands_last_group  <= pair_last_group;
+        end
+    end
+
     logic sums_clock;
 
     lahr_clock_gate u_sums_gate (
         .clk     (clk),
-        .enable  (pair_ready),
+        .enable  (operands_ready),
         .scan_en (scan_en),
         .gclk    (sums_clock)
     );
 
     always_ff @(posedge sums_clock) begin
-        for (int parity = 0; parity < 2; parity++) begin
-            for (int branch = 0; branch < 2; branch++) begin
-                sums_data[(2 * parity + branch) * SET_WIDTH / 2 +: SET_WIDTH / 2] <= segment_set(taps[parity][branch]);
-            end
+        for (int set = 0; set < 4; set++) begin
+            sums_data[set * SET_WIDTH / 2 +: SET_WIDTH / 2] <= segment_set(sums_operands[set * OPERAND_WIDTH +: OPERAND_WIDTH]);
         end
     end
 
@@ -278,17 +327,17 @@ module lahr_corr_window #(
             hold_count    <= '0;
             window_enable <= 1'b0;
         end else begin
-            sums_valid    <= pair_ready;
-            sums_phase    <= (pair_ready && pair_first) ? 3'd0 : sums_phase + 3'd1;
-            sums_first    <= pair_first_group;
-            sums_last     <= pair_last_group;
-            hold_count    <= pair_ready ? 4'(LANE_HOLD) : hold_count - 4'(hold_count != 4'd0);
-            window_enable <= pair_ready || hold_count != 4'd0;
+            sums_valid    <= operands_ready;
+            sums_phase    <= (operands_ready && operands_first) ? 3'd0 : sums_phase + 3'd1;
+            sums_first    <= operands_first_group;
+            sums_last     <= operands_last_group;
+            hold_count    <= operands_ready ? 4'(LANE_HOLD) : hold_count - 4'(hold_count != 4'd0);
+            window_enable <= operands_ready || hold_count != 4'd0;
         end
     end
 
     always @(posedge clk) begin
-        if (checks_armed && rst_n && pair_ready && pair_first && !pair_first_group) begin
+        if (checks_armed && rst_n && operands_ready && operands_first && !operands_first_group) begin
             assert (sums_phase == 3'd7) else $error("correlator group sums not 8 cycles apart");
         end
     end
