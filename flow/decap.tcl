@@ -37,6 +37,13 @@ proc top_up_x {x y width x1 x2} {
             if {[$area yMax] <= $y || [$area yMin] >= $y + $height} continue
             lappend blocked [list [$area xMin] [$area xMax]]
         }
+        # Top-up cells stay where they are put, so none may stand on another
+        # (a run whose repairs left 21 squares without decap had two overlap).
+        foreach {top_x1 top_x2 top_y} $::top_up_boxes {
+            if {$top_y == $y} {
+                lappend blocked [list $top_x1 $top_x2]
+            }
+        }
         # The nearest clear site of the clamped one and those just outside
         # each blockage
         set best ""
@@ -63,6 +70,7 @@ proc top_up_x {x y width x1 x2} {
     return ""
 }
 
+set ::top_up_boxes {}
 set logic_area {}
 set anchor     {}
 set decapped   {}
@@ -106,6 +114,7 @@ dict for {key area} $logic_area {
             puts "decoupling cell: no room beside the logic of square $column $row"
             continue
         }
+        lappend ::top_up_boxes $x [expr {$x + $width}] $y
         set inst [odb::dbInst_create $block $decap_master decap_top_${column}_${row}]
         $inst setOrient $orient
         $inst setLocation $x $y

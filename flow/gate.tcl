@@ -34,6 +34,11 @@ set bars {
     flow_setup_slack              setup_slack_slow         {$value < 0}
     flow_setup_slack              setup_slack_fast         {$value < 0}
 }
+# Before the clock tree the register paths of clk_core in func, with scan_en
+# held low, are to be within 5% of the period.
+if {$stage eq "place"} {
+    lappend bars flow_placed_slack func_setup_slack_clk_core {$value < -0.39}
+}
 if {$stage ne "place"} {
     lappend bars flow_hold_slack hold_slack_slow {$value < 0} flow_hold_slack hold_slack_fast {$value < 0}
 }

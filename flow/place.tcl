@@ -10,6 +10,19 @@ file mkdir $BUILD_DIR/place
 # First placement and scan chains
 # ---------------------------------------------------------------------------
 
+# Synthesis buffers were chosen before the cells had places: they are taken
+# out, and repair after placement buffers the nets that need it.
+set synthesis_buffers {}
+foreach inst [$block getInsts] {
+    if {[string match sg13g2_buf_* [[$inst getMaster] getName]] && ![$inst isDoNotTouch]} {
+        lappend synthesis_buffers [$inst getName]
+    }
+}
+puts "synthesis buffers taken out: [llength $synthesis_buffers]"
+if {[llength $synthesis_buffers] > 0} {
+    remove_buffers {*}$synthesis_buffers
+}
+
 global_placement -density $PLACE_DENSITY -skip_io
 source flow/scan_stitch.tcl
 
@@ -18,6 +31,47 @@ source flow/scan_stitch.tcl
 # ---------------------------------------------------------------------------
 
 global_placement -incremental -timing_driven -routability_driven -density $PLACE_DENSITY
+
+# ---------------------------------------------------------------------------
+# Reset trees
+# ---------------------------------------------------------------------------
+
+# Timing-driven placement buffers the internal reset nets in long chains: in
+# run Y the core reset reached its flops through up to 39 buffers (755 in
+# all, for some 3,500 flops), and the recovery checks missed by 0.69 ns
+# before the clock tree. Those buffers are taken out here, and repair_design
+# below builds each reset tree anew for fanout and slew.
+proc tree_buffers {net} {
+    set found {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} continue
+        set inst [$iterm getInst]
+        if {![string match sg13g2_buf_* [[$inst getMaster] getName]]} continue
+        lappend found [$inst getName]
+        foreach output [$inst getITerms] {
+            if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+                lappend found {*}[tree_buffers [$output getNet]]
+            }
+        }
+    }
+    return $found
+}
+set reset_buffers {}
+foreach root {u_reset_core.u_cell u_reset_reg.u_cell} {
+    set inst [$block findInst $root]
+    if {$inst eq "NULL"} {
+        error "reset bypass cell $root not found"
+    }
+    foreach output [$inst getITerms] {
+        if {[$output isOutputSignal]} {
+            lappend reset_buffers {*}[tree_buffers [$output getNet]]
+        }
+    }
+}
+puts "reset tree buffers taken out: [llength $reset_buffers]"
+if {[llength $reset_buffers] > 0} {
+    remove_buffers {*}$reset_buffers
+}
 
 # ---------------------------------------------------------------------------
 # Spare cells

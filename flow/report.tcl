@@ -119,6 +119,26 @@ foreach corner {slow fast} {
     figure hold_tns_$corner    [format %.3f [total_negative_slack -min -corner $corner]]
 }
 report_check_types -violators -max_slew -max_capacitance -max_fanout > $stage_dir/electrical.rpt
+
+# The flow leaves scan_en free; func mode holds it low, as sign-off does.
+# Worst setup slack at slow in func, per path group: the register paths of
+# clk_core, and the recovery checks of the asynchronous resets.
+proc group_slack {group} {
+    with_output_to_variable text {
+        report_checks -path_delay max -corner slow -path_group $group -group_path_count 1 -format end
+    }
+    foreach line [split $text "\n"] {
+        if {[regexp {\s(-?[0-9.]+)\s+(-?[0-9.]+)\s+(-?[0-9.]+)\s+\((MET|VIOLATED)\)\s*$} $line -> required arrival slack]} {
+            return [format %.3f $slack]
+        }
+    }
+    error "no slack of path group $group in:\n$text"
+}
+set_case_analysis 0 [get_ports scan_en]
+figure func_setup_slack_clk_core [group_slack clk_core]
+figure func_recovery_slack       [group_slack asynchronous]
+report_checks -path_delay max -corner slow -path_group clk_core -group_path_count 5 -format full_clock_expanded > $stage_dir/setup_func_slow.rpt
+unset_case_analysis [get_ports scan_en]
 }
 
 # ---------------------------------------------------------------------------

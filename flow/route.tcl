@@ -29,7 +29,7 @@ repair_timing -hold -hold_margin $HOLD_SLACK_MARGIN
 set decap_top_up 1
 source flow/decap.tcl
 detailed_placement
-check_placement
+check_placement -verbose -report_file_name $BUILD_DIR/grt/placement.rpt
 
 # Repair after detailed routing takes decoupling cells out where it places
 # buffers (run T: 111, seven of them the only cell of a square), so they are
