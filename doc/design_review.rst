@@ -50,10 +50,10 @@ The findings are listed below.
        the channels were widened to 140 um (47% of 583 tracks), with mouths
        free of cells; run W left 12 tracks. Pair gaps of 20 um, 60 um
        between carriers 6 and 7, and half the Metal5 supply straps leave 4
-       in run Y (open).
+       in run Y and 5 in run Z (open).
      - First placement and global route, overflow at the mouths
        (``runs/layout_lanes6_channels.rst``,
-       ``runs/layout_lanes6_metal5.rst``)
+       ``runs/layout_lanes6_metal5.rst``, ``runs/layout_lanes6_sums.rst``)
    * - R3
      - A strong burst cancelled with a timing error of T/8 leaves a residue
        about 12 dB down, still 17 to 23 dB above the floor.  The rescan lists

@@ -49,3 +49,9 @@ layout_lanes6_metal5 X15,global route,0.289,0.000,0.091,3,,,
 layout_lanes6_metal5 X16 150 um,global route,0.306,0.000,0.078,2,,3.194,187044
 layout_lanes6_metal5 X16 160 um,global route,0.283,0.000,0.039,3,,3.195,187364
 layout_lanes6_metal5 Y,detailed route,0.336,0.000,0.100,4,0,3.194,186862
+layout_lanes6_sums Z1,placement,-2.231,-916.4,-0.225,,,3.040,174722
+layout_lanes6_sums T1,global route,0.317,0.000,0.066,5,,3.308,197719
+layout_lanes6_sums T2,placement,-2.539,-10198.0,-0.239,,,3.167,191109
+layout_lanes6_sums T3,global route,0.074,0.000,0.078,2,,3.262,189908
+layout_lanes6_sums T4,global route,0.331,0.000,0.065,3,,3.274,191630
+layout_lanes6_sums Z,detailed route,0.325,0.000,0.100,5,0,3.310,197919
