@@ -192,6 +192,12 @@ currents, scaled to 1.25 times the storm power, gives 0.348% (VDD) and
 south supply bar; 22% on the Metal1 rails). ``make equiv`` proved run Z's
 routed netlist equal to the synthesized one and that one equal to the RTL.
 
+The stricter antenna deck that the sign-off command's notes give for this
+kit, which counts no diode as protection where only a higher metal joins it,
+was run with KLayout as a probe on run Z's GDS on four threads: it reported
+no marker in any of its 31 rules, in 66 minutes. The sign-off command's own
+antenna check passes too.
+
 5 What failed or went unchecked
 ===============================
 
@@ -208,6 +214,4 @@ routed netlist equal to the synthesized one and that one equal to the RTL.
 * Cells after routing rose from 186,862 to 197,919, mostly hold buffers.
 * Runs Z1 and T2 to T5 were not routed; their working trees were not
   committed, and their changes are described in section 1.
-* The stricter antenna deck of the sign-off command's notes was not run on
-  run Z's GDS (it took over an hour on runs W and Y, with no marker).
 * The kit's extra DRC rules were not run (``[decks] extra_rules = false``).

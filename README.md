@@ -105,8 +105,8 @@ Closed:
 * Every 100 um square of logic holds decap (run Z).
 * The stricter antenna deck that the sign-off command's notes give for this
   kit (a diode that only a higher metal joins counts as no protection),
-  run with KLayout as a probe on run Y's GDS: no marker in its 31 rules
-  (not run on run Z's GDS).
+  run with KLayout as a probe on run Y's and run Z's GDS: no marker in its
+  31 rules.
 * The project's own checks: the scan shift through every chain and the
   four-state run after reset on the routed netlist, the floorplan and scan
   targets, utilization, decap and spares, and the clock trees' skew.
