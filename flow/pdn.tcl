@@ -36,6 +36,56 @@ pdngen -dont_add_pins
 pdngen -reset
 
 # ---------------------------------------------------------------------------
+# Stacks in the SRAM channels
+# ---------------------------------------------------------------------------
+
+# A rail's via stack closes about six tracks on each of Metal2 and Metal4,
+# the only layers that run along a channel, and the channels carry every
+# SRAM pin's net to the band. In run Z each vertical overflow track after
+# global routing lay in a channel gcell that held a stack column, and with
+# the middle columns taken out (trials S2 and S3) the overflow moved to the
+# columns left near the channels' sides, where the capture registers stand.
+# Inside a channel, and in the corridor between carriers 1 and 2, each net
+# therefore keeps only its stack column nearest the middle: every rail there
+# takes its supply at one point, at most about 90 um from its ends. The
+# SRAMs' own supply stacks, on pins 2.8 um tall, are told apart from the
+# rails' by their height.
+set thinned 0
+set rail_via_height [expr {round(1.0 * $dbu)}]
+dict for {carrier box} [dict merge $channel_boxes [dict create corridor $corridor_box]] {
+    lassign [lmap value $box {expr {round($value * $dbu)}}] cx1 cy1 cx2 cy2
+    set middle [expr {($cx1 + $cx2) / 2}]
+    foreach net_name {VDD VSS} {
+        set vias {}
+        foreach swire [[$block findNet $net_name] getSWires] {
+            foreach sbox [$swire getWires] {
+                if {![$sbox isVia] || [$sbox yMax] - [$sbox yMin] > $rail_via_height} continue
+                set x [expr {([$sbox xMin] + [$sbox xMax]) / 2}]
+                set y [expr {([$sbox yMin] + [$sbox yMax]) / 2}]
+                if {$x > $cx1 && $x < $cx2 && $y >= $cy1 && $y <= $cy2} {
+                    lappend vias [list $x $sbox]
+                }
+            }
+        }
+        set kept ""
+        foreach via $vias {
+            set x [lindex $via 0]
+            if {$kept eq "" || abs($x - $middle) < abs($kept - $middle)} {
+                set kept $x
+            }
+        }
+        foreach via $vias {
+            lassign $via x sbox
+            if {$x != $kept} {
+                odb::dbSBox_destroy $sbox
+                incr thinned
+            }
+        }
+    }
+}
+puts "rail stack vias taken out of the SRAM channels: $thinned"
+
+# ---------------------------------------------------------------------------
 # Wide TopMetal1 and Metal5 mesh
 # ---------------------------------------------------------------------------
 
@@ -226,7 +276,13 @@ proc add_m5_piece {net_name y start end} {
 }
 
 # Over the SRAMs Metal5 is the only layer that signals can cross them on
-# east to west, so there only every third strap is kept.
+# east to west, so there only every third strap is kept. A strap that stops
+# at an SRAM stops a halo short of it: the SRAM's own supply stacks put a
+# Metal5 pad on each supply pin at the TopMetal1 strap over its edge, and
+# in run Z both horizontal overflow tracks after global routing lay in
+# gcells at an SRAM's edge where such a pad and a strap's end each closed
+# a share of Metal5's tracks (3 of 17 left).
+set macro_clear [expr {round($MACRO_HALO * $dbu)}]
 set macro_boxes {}
 foreach inst [$block getInsts] {
     if {[[$inst getMaster] isBlock]} {
@@ -258,7 +314,7 @@ for {set row 0} {$row < $rows} {incr row} {
         foreach box $macro_boxes {
             lassign $box x1 y1 x2 y2
             if {$y2 + $spacing > $y && $y1 - $spacing < $y + $width} {
-                lappend blocked [list [expr {$x1 - $spacing}] [expr {$x2 + $spacing}]]
+                lappend blocked [list [expr {$x1 - $macro_clear}] [expr {$x2 + $macro_clear}]]
             }
         }
     }
