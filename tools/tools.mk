@@ -27,8 +27,13 @@ SYNTHESIZE = $(GATESYN) tools/synth.tcl $(1) $(2) $(3) $(4)
 PLACE_AND_ROUTE = env LAYOUT_HOOK=tools/laypnr_hook.tcl $(LAYPNR) -exit $(1)
 
 # Figures that only the layout tool's messages give: the overflow left by
-# global routing and the constraints that matched nothing.
-LOG_FIGURES = awk '/GRT-9038\] Overflow:/ { overflow = $$4; routed = 1 } \
+# global routing and the constraints that matched nothing. The overflow is
+# the Total row of the last final congestion report (GRT-0096): a route
+# whose last round ends at zero prints no GRT-9038 line for that round, so
+# the last such line can be stale. A report without its Total row leaves
+# the figure out, which the flow's check counts as not measured.
+LOG_FIGURES = awk '/GRT-0096\]/ { routed = 0; final = 1; next } \
+                   final && /^Total / { overflow = $$NF; routed = 1; final = 0 } \
                    /STA-03(6[0-9]|70)\].*not found/ { unmatched++ } \
                    END { printf "%-28s %d\n", "unmatched_constraints", unmatched; \
                          if (routed) printf "%-28s %d\n", "overflow", overflow }' $(1)
