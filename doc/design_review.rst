@@ -49,11 +49,15 @@ The findings are listed below.
        Run N's global route still overflowed by 221 tracks at the mouths, so
        the channels were widened to 140 um (47% of 583 tracks), with mouths
        free of cells; run W left 12 tracks. Pair gaps of 20 um, 60 um
-       between carriers 6 and 7, and half the Metal5 supply straps leave 4
-       in run Y and 5 in run Z (open).
+       between carriers 6 and 7, and half the Metal5 supply straps left 4
+       in run Y and 5 in run Z, in gcells that held a rail stack column or
+       an SRAM's edge. With one stack column per net inside each channel and
+       the corridor, and Metal5 straps a halo short of the SRAMs, run AA's
+       global route ends with no overflow.
      - First placement and global route, overflow at the mouths
        (``runs/layout_lanes6_channels.rst``,
-       ``runs/layout_lanes6_metal5.rst``, ``runs/layout_lanes6_sums.rst``)
+       ``runs/layout_lanes6_metal5.rst``, ``runs/layout_lanes6_sums.rst``,
+       ``runs/layout_lanes6_stacks.rst``)
    * - R3
      - A strong burst cancelled with a timing error of T/8 leaves a residue
        about 12 dB down, still 17 to 23 dB above the floor.  The rescan lists
@@ -93,7 +97,7 @@ The findings are listed below.
        clock's edge, and asynchronous assertion is kept to ``test_mode``.
        Minimum reset lengths are given in cycles.
      - Bench run ``reset_min`` at the minimum lengths in every phase of the
-       two clocks, and the sign-off crossings check (planned)
+       two clocks, and the sign-off crossings check (passes on run AA)
    * - R7
      - With ``m_axis_tready`` held low, 32 storm records fill the 256-beat
        FIFO.  A formatter that waits stalls the shared estimator until the
@@ -132,7 +136,8 @@ The findings are listed below.
        untested in capture.
      - minor
      - The clock gates' test enable is ``scan_en``.
-     - Scan shift simulation of every chain (planned)
+     - Scan shift simulation of every chain (``make gatesim-scan``, passes
+       on run AA's routed netlist)
    * - M4
      - A fifth burst is neither recorded nor counted, and an empty search
        leaves stale list entries that are recorded and subtracted again.
@@ -175,14 +180,17 @@ The findings are listed below.
      - minor
      - A mesh over both macro rows and the band, with strap densities as F4
        gives, and static IR on the trial grid before the outline is frozen.
-     - Static IR on the placed grid, and current density at 1.25 times the
-       storm power (planned)
+     - Static IR at sign-off (run AA: 0.43% VDD, 0.32% VSS against 1.6%),
+       and current density at 1.25 times the storm power
+       (``make check-power``, run AA: at most 31% of a DC limit)
    * - M10
      - SRAM input hold is about 0.5 ns short on about 1,400 pins, and the
        SRAM read path keeps only 0.1 to 0.2 ns at the slow corner.
      - minor
      - SRAM clocks are taken about 0.4 ns early at the slow corner.
-     - Sign-off slack at slow and fast after the clock tree (planned)
+     - Sign-off slack at slow and fast (run AA: SRAM clocks 0.318 to
+       0.414 ns early, setup +0.260 ns on an SRAM read path, hold
+       +0.068 ns on an SRAM data input)
    * - M11
      - The cell estimates summed to 114,000 at 16 lanes with the regenerator
        under-estimated, so the schedule was worked for a lane count that would
@@ -232,8 +240,8 @@ The findings are listed below.
      - Metal5 supply metal is capped at about 20% per net and TopMetal1 is
        raised to recover the resistance.  Density with estimated signal
        routing is checked together with IR on the trial grid.
-     - Static IR on the placed grid, and first placement and global route
-       (planned)
+     - Static IR at sign-off and global route (run AA: 7.6% Metal5 supply
+       per net, 0.43% drop, no overflow)
    * - F5
      - The band, 1,221 um tall, has about 2.28 mm2 free after the four small
        SRAMs and carrier 7's raised pair.  Holding all the engines (about

@@ -13,7 +13,7 @@ Lahr-RAD is one flat hard block, ``lahr_rad``, in IHP SG13G2.  It takes 16
 sample streams from the channelizer on its west edge, sends burst records to
 the layer-2 processor from its east edge, and has its registers, clocks,
 resets and test ports on its north edge.  Its die is 2,605.44 by
-3,383.10 um (8.81 mm2) and its core 2,585.28 by 3,360.42 um (run Z), larger
+3,383.10 um (8.81 mm2) and its core 2,585.28 by 3,360.42 um (run AA), larger
 than the plan's estimate of about 2,150 by 2,790 um, with a keep-out in the
 south-east corner for the chip's process monitor.  Its ports and registers are
 specified in the Lahr-RAD interface.
@@ -36,8 +36,8 @@ rising edges aligned at the port to every second ``clk_core`` rising edge,
 because the block times the transfers between its two domains as synchronous
 paths with no synchroniser.  Inside the block both clock trees are balanced to
 one mean insertion delay, against which the chip balances its registers on
-the block's interfaces.  In run Z the mean insertion delay at the slow corner
-is 3.22 ns on ``clk_core`` and 3.29 ns on ``clk_reg``
+the block's interfaces.  In run AA the mean insertion delay at the slow corner
+is 3.21 ns on both ``clk_core`` and ``clk_reg``
 (``scripts/check_clock.tcl``, with parasitics estimated from placement).  In
 ``shift`` the chip's test controller drives both clocks.
 
@@ -104,9 +104,9 @@ The block holds its static IR drop to 2% of the supply at 1.25 times the
 collision-storm power, which is 1.6% at the storm power, measured with ideal
 supplies at its taps.  Because the chip grid's drop to the taps adds to the
 block's, the chip's IR limit must be shared between the two levels.  The chip
-grid's share, up to the taps, is what remains after the block's.  In run Z
-the storm power is 92.3 mW at the typical corner and the static drop 0.28%
-(VDD) and 0.21% (VSS), from the sign-off command's whole run; the current of
+grid's share, up to the taps, is what remains after the block's.  In run AA
+the storm power is 91.3 mW at the typical corner and the static drop 0.43%
+(VDD) and 0.32% (VSS), from the sign-off command's whole run; the current of
 each tap is not stated in these notes.
 
 6 Keep-out corner
@@ -127,7 +127,7 @@ synchronisers, opens the clock gates and holds the SRAMs disabled.  Every flop
 is on one of 16 scan chains (``scan_in[15:0]`` to ``scan_out[15:0]``), each
 within one clock domain.  The scan ports are timed at 12 ns of the 40 ns
 period.  Chain 7 holds the 105 flops of ``clk_reg``, and the other 15 chains
-hold 1,741 to 1,743 flops of ``clk_core`` each (run Z).  Each ``scan_out``
+hold 1,741 to 1,743 flops of ``clk_core`` each (run AA).  Each ``scan_out``
 bit is low while its domain is in reset.  The SRAMs' built-in test inputs are tied inactive inside the block, so
 the chip's memory test cannot reach them.
 
@@ -150,6 +150,6 @@ SDC         constraints of ``func`` and ``shift``
 ==========  ========================================================================
 
 The outline, insertion delay, storm power, IR drop, chain lengths and timing
-given here are those of run Z (``runs/layout_lanes6_sums.rst``).  The
+given here are those of run AA (``runs/layout_lanes6_stacks.rst``).  The
 tap currents are not stated, and figures marked as estimates rest on the
 plan.

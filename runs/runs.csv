@@ -55,3 +55,8 @@ layout_lanes6_sums T2,placement,-2.539,-10198.0,-0.239,,,3.167,191109
 layout_lanes6_sums T3,global route,0.074,0.000,0.078,2,,3.262,189908
 layout_lanes6_sums T4,global route,0.331,0.000,0.065,3,,3.274,191630
 layout_lanes6_sums Z,detailed route,0.325,0.000,0.100,5,0,3.310,197919
+layout_lanes6_stacks S1,global route,0.092,0.000,0.062,2,,3.266,191803
+layout_lanes6_stacks S2,global route,0.387,0.000,0.083,4,,3.259,189562
+layout_lanes6_stacks S3,global route,0.213,0.000,0.063,3,,3.268,191051
+layout_lanes6_stacks S4,global route,0.304,0.000,0.071,0,,3.284,192931
+layout_lanes6_stacks AA,detailed route,0.288,0.000,0.100,0,0,3.287,193232

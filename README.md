@@ -13,55 +13,55 @@ underneath. Each burst leaves as an 8-beat record on a 64-bit AXI4-Stream port.
 It is one flat hard block, `lahr_rad`, in IHP SG13G2 at 129.6 MHz, with 20
 single-port SRAMs.
 
-![Routed layout, run Z](doc/layout.png)
+![Routed layout, run AA](doc/layout.png)
 
-The sign-off command's whole run on run Z's layout ended **SIGNOFF PASS**
+The sign-off command's whole run on run AA's layout ended **SIGNOFF PASS**
 (29 checks passed, the rest not applicable). The block is routed, filled and
-streamed to GDS. The project's own items that remain open are listed below
-and in `signoff/pending`: global-route overflow (5 tracks), four SRAM clocks
-under the project's lead band, the flow's placement figure with `scan_en`
-free, and the outline and cell count against the statement of work. The
-RTL is that of commit 836bd02, which splits the correlator's segment sums
-over two cycles.
+streamed to GDS; global routing ends with no overflow and all 20 SRAM
+clocks lie in the project's lead band. The project's own items that remain
+open are listed below and in `signoff/pending`: the flow's placement figure
+with `scan_en` free, and the outline and cell count against the statement
+of work. The RTL is that of commit 836bd02, which splits the correlator's
+segment sums over two cycles.
 
 ## Targets and measured results
 
-The layout figures come from run Z (`runs/layout_lanes6_sums.rst`), made
-by `make` from commit 3562fa9 (scripts and the RTL of commit 836bd02). The
-sign-off figures come from the sign-off command's whole run on that layout
-on six cores (`-j 6 --record`), which ended SIGNOFF PASS in 61 minutes and
-wrote `runs/signoff.csv`.
+The layout figures come from run AA (`runs/layout_lanes6_stacks.rst`),
+made by `make` from commit 022cb4c (scripts, and the RTL of commit
+836bd02). The sign-off figures come from the sign-off command's whole run
+on that layout on six cores (`-j 6 --record`), which ended SIGNOFF PASS in
+80 minutes and wrote `runs/signoff.csv`.
 
 | Target | Limit | Measured | Source | State |
 |---|---|---|---|---|
-| Storm record latency | 14,400 cycles | 13,019 cycles | sign-off bench, run Z | met |
-| Bench runs | all pass | 10 of 10 on the RTL | sign-off bench, run Z | met |
-| Gate simulation, synthesized and routed netlists | all pass from zeros, ones and random starts | 20 of 20 | sign-off gatesim, run Z | met |
-| Coverage | 90% of lines and branches | 99.4% lines, 98.8% branches | sign-off coverage, run Z | met |
-| Mutants | 85% of 30, 70% of 20 in control | 27 of 30 (90%), control 15 of 20 (75%) | sign-off mutants, run Z | met |
-| Routed netlist equal to synthesized | proved | proved | sign-off equiv, run Z; own proof (`make equiv`) | met |
-| Synthesized netlist equal to RTL | proved | proved | own proof (`make equiv`), run Z | met |
-| Routed netlist equal to RTL | proved | 24,672 of 26,235 registers proved, the rest with 0 differences in 64 random runs | sign-off rtl, run Z | met |
-| Setup, `func` and `shift`, slow and fast | 0 ns | +0.295 ns (slow, `func`); `shift` +20.3 ns | sign-off slack, run Z | met |
-| Hold, all modes and corners | 0 ns | +0.078 ns (fast) | sign-off slack, run Z | met |
+| Storm record latency | 14,400 cycles | 13,019 cycles | sign-off bench, run AA | met |
+| Bench runs | all pass | 10 of 10 on the RTL | sign-off bench, run AA | met |
+| Gate simulation, synthesized and routed netlists | all pass from zeros, ones and random starts | 20 of 20 | sign-off gatesim, run AA | met |
+| Coverage | 90% of lines and branches | 99.4% lines, 98.8% branches | sign-off coverage, run AA | met |
+| Mutants | 85% of 30, 70% of 20 in control | 27 of 30 (90%), control 15 of 20 (75%) | sign-off mutants, run AA | met |
+| Routed netlist equal to synthesized | proved | proved | sign-off equiv, run AA; own proof (`make equiv`) | met |
+| Synthesized netlist equal to RTL | proved | proved | own proof (`make equiv`), run AA | met |
+| Routed netlist equal to RTL | proved | 24,672 of 26,235 registers proved, the rest with 0 differences in 64 random runs | sign-off rtl, run AA | met |
+| Setup, `func` and `shift`, slow and fast | 0 ns | +0.260 ns (slow, `func`); `shift` +20.5 ns | sign-off slack, run AA | met |
+| Hold, all modes and corners | 0 ns | +0.068 ns (fast) | sign-off slack, run AA | met |
 | Slew, capacitance, fanout, clocks, SDC, exceptions | clean | clean | sign-off electrical, clocks, sdc, exceptions | met |
 | Router DRC, antennas | 0 | 0, 0 | sign-off routing, antenna | met |
-| DRC (main rules and density) | 0 | 0 | sign-off drc, run Z | met |
-| LVS | clean | clean (SRAMs as black boxes) | sign-off lvs, run Z | met |
+| DRC (main rules and density) | 0 | 0 | sign-off drc, run AA | met |
+| LVS | clean | clean (SRAMs as black boxes) | sign-off lvs, run AA | met |
 | Crossings, reset bypass | listed schemes | pass | sign-off crossings | met |
-| Storm power | measured | 92.3 mW (typical corner, storm workload) | sign-off power, run Z | met |
-| Static IR per rail | 1.6% at storm power | 0.279% VDD, 0.215% VSS | sign-off ir, run Z | met |
-| IR and current density at 1.25 times storm power | 2%, 70% of the DC limit | 0.348% VDD, 0.268% VSS; worst 28% of the limit (TopMetal1 at a supply bar; Metal1 rails 22%) | `make check-power`, run Z | met |
-| SRAM clocks early | about 0.4 ns (own band 0.3 to 0.5 ns) | 0.227 to 0.449 ns, mean 0.347 ns; 4 of 20 under 0.3 ns | `make check-clock`, run Z | open |
-| Clock skew per domain | under 0.35 ns | 0.242 ns `clk_core`, 0.013 ns `clk_reg`, means 0.070 ns apart | `make check-clock`, run Z | met |
-| Utilization of the free core | 62% at outline freeze | 57.5% | `make check-layout`, run Z | met |
-| Decap | 4% of cell area, every 100 um square of logic | 55% with gap decap; 657 of 657 squares | `make check-layout`, run Z | met |
-| Spares | about 1.5%, every flop within 200 um | 1.56%, farthest flop 185 um | `make check-layout`, run Z | met |
-| Scan shift, four-state run | pass | pass | `make gatesim-scan`, `gatesim-xprop`, run Z | met |
-| Placed slack, `clk_core` in `func` | -0.39 ns (5% of the period) | -0.230 ns; recovery +1.040 ns | flow, run Z | met |
-| Global-route overflow | 0 | 5 tracks, all over the reserved share with free tracks left; detailed routing clean | flow, run Z | open |
-| Standard cells | about 105,000 | 151,578 synthesized, 197,919 routed | sign-off size, run Z | open |
-| Outline | under 7 mm2 | 8.81 mm2 die; 8.25 mm2 at 62% | run Z; run J's record | open |
+| Storm power | measured | 91.3 mW (typical corner, storm workload) | sign-off power, run AA | met |
+| Static IR per rail | 1.6% at storm power | 0.425% VDD, 0.317% VSS | sign-off ir, run AA | met |
+| IR and current density at 1.25 times storm power | 2%, 70% of the DC limit | 0.531% VDD, 0.397% VSS; worst 31% of the limit (a Metal1 rail) | `make check-power`, run AA | met |
+| SRAM clocks early | about 0.4 ns (own band 0.3 to 0.5 ns) | 0.318 to 0.414 ns, mean 0.369 ns; all 20 in the band | `make check-clock`, run AA | met |
+| Clock skew per domain | under 0.35 ns | 0.237 ns `clk_core`, 0.009 ns `clk_reg`, means 0.000 ns apart | `make check-clock`, run AA | met |
+| Utilization of the free core | 62% at outline freeze | 57.1% | `make check-layout`, run AA | met |
+| Decap | 4% of cell area, every 100 um square of logic | 56% with gap decap; 659 of 659 squares | `make check-layout`, run AA | met |
+| Spares | about 1.5%, every flop within 200 um | 1.60%, farthest flop 190 um | `make check-layout`, run AA | met |
+| Scan shift, four-state run | pass | pass | `make gatesim-scan`, `gatesim-xprop`, run AA | met |
+| Placed slack, `clk_core` in `func` | -0.39 ns (5% of the period) | -0.240 ns; recovery +1.520 ns | flow, run AA | met |
+| Global-route overflow | 0 | 0 (first route 1); detailed routing clean | flow, run AA | met |
+| Standard cells | about 105,000 | 151,578 synthesized, 193,232 routed | sign-off size, run AA | open |
+| Outline | under 7 mm2 | 8.81 mm2 die; 8.25 mm2 at 62% | run AA; run J's record | open |
 
 Every open item with its figure stands in `signoff/pending`.
 
@@ -83,8 +83,8 @@ Closed:
   tree with early SRAM clocks, global and detailed routing with repair on
   extracted wires, fillers, the GDS with density fill, and the hand-off views
   (`make views`).
-* The sign-off command's whole run on run Z: SIGNOFF PASS, 29 checks
-  passed, in 61 minutes on six cores (runs W's and Y's passed too).
+* The sign-off command's whole run on run AA: SIGNOFF PASS, 29 checks
+  passed, in 80 minutes on six cores (runs W's, Y's and Z's passed too).
   Its earlier whole runs on runs M and N
   used the command's default core count and were stopped by the machine's
   out-of-memory killer (48 GB); on six cores run N's whole run passed too
@@ -96,38 +96,42 @@ Closed:
 * The SRAM channels and corridor at 140 um, with mouths free of cells and no
   cells in the south row's gaps, pair gaps of 20 um (60 um between carriers
   6 and 7) and half the Metal5 supply straps, which took global-route
-  overflow from 221 tracks (run N) to 12 (run W) and 4 (run Y); run Z
-  reads 5.
+  overflow from 221 tracks (run N) to 12 (run W), 4 (run Y) and 5 (run Z).
+  With the rail stacks inside the channels and the corridor thinned to one
+  column per net, and Metal5 straps stopping a halo short of the SRAMs,
+  run AA's global routing ends with no overflow
+  (`runs/layout_lanes6_stacks.rst`).
+* The SRAM clocks: an SRAM that the level-by-level step leaves outside the
+  lead band takes a nearby clock net of its branch; all 20 lead their
+  capture registers by 0.318 to 0.414 ns in run AA.
 * Placement timing: the register paths of `clk_core` in `func` read
-  -0.230 ns before the clock tree (aim -0.39 ns), and the recovery checks
-  +1.040 ns, after the segment sums were split, the synthesis buffers taken
-  out before placement and the reset trees rebuilt (run Z).
-* Every 100 um square of logic holds decap (run Z).
+  -0.240 ns before the clock tree (aim -0.39 ns), and the recovery checks
+  +1.520 ns, after the segment sums were split, the synthesis buffers taken
+  out before placement and the reset trees rebuilt (runs Z and AA).
+* Every 100 um square of logic holds decap (run AA).
 * The stricter antenna deck that the sign-off command's notes give for this
   kit (a diode that only a higher metal joins counts as no protection),
   run with KLayout as a probe on run Y's and run Z's GDS: no marker in its
-  31 rules.
+  31 rules. It was not run on run AA's GDS, whose channel stacks changed.
 * The project's own checks: the scan shift through every chain and the
   four-state run after reset on the routed netlist, the floorplan and scan
   targets, utilization, decap and spares, and the clock trees' skew.
 
 Open:
 
-* Global routing leaves 5 overflow tracks, one each in 5 gcells inside the
-  channels of carriers 2, 4 and 6, all over the reserved share of the
-  capacity with free tracks left; detailed routing ends with no violation.
-  Trials of nearby floorplans and netlists gave 1 to 5 tracks, so no change
-  judged at global routing closed the last few
-  (`runs/layout_lanes6_metal5.rst`, `runs/layout_lanes6_sums.rst`).
-* Four of the 20 SRAM clocks lead their capture registers by 0.227 to
-  0.290 ns, under the project's band of 0.3 to 0.5 ns (run Y had all in
-  it); the worst setup path at sign-off is one of their read paths
-  (+0.295 ns).
-* The flow's placement figure with `scan_en` free is -1.042 ns, on
+* The flow's placement figure with `scan_en` free is -1.047 ns, on
   scan-enable paths timed at the functional period, which no mode has.
 * The die is 8.81 mm2 against 7 mm2, and the design has 151,578 synthesized
-  cells against about 105,000; run Z has 197,919 cells after routing, 11,000
-  more than run Y, mostly hold buffers.
+  cells against about 105,000; run AA has 193,232 cells after routing
+  (run Z 197,919), about 5,500 of them hold buffers that the clock tree
+  and global routing stages add.
+* The SRAM clock step is a search over nearby nets: it reached the band in
+  run AA, but two of four trials left one SRAM outside it
+  (`runs/layout_lanes6_stacks.rst`), so another placement can leave one
+  outside, which `make check-clock` then fails.
+* Thinning the channel stacks raised the static drop from 0.28% to 0.43%
+  (VDD) at sign-off, within the 1.6% limit; setup and hold at sign-off are
+  35 ps and 11 ps below run Z's.
 * The kit's extra DRC rules were not run (`[decks] extra_rules = false`).
 * Three mutants survive that the specification leaves unobservable at the
   ports: a saturation constant bit of the regenerator (values of -32,767 to
@@ -169,13 +173,13 @@ miss that `signoff/pending` lists is reported open, and any other miss fails.
 minutes; run W's used up to about 41 GB); `make check-power` then holds its IR and current
 figures at 1.25 times the storm power.
 
-CI of commit 7f8f6a7, run in a fresh clone with an empty `HOME` and an
-empty build folder, ended "ci: 10 passed, 0 failed, 1 open and listed" in
-13 minutes: the SRAM clock step is open and listed as `sram_clock` in
-`signoff/pending`. Its routed DEF was byte for byte run Z's (197,919 cells,
-+0.325 ns after routing, 5 overflow tracks). The global-route overflow is
-counted by the layout bars step against its row in `signoff/pending`, and
-the same step holds the placed `clk_core` slack in `func` to -0.39 ns.
+CI of commit 6354fa6, run in a fresh clone with an empty `HOME` and an
+empty build folder, ended "ci: 11 passed, 0 failed, 0 open and listed" in
+15 minutes. Its routed DEF was byte for byte run AA's (193,232 cells,
++0.288 ns after routing, no global-route overflow). The layout bars step
+fails any overflow at global routing, and holds the placed `clk_core` slack
+in `func` to -0.39 ns. Later commits change only records, docs and the
+tools' log excerpts.
 
 The project needs the installed `signoff` command (the sign-off), the IHP
 SG13G2 PDK in `$PDK_ROOT`, OpenROAD for pictures and the clock tree check, KLayout's
