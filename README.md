@@ -138,7 +138,14 @@ Open:
   -32,765 only), list entries 24 to 31 of the peak selector, and a filter
   tap index bit whose effect lies inside the estimator's unspecified 7-bit
   scaling rule. Control logic is caught at 75% (15 of 20), against the
-  bar of 70%.
+  bar of 70%. The five control survivors of run AA's sign-off are the
+  ingest round robin's pointer bit 0 of row 0 held low, carrier 6's half
+  select in the scheduler loaded on the inverted start condition, the condition
+  that sets regenerator slot 0's done flag held low, the peak selector's
+  metric compare held high (the report names no list entry), and the
+  correlator window's half select loaded on the inverted start
+  condition. No better test was written for them yet; whether each one can
+  be seen at the ports under the specification has not been worked out.
 * The bench holds the fields of a record to the transmitted burst only where
   the burst is alone and clear of the noise. The storm makes 40 records, not
   32, because each fifth search finds a residue peak. The specification
