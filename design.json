@@ -76,7 +76,9 @@
       "tests/cases/amplitude.samples.hex",
       "tests/cases/amplitude.expect.hex",
       "tests/cases/boundary.samples.hex",
-      "tests/cases/boundary.expect.hex"
+      "tests/cases/boundary.expect.hex",
+      "tests/cases/overlap.samples.hex",
+      "tests/cases/overlap.expect.hex"
     ],
     "seconds": 40,
     "timescale": "1ns/1ps",
@@ -90,7 +92,8 @@
       "+test=ingest",
       "+test=config",
       "+test=amplitude",
-      "+test=boundary"
+      "+test=boundary",
+      "+test=overlap"
     ]
   },
   "spec": "doc/spec.rst",

@@ -274,10 +274,18 @@ def case_boundary(rng):
                      3: exact(rng)}, config={"threshold": 0x20, "max_cancel": 0})]
 
 
+# A burst alone on every carrier, twice.  The bench sends the second subslot
+# carrier by carrier straight after the first, so that some carriers are
+# handed their half 1 while half 0 is still being searched and cancelled.
+def case_overlap(rng):
+    return [Subslot({c: exact(rng) for c in range(CARRIERS)}),
+            Subslot({c: exact(rng) for c in range(CARRIERS)})]
+
+
 CASES = [("storm", case_storm), ("core_reset", case_core_reset), ("reg_reset", case_reg_reset),
          ("reset_min", case_reset_min), ("cancel", case_cancel), ("tready_low", case_tready_low),
          ("ingest", case_ingest), ("config", case_config),
-         ("amplitude", case_amplitude), ("boundary", case_boundary)]
+         ("amplitude", case_amplitude), ("boundary", case_boundary), ("overlap", case_overlap)]
 
 # ---------------------------------------------------------------------------
 # Model run

@@ -191,6 +191,7 @@ module lahr_tb;
             "config":     run_config();
             "amplitude":  run_amplitude();
             "boundary":   run_boundary();
+            "overlap":    run_overlap();
             default:      fail($sformatf("unknown run %s", test_name));
         endcase
         finish_run();

@@ -749,3 +749,42 @@
         reg_write(REG_COMMAND, 32'd1);
         check_counters_zero();
     endtask
+
+    // =======================================================================
+    // overlap: a subslot handed over while the one before is processed
+    // =======================================================================
+
+    task automatic run_overlap();
+        logic [31:0] status;
+        start_run("overlap");
+        feed_subslot(0);
+
+        // Subslot 1 follows two carriers at a time from carrier 7 down.
+        // Carriers 7 and 6 are handed half 1 before their rescan of half 0,
+        // because the correlator serves every carrier's first search before
+        // any rescan.
+        for (int pair = 3; pair >= 0; pair--) begin
+            for (int n = 0; n < SAMPLES; n++)
+                for (int s = 4 * pair + 3; s >= 4 * pair; s--)
+                    if (!(n == SAMPLES - 1 && s % 2 == 1))
+                        stream_beat(s, sample_of(1, s / 2, s % 2, n), n == SAMPLES - 1);
+            stream_idle();
+            if (pair == 3) begin
+                reg_read(REG_STATUS, status);
+                if (status[7:6] != 2'b11)
+                    fail("carriers 7 and 6 finished subslot 0 before subslot 1 was handed over");
+            end
+            core_tick();
+            for (int c = 2 * pair + 1; c >= 2 * pair; c--) begin
+                stream_beat(2 * c + 1, sample_of(1, c, 1, SAMPLES - 1), 1'b1);
+                note_processed(c, 1);
+            end
+            stream_idle();
+        end
+        last_beat_cycle[1] = cycle;
+
+        wait_idle();
+        check_counts(0, 1);
+        check_counters();
+        check_irq(3'b101);
+    endtask
