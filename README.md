@@ -75,9 +75,9 @@ Closed:
 * The RTL of every unit at full size with `LANES` = 6, as of commit
   836bd02, whose correlator forms its segment sums over two cycles. It
   behaves the same from any start state once the reset has acted.
-* The reference model, the generated cases and the self-checking bench of 10
-  runs; coverage of 99.4% of lines and 98.8% of branches; 27 of 30 mutants
-  caught (15 of 20 in control).
+* The reference model, the generated cases and the self-checking bench of 11
+  runs; in the mutants run on commit ca9643d, coverage of 99.4% of lines and
+  98.8% of branches and 27 of 30 mutants caught (16 of 20 in control).
 * Constraints for `func` and `shift`; the floorplan, power grid with supply
   bars, scan replacement and stitching, spares and decap, placement, clock
   tree with early SRAM clocks, global and detailed routing with repair on
@@ -133,19 +133,39 @@ Open:
   (VDD) at sign-off, within the 1.6% limit; setup and hold at sign-off are
   35 ps and 11 ps below run Z's.
 * The kit's extra DRC rules were not run (`[decks] extra_rules = false`).
-* Three mutants survive that the specification leaves unobservable at the
-  ports: a saturation constant bit of the regenerator (values of -32,767 to
-  -32,765 only), list entries 24 to 31 of the peak selector, and a filter
-  tap index bit whose effect lies inside the estimator's unspecified 7-bit
-  scaling rule. Control logic is caught at 75% (15 of 20), against the
-  bar of 70%. The five control survivors of run AA's sign-off are the
-  ingest round robin's pointer bit 0 of row 0 held low, carrier 6's half
-  select in the scheduler loaded on the inverted start condition, the condition
-  that sets regenerator slot 0's done flag held low, the peak selector's
-  metric compare held high (the report names no list entry), and the
-  correlator window's half select loaded on the inverted start
-  condition. No better test was written for them yet; whether each one can
-  be seen at the ports under the specification has not been worked out.
+* Three mutants of the draw over all modules survive, and the
+  specification leaves each unobservable at the ports. A saturation constant
+  bit of the regenerator changes only regenerated values of -32,767 to
+  -32,765, by at most 3 LSB. The inverted insert flag of list entry 24 of
+  the peak selector changes only entries 24 to 31 of a list, and the
+  estimator reads only the head. A filter tap index bit of the estimator's
+  branch 0 zeroes two taps and moves that branch's gain and frequency in the
+  records by a few LSB, within the accuracy that the specification sets for
+  an estimate (section 8).
+* Control logic is caught at 80% (16 of 20) in the mutants run on commit
+  ca9643d, against the bar of 70%. The overlap run added in that commit catches
+  carrier 6's half select in the scheduler loaded on the inverted start
+  condition, which made the carrier's rescan read the half just handed over.
+  Four control mutants survive, because no port can show them:
+
+  * The ingest round robin's pointer bit 0 of row 0 held low changes only
+    the order in which finished words take the row bus, which the interface
+    specification leaves free (section 6), and with it the cycles in which
+    `s_axis_tready` is low. In the three bench runs where it shows, only
+    the timing of beats changed and every record was the same.
+  * The condition that sets regenerator slot 0's done flag held low leaves
+    the flag unused. The buffer port's done pulse always comes after the slot
+    has delivered its last sample and emptied its pipeline, so the slot
+    returns to idle in the same cycle with or without the flag.
+  * The peak selector's metric compare of list entry 22 held high changes
+    only entries 22 to 31 of a list, which nothing reads.
+  * The correlator window's half select loaded on the inverted start
+    condition differs only in the cycle after a search starts, when no read
+    is requested yet.
+
+  With the last three, and with the first two survivors of the draw over
+  all modules, every port output was the same in every cycle of all 11 bench
+  runs as without a mutant.
 * The bench holds the fields of a record to the transmitted burst only where
   the burst is alone and clear of the noise. The storm makes 40 records, not
   32, because each fifth search finds a residue peak. The specification
