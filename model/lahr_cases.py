@@ -275,8 +275,8 @@ def case_boundary(rng):
 
 
 # A burst alone on every carrier, twice.  The bench sends the second subslot
-# carrier by carrier straight after the first, so that some carriers are
-# handed their half 1 while half 0 is still being searched and cancelled.
+# two carriers at a time straight after the first, so that carriers 7 and 6
+# are handed their half 1 before the rescan of half 0.
 def case_overlap(rng):
     return [Subslot({c: exact(rng) for c in range(CARRIERS)}),
             Subslot({c: exact(rng) for c in range(CARRIERS)})]
