@@ -60,3 +60,4 @@ layout_lanes6_stacks S2,global route,0.387,0.000,0.083,4,,3.259,189562
 layout_lanes6_stacks S3,global route,0.213,0.000,0.063,3,,3.268,191051
 layout_lanes6_stacks S4,global route,0.304,0.000,0.071,0,,3.284,192931
 layout_lanes6_stacks AA,detailed route,0.288,0.000,0.100,0,0,3.287,193232
+rebuild_ab AB,detailed route,0.288,0.000,0.100,0,0,3.287,193232
