@@ -97,7 +97,28 @@ differ from run Z's, the last one probed. It read 102,573,239 polygons,
 ended after its last rule (Ant.i) in 89 minutes and wrote a report of 31
 rules with no marker.
 
-5 What failed or went unchecked
+5 Sign-off of run AC
+====================
+
+The sign-off command's whole run (``-j 6 --record``) at commit c3d168c on
+run AB's layout ended SIGNOFF PASS with 29 checks passed, in 149 minutes;
+CI ran beside it for its first 25 minutes. Timing, IR, rtl, DRC, LVS and
+routing gave run AB's figures. The bench's checks gave the figures below,
+and the 13 figures that the run wrote to ``runs/signoff.csv`` left the file
+unchanged. ``make check-power`` on this run gives the figures of run AB's.
+
+==============================  ==========================================
+Check                           Run AC
+==============================  ==========================================
+Bench                           11 runs pass, 12.3 s together
+Gate simulation                 22 of 22 (11 runs, two netlists)
+Mutants                         27 of 30, control 16 of 20
+Coverage                        99.4% lines, 98.8% branches
+Storm record latency            13,019 cycles
+Setup / hold                    +0.260 ns slow / +0.068 ns fast
+==============================  ==========================================
+
+6 What failed or went unchecked
 ===============================
 
 * The overlap run catches its mutant only while carriers 7 and 6 are still

@@ -15,53 +15,57 @@ single-port SRAMs.
 
 ![Routed layout, run AA](doc/layout.png)
 
-The sign-off command's whole run on run AA's layout ended **SIGNOFF PASS**
-(29 checks passed, the rest not applicable). The block is routed, filled and
-streamed to GDS; global routing ends with no overflow and all 20 SRAM
-clocks lie in the project's lead band. The project's own items that remain
-open are listed below and in `signoff/pending`: the flow's placement figure
-with `scan_en` free, and the outline and cell count against the statement
-of work. The RTL is that of commit 836bd02, which splits the correlator's
-segment sums over two cycles.
+The sign-off command's whole run at commit c3d168c (run AC) ended
+**SIGNOFF PASS** (29 checks passed, the rest not applicable), on the layout
+of run AB, which rebuilt run AA's inputs from an empty build folder with the
+same figures. The block is routed, filled and streamed to GDS; global
+routing ends with no overflow and all 20 SRAM clocks lie in the project's
+lead band. The project's own items that remain open are listed below and in
+`signoff/pending`: the flow's placement figure with `scan_en` free, and the
+outline and cell count against the statement of work. The RTL is that of
+commit 836bd02, which splits the correlator's segment sums over two cycles.
 
 ## Targets and measured results
 
-The layout figures come from run AA (`runs/layout_lanes6_stacks.rst`),
-made by `make` from commit 022cb4c (scripts, and the RTL of commit
-836bd02). The sign-off figures come from the sign-off command's whole run
-on that layout on six cores (`-j 6 --record`), which ended SIGNOFF PASS in
-80 minutes and wrote `runs/signoff.csv`.
+The layout figures come from run AB (`runs/rebuild_ab.rst`), made by
+`make` from commit 665bc28 in an empty build folder; its scripts and RTL
+are those of run AA (`runs/layout_lanes6_stacks.rst`, commit 022cb4c and
+the RTL of commit 836bd02), and every routed figure equals run AA's. The
+sign-off figures come from run AC, the sign-off command's whole run on that
+layout at commit c3d168c, which adds the bench's overlap run, on six cores
+(`-j 6 --record`); it ended SIGNOFF PASS in 149 minutes and wrote
+`runs/signoff.csv`.
 
 | Target | Limit | Measured | Source | State |
 |---|---|---|---|---|
-| Storm record latency | 14,400 cycles | 13,019 cycles | sign-off bench, run AA | met |
-| Bench runs | all pass | 10 of 10 on the RTL | sign-off bench, run AA | met |
-| Gate simulation, synthesized and routed netlists | all pass from zeros, ones and random starts | 20 of 20 | sign-off gatesim, run AA | met |
-| Coverage | 90% of lines and branches | 99.4% lines, 98.8% branches | sign-off coverage, run AA | met |
-| Mutants | 85% of 30, 70% of 20 in control | 27 of 30 (90%), control 15 of 20 (75%) | sign-off mutants, run AA | met |
-| Routed netlist equal to synthesized | proved | proved | sign-off equiv, run AA; own proof (`make equiv`) | met |
-| Synthesized netlist equal to RTL | proved | proved | own proof (`make equiv`), run AA | met |
-| Routed netlist equal to RTL | proved | 24,672 of 26,235 registers proved, the rest with 0 differences in 64 random runs | sign-off rtl, run AA | met |
-| Setup, `func` and `shift`, slow and fast | 0 ns | +0.260 ns (slow, `func`); `shift` +20.5 ns | sign-off slack, run AA | met |
-| Hold, all modes and corners | 0 ns | +0.068 ns (fast) | sign-off slack, run AA | met |
+| Storm record latency | 14,400 cycles | 13,019 cycles | sign-off bench, run AC | met |
+| Bench runs | all pass | 11 of 11 on the RTL | sign-off bench, run AC | met |
+| Gate simulation, synthesized and routed netlists | all pass from zeros, ones and random starts | 22 of 22 (11 runs, two netlists) | sign-off gatesim, run AC | met |
+| Coverage | 90% of lines and branches | 99.4% lines, 98.8% branches | sign-off coverage, run AC | met |
+| Mutants | 85% of 30, 70% of 20 in control | 27 of 30 (90%), control 16 of 20 (80%) | sign-off mutants, run AC | met |
+| Routed netlist equal to synthesized | proved | proved | sign-off equiv, run AC; own proof (`make equiv`), run AB | met |
+| Synthesized netlist equal to RTL | proved | proved | own proof (`make equiv`), run AB | met |
+| Routed netlist equal to RTL | proved | 24,672 of 26,235 registers proved, the rest with 0 differences in 64 random runs | sign-off rtl, run AC | met |
+| Setup, `func` and `shift`, slow and fast | 0 ns | +0.260 ns (slow, `func`); `shift` +20.5 ns | sign-off slack, run AC | met |
+| Hold, all modes and corners | 0 ns | +0.068 ns (fast) | sign-off slack, run AC | met |
 | Slew, capacitance, fanout, clocks, SDC, exceptions | clean | clean | sign-off electrical, clocks, sdc, exceptions | met |
 | Router DRC, antennas | 0 | 0, 0 | sign-off routing, antenna | met |
-| DRC (main rules and density) | 0 | 0 | sign-off drc, run AA | met |
-| LVS | clean | clean (SRAMs as black boxes) | sign-off lvs, run AA | met |
+| DRC (main rules and density) | 0 | 0 | sign-off drc, run AC | met |
+| LVS | clean | clean (SRAMs as black boxes) | sign-off lvs, run AC | met |
 | Crossings, reset bypass | listed schemes | pass | sign-off crossings | met |
-| Storm power | measured | 91.3 mW (typical corner, storm workload) | sign-off power, run AA | met |
-| Static IR per rail | 1.6% at storm power | 0.425% VDD, 0.317% VSS | sign-off ir, run AA | met |
-| IR and current density at 1.25 times storm power | 2%, 70% of the DC limit | 0.531% VDD, 0.397% VSS; worst 31% of the limit (a Metal1 rail) | `make check-power`, run AA | met |
-| SRAM clocks early | about 0.4 ns (own band 0.3 to 0.5 ns) | 0.318 to 0.414 ns, mean 0.369 ns; all 20 in the band | `make check-clock`, run AA | met |
-| Clock skew per domain | under 0.35 ns | 0.237 ns `clk_core`, 0.009 ns `clk_reg`, means 0.000 ns apart | `make check-clock`, run AA | met |
-| Utilization of the free core | 62% at outline freeze | 57.1% | `make check-layout`, run AA | met |
-| Decap | 4% of cell area, every 100 um square of logic | 56% with gap decap; 659 of 659 squares | `make check-layout`, run AA | met |
-| Spares | about 1.5%, every flop within 200 um | 1.60%, farthest flop 190 um | `make check-layout`, run AA | met |
-| Scan shift, four-state run | pass | pass | `make gatesim-scan`, `gatesim-xprop`, run AA | met |
-| Placed slack, `clk_core` in `func` | -0.39 ns (5% of the period) | -0.240 ns; recovery +1.520 ns | flow, run AA | met |
-| Global-route overflow | 0 | 0 (first route 1); detailed routing clean | flow, run AA | met |
-| Standard cells | about 105,000 | 151,578 synthesized, 193,232 routed | sign-off size, run AA | open |
-| Outline | under 7 mm2 | 8.81 mm2 die; 8.25 mm2 at 62% | run AA; run J's record | open |
+| Storm power | measured | 91.3 mW (typical corner, storm workload) | sign-off power, run AC | met |
+| Static IR per rail | 1.6% at storm power | 0.425% VDD, 0.317% VSS | sign-off ir, run AC | met |
+| IR and current density at 1.25 times storm power | 2%, 70% of the DC limit | 0.531% VDD, 0.397% VSS; worst 31% of the limit (a Metal1 rail) | `make check-power` on run AC | met |
+| SRAM clocks early | about 0.4 ns (own band 0.3 to 0.5 ns) | 0.318 to 0.414 ns, mean 0.369 ns; all 20 in the band | `make check-clock`, run AB | met |
+| Clock skew per domain | under 0.35 ns | 0.237 ns `clk_core`, 0.009 ns `clk_reg`, means 0.000 ns apart | `make check-clock`, run AB | met |
+| Utilization of the free core | 62% at outline freeze | 57.1% | `make check-layout`, run AB | met |
+| Decap | 4% of cell area, every 100 um square of logic | 56% with gap decap; 659 of 659 squares | `make check-layout`, run AB | met |
+| Spares | about 1.5%, every flop within 200 um | 1.60%, farthest flop 190 um | `make check-layout`, run AB | met |
+| Scan shift, four-state run | pass | pass | `make gatesim-scan`, `gatesim-xprop`, run AB | met |
+| Placed slack, `clk_core` in `func` | -0.39 ns (5% of the period) | -0.240 ns; recovery +1.520 ns | flow, run AB | met |
+| Global-route overflow | 0 | 0 (first route 1); detailed routing clean | flow, run AB | met |
+| Standard cells | about 105,000 | 151,578 synthesized, 193,232 routed | sign-off size, run AC | open |
+| Outline | under 7 mm2 | 8.81 mm2 die; 8.25 mm2 at 62% | run AB; run J's record | open |
 
 Every open item with its figure stands in `signoff/pending`.
 
@@ -83,8 +87,10 @@ Closed:
   tree with early SRAM clocks, global and detailed routing with repair on
   extracted wires, fillers, the GDS with density fill, and the hand-off views
   (`make views`).
-* The sign-off command's whole run on run AA: SIGNOFF PASS, 29 checks
-  passed, in 80 minutes on six cores (runs W's, Y's and Z's passed too).
+* The sign-off command's whole run on run AB's layout at commit c3d168c
+  (run AC): SIGNOFF PASS, 29 checks passed, in 149 minutes on six
+  cores. The whole runs on run AB at commit 665bc28 (140 minutes, beside
+  other runs) and on runs W, Y, Z and AA passed too.
   Its earlier whole runs on runs M and N
   used the command's default core count and were stopped by the machine's
   out-of-memory killer (48 GB); on six cores run N's whole run passed too
@@ -111,8 +117,9 @@ Closed:
 * Every 100 um square of logic holds decap (run AA).
 * The stricter antenna deck that the sign-off command's notes give for this
   kit (a diode that only a higher metal joins counts as no protection),
-  run with KLayout as a probe on run Y's and run Z's GDS: no marker in its
-  31 rules. It was not run on run AA's GDS, whose channel stacks changed.
+  run with KLayout as a probe on the GDS of runs Y, Z and AB: no marker in
+  its 31 rules. Run AB's GDS has the thinned channel stacks of run AA
+  (`runs/rebuild_ab.rst`, section 4).
 * The project's own checks: the scan shift through every chain and the
   four-state run after reset on the routed netlist, the floorplan and scan
   targets, utilization, decap and spares, and the clock trees' skew.
@@ -165,7 +172,11 @@ Open:
 
   With the last three, and with the first two survivors of the draw over
   all modules, every port output was the same in every cycle of all 11 bench
-  runs as without a mutant.
+  runs as without a mutant. These are simulations, not proofs. The
+  overlap run sees the scheduler mutant only while carriers 7 and 6 are
+  still busy with their first subslot when the second arrives; it checks
+  that they are busy, but not by how much, and the other six carriers
+  finish first (`runs/rebuild_ab.rst`, section 6).
 * The bench holds the fields of a record to the transmitted burst only where
   the burst is alone and clear of the noise. The storm makes 40 records, not
   32, because each fifth search finds a residue peak. The specification
@@ -197,16 +208,18 @@ the routed netlist, and the utilization, decap, spare and clock tree check. A
 miss that `signoff/pending` lists is reported open, and any other miss fails.
 `make final` streams the GDS, `make views` writes the hand-off views, and
 `make signoff` runs the whole sign-off command on six cores (54 to 83
-minutes; run W's used up to about 41 GB); `make check-power` then holds its IR and current
+minutes alone, 140 and 149 beside other runs in runs AB and AC; run W's
+used up to about 41 GB); `make check-power` then holds its IR and current
 figures at 1.25 times the storm power.
 
-CI of commit 6354fa6, run in a fresh clone with an empty `HOME` and an
+CI of commit c3d168c, run in a fresh clone with an empty `HOME` and an
 empty build folder, ended "ci: 11 passed, 0 failed, 0 open and listed" in
-15 minutes. Its routed DEF was byte for byte run AA's (193,232 cells,
-+0.288 ns after routing, no global-route overflow). The layout bars step
-fails any overflow at global routing, and holds the placed `clk_core` slack
-in `func` to -0.39 ns. Later commits change only records, docs and the
-tools' log excerpts.
+25 minutes, beside a whole sign-off run. Its routed DEF was byte for byte
+run AB's (193,232 cells, +0.288 ns after routing, no global-route
+overflow), and its mutant check caught 27 of 30, 16 of 20 in control. The
+layout bars step fails any overflow at global routing, and holds the placed
+`clk_core` slack in `func` to -0.39 ns. Later commits change only records
+and docs.
 
 The project needs the installed `signoff` command (the sign-off), the IHP
 SG13G2 PDK in `$PDK_ROOT`, OpenROAD for pictures and the clock tree check, KLayout's
