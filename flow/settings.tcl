@@ -6,7 +6,7 @@ set DESIGN_NAME     lahr_rad
 set PLATFORM_DIR    $::env(FLOW_HOME)/platforms/ihp-sg13g2
 set PDK_LIBS        $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
 set BUILD_DIR       [expr {[info exists ::env(BUILD_DIR)] ? $::env(BUILD_DIR) : "build/lahr_rad"}]
-set NUM_CORES       8
+set NUM_CORES       [expr {[info exists ::env(NUM_CORES)] ? $::env(NUM_CORES) : 8}]
 
 # ---------------------------------------------------------------------------
 # Libraries
