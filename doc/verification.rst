@@ -1,0 +1,80 @@
+.. ===========================================================================
+.. verification.rst   Bench, mutants and known weaknesses
+.. ===========================================================================
+
+===============================
+Lahr-RAD verification status
+===============================
+
+1 Bench
+=======
+
+The self-checking bench drives the block at its ports from generated cases
+(``tests/cases/``, made by ``model/lahr_cases.py`` from the reference model)
+and holds every record, register read and stream handshake to the model.
+The sign-off command runs it on the RTL and on the synthesized and routed
+netlists, takes coverage from it and injects mutants into the RTL. Its runs
+are listed in ``design.json``, and their figures in the sign-off report of
+the run that the README names.
+
+2 Surviving mutants
+===================
+
+The sign-off command's mutant check draws 30 mutants over all modules and 20
+in control logic. The mutants that survive are listed below with the reason
+that no port shows them. With each of them, every port output was the same
+in every cycle of all bench runs as without the mutant. These statements
+rest on simulation, not on proofs.
+
+The survivors of the draw over all modules are given in the table below.
+
+==========================================  ==============================================
+Mutant                                      Why no port shows it
+==========================================  ==============================================
+Regenerator saturation constant bit         changes only regenerated values of -32,767 to
+                                            -32,765, by at most 3 LSB
+Peak selector insert flag of list entry 24  changes only entries 24 to 31 of a list, and
+                                            the estimator reads only the head
+Estimator filter tap index bit, branch 0    zeroes two taps, which moves that branch's
+                                            gain and frequency by a few LSB, within the
+                                            accuracy of an estimate (specification,
+                                            section 8)
+==========================================  ==============================================
+
+The survivors of the draw over control logic are given in the table below.
+
+==========================================  ==============================================
+Mutant                                      Why no port shows it
+==========================================  ==============================================
+Ingest round robin pointer bit 0 of row 0   changes only the order in which finished words
+held low                                    take the row bus, which the interface leaves
+                                            free (section 6), and with it the cycles in
+                                            which ``s_axis_tready`` is low
+Regenerator slot 0 done flag set held low   the buffer port's done pulse always comes after
+                                            the slot's last sample has left its pipeline,
+                                            so the slot returns to idle in the same cycle
+Peak selector metric compare of entry 22    changes only entries 22 to 31 of a list, which
+held high                                   nothing reads
+Correlator window half select loaded on     differs only in the cycle after a search
+the inverted start condition                starts, before any read
+==========================================  ==============================================
+
+3 Known weaknesses
+==================
+
+The weaknesses below are known and not yet closed.
+
+* The overlap run sees the scheduler's carrier 6 half-select mutant only
+  while carriers 7 and 6 are still busy with their first subslot when the
+  second arrives. It checks that they are busy, but not by how much, and
+  the other six carriers finish first.
+* The bench holds the fields of a record to the transmitted burst only where
+  the burst is alone and clear of the noise.
+* The specification leaves open the estimator's 7-bit scaling rule and the
+  sign of the bin derotation.
+* The extended training sequence in the specification was typed from ETSI
+  EN 300 392-2, clause 9, without a copy of the standard at hand to check
+  it.
+* The kit's extra DRC rules are left out of the sign-off configuration
+  (``[decks] extra_rules = false``) and have not been run on any layout of
+  the block.
