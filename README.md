@@ -200,7 +200,7 @@ The test command is
 
     make ci
 
-which runs `.ci/run`: the sign-off command's lock, design, bench and mutants
+which runs `.ci/run`: the sign-off command's lock, design, bench, coverage and mutants
 checks, the flow through detailed routing, the layout figures against
 `signoff/pending`, the equivalence check, early sign-off on the placed design,
 the floorplan and scan check, the scan shift and four-state simulations of
