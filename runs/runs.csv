@@ -61,3 +61,8 @@ layout_lanes6_stacks S3,global route,0.213,0.000,0.063,3,,3.268,191051
 layout_lanes6_stacks S4,global route,0.304,0.000,0.071,0,,3.284,192931
 layout_lanes6_stacks AA,detailed route,0.288,0.000,0.100,0,0,3.287,193232
 rebuild_ab AB,detailed route,0.288,0.000,0.100,0,0,3.287,193232
+census_ab AB,synthesis,-1.637,-800.5,,,,2.478,151578
+census_ab AB units,synthesis,,,,,,2.478,151571
+census_ab AB,placement,-1.047,-350.9,-0.561,,,3.042,175018
+census_ab AB,clock tree,0.239,0.000,0.100,,,3.259,191394
+census_ab AB,global route,0.304,0.000,0.071,0,,3.284,192931

@@ -306,8 +306,9 @@ def main():
     kept = [name for name in before if name in after]
     removed = [name for name in before if name not in after]
     flops = [name for name in before if FLOP.match(before[name])]
+    lef_area = sum(area_of[master] for name, master in stages["floorplan"]) - sum(scan_growth.values())
     rows = [
-        ["Synthesized netlist", count(synth_cells), mm2(synth_area)],
+        ["Synthesized netlist, LEF sizes", count(synth_cells), mm2(lef_area)],
         ["Scan replacement", "0", "+" + mm2(sum(scan_growth.values()))],
         ["Taken out (synthesis and reset tree buffers, rebuilt logic)", "-" + count(len(removed)),
          "-" + mm2(sum(area_of[before[name]] for name in removed))],
