@@ -19,4 +19,6 @@ Lahr-RAD units and interfaces       unit boundaries and the signals between unit
 Lahr-RAD integration notes          clocks, resets, pins, supply and views for the
                                     chip
 Lahr-RAD design review              review findings, their fixes and their cover
+Lahr-RAD tapeout checklist          exit criteria with their limits, figures, runs
+                                    and states
 ==================================  ================================================
