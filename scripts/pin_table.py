@@ -4,9 +4,17 @@
 # ===========================================================================
 
 import argparse
+import os
 import re
 import sys
 from collections import defaultdict
+
+
+CURRENT_COLUMNS = ["Node0 Layer", "Node0 X location", "Node0 Y location",
+                   "Node1 Layer", "Node1 X location", "Node1 Y location", "Current"]
+TAP_WIDTH = 30.0
+TAP_DEPTH = 12.0
+SNAP = 0.01
 
 
 class TableError(Exception):
@@ -61,6 +69,7 @@ def main():
     parser = argparse.ArgumentParser(description="Pins by edge and scan chains, as reStructuredText tables.")
     parser.add_argument("--def", dest="def_path", default="build/lahr_rad/route/lahr_rad.def")
     parser.add_argument("--chains", default="build/lahr_rad/place/scan_chains.rpt")
+    parser.add_argument("--ir", help="sign-off's IR folder, for the current of each supply tap")
     arguments = parser.parse_args()
 
     die, pins = read_pins(arguments.def_path)
@@ -110,7 +119,40 @@ def main():
         rows.append([str(chain), clock, "{:,}".format(flops), "{:,}".format(length),
                      "%.2f" % scan_in[0], "%.2f" % scan_out[0]])
     table(["Chain", "Clock", "Flops", "Wire (um)", "scan_in x", "scan_out x"], rows)
+
+    if arguments.ir:
+        tap_currents(arguments.ir, die, pins)
     return 0
+
+
+# The current of a tap is the sum over the TopMetal1 segments of the IR
+# solution that leave its pin shape. Pin shapes are 30 x 12 um.
+def tap_currents(folder, die, pins):
+    import pandas
+
+    rows = []
+    for net in ("VDD", "VSS"):
+        table_path = os.path.join(folder, "%s.current.csv" % net)
+        currents = pandas.read_csv(table_path, skipinitialspace=True)
+        if list(currents.columns) != CURRENT_COLUMNS or currents.isna().any().any():
+            raise TableError("%s: unread columns or values" % table_path)
+        top = currents[(currents["Node0 Layer"] == "TopMetal1") & (currents["Node1 Layer"] == "TopMetal1")]
+        total = 0.0
+        for name, direction, layer, x, y in pins:
+            if name != net:
+                continue
+            box = (x - TAP_WIDTH / 2 - SNAP, y - TAP_DEPTH / 2 - SNAP, x + TAP_WIDTH / 2 + SNAP, y + TAP_DEPTH / 2 + SNAP)
+            first = top["Node0 X location"].between(box[0], box[2]) & top["Node0 Y location"].between(box[1], box[3])
+            second = top["Node1 X location"].between(box[0], box[2]) & top["Node1 Y location"].between(box[1], box[3])
+            leaving = top[first != second]
+            if leaving.empty:
+                raise TableError("%s tap at (%.2f, %.2f): no segment leaves it" % (net, x, y))
+            amperes = leaving["Current"].abs().sum()
+            total += amperes
+            rows.append([net, edge_of(die, x, y), "%.2f" % x, "%.2f" % (1000 * amperes)])
+        rows.append([net, "all", "", "%.2f" % (1000 * total)])
+    print("Tap currents at storm power, from %s:\n" % folder)
+    table(["Net", "Edge", "x (um)", "Current (mA)"], rows)
 
 
 if __name__ == "__main__":
