@@ -86,8 +86,10 @@ either reset ends waits for its ready and is then served normally.
 4 Pins
 ======
 
-The signal pins of run AB are listed below by edge, with their layers and
-the span of their centres.  Positions are in um from the die's south-west
+The pins of run AB are listed below by edge, with their layers and the
+span of their centres.  This table, the chain table of section 5 and the
+tap table of section 6 are written by ``scripts/pin_table.py`` from run AB's
+routed DEF and scan chain report and run AC's IR results.  Positions are in um from the die's south-west
 corner, along x on the north and south edges and along y on the west and
 east edges.  The buses of the north edge alternate between Metal2 and
 Metal4 bit by bit.

@@ -16,7 +16,7 @@ cores. Its stage inputs had to be rehashed, so the flat synthesis ran again
 first; its netlist is byte for byte the one that sign-off run AC read
 (sha256 7e6e1d04...). ``scripts/census.py`` then read the unit report, the
 flat synthesis report and the DEF of each layout stage of run AB. The
-tables of sections 2 to 4 are its output. It stops when a cell falls in no
+tables of sections 2 and 3 are its output. It stops when a cell falls in no
 class, when its counts differ from the flow's own ``std_cells`` and
 ``std_cell_area`` at any stage, or when the routed registers differ from
 the synthesized ones.
