@@ -12,9 +12,9 @@ Census of run AB by unit and by stage
 The census counts run AB's cells by unit and follows them from synthesis
 to the routed layout. ``make units`` synthesized the RTL of commit 836bd02
 once more with the unit hierarchy kept, at the default of 6 lanes, on two
-cores. Its stage inputs had to be rehashed, so the flat synthesis ran again
-first; its netlist is byte for byte the one that sign-off run AC read
-(sha256 7e6e1d04...). ``scripts/census.py`` then read the unit report, the
+cores. Make ran the flat synthesis again first, and its netlist is byte
+for byte the one that sign-off run AC read (sha256 7e6e1d04...). The unit
+report equals the one already in the build. ``scripts/census.py`` then read the unit report, the
 flat synthesis report and the DEF of each layout stage of run AB. The
 tables of sections 2 and 3 are its output. It stops when a cell falls in no
 class, when its counts differ from the flow's own ``std_cells`` and

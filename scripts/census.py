@@ -208,12 +208,16 @@ def main():
 
     unit_cells, unit_area = read_units(os.path.join(build, "units/cells_by_unit.rpt"))
     synthesis = read_synthesis(os.path.join(build, "synth/results.rpt"))
+    srams = 0
     sram_area = 0.0
     for line in open(os.path.join(build, "synth/cells.rpt")):
         words = line.split()
         if len(words) == 3 and SRAM.match(words[2]):
+            srams += int(words[0])
             sram_area += float(words[1])
-    synth_cells = synthesis["cells"] - 20
+    if srams != 20:
+        raise CensusError("synthesis report holds %d SRAMs, not 20" % srams)
+    synth_cells = synthesis["cells"] - srams
     synth_area = synthesis["area"] - sram_area
 
     stages = {}

@@ -1,6 +1,6 @@
 #!/usr/bin/env python3
 # ===========================================================================
-# pin_table.py   Pin and scan chain tables for integration
+# pin_table.py   Pin, scan chain and supply tap tables
 # ===========================================================================
 
 import argparse
