@@ -20,4 +20,6 @@ Lahr-RAD integration notes          clocks, resets, pins, supply and views for t
                                     chip
 Lahr-RAD design review              review findings, their fixes and their cover
 Lahr-RAD verification status        bench, surviving mutants and known weaknesses
+Lahr-RAD tapeout checklist          exit criteria with their limits, figures, runs
+                                    and states
 ==================================  ================================================
