@@ -791,17 +791,17 @@ def process_subslot(buffer, bursts, config, floor, margin_checks=True):
 # Single-burst self-check
 # ---------------------------------------------------------------------------
 
-def depth_check(seed=7):
+def depth_check(seed=7, amplitude=3000.0, shift=6):
     """Cancellation depth of one burst alone at 30 dB signal to noise."""
     rng = np.random.default_rng(seed)
-    burst = Burst(tau=4 * 40 + 1, amplitude=3000.0, freq=bin_frequency(1, 0.1),
+    burst = Burst(tau=4 * 40 + 1, amplitude=amplitude, freq=bin_frequency(1, 0.1),
                   dibits=random_dibits(rng), start_phase=3)
-    sigma = 3000.0 * 10 ** (-30 / 20)
+    sigma = amplitude * 10 ** (-30 / 20)
     buffer = []
     for b in range(2):
         noise = sigma / math.sqrt(2) * (rng.standard_normal(SAMPLES) + 1j * rng.standard_normal(SAMPLES))
         buffer.append(quantise(burst.waveform(b) + noise))
-    config = dict(DEFAULT_CONFIG, threshold=1, radius=0, max_cancel=1)
+    config = dict(DEFAULT_CONFIG, shift=shift, threshold=1, radius=0, max_cancel=1)
     floor = FloorState()
     outcome = process_subslot(buffer, [burst], config, floor, False)
     records, searches = outcome.records, outcome.searches
@@ -810,8 +810,13 @@ def depth_check(seed=7):
     return 10 * math.log10(first / max(again, 1e-9)), records
 
 
+# python3 model/lahr_model.py [AMPLITUDE SHIFT [SEED ...]]
 if __name__ == "__main__":
-    depth, records = depth_check()
-    record = records[0]
-    print(f"tau {record.estimate.tau} bin {record.estimate.bin} "
-          f"freq {record.estimate.freq} depth {depth:.1f} dB")
+    import sys
+    amplitude = float(sys.argv[1]) if len(sys.argv) > 2 else 3000.0
+    shift = int(sys.argv[2]) if len(sys.argv) > 2 else 6
+    for seed in [int(text) for text in sys.argv[3:]] or [7]:
+        depth, records = depth_check(seed, amplitude, shift)
+        record = records[0]
+        print(f"amplitude {amplitude:.0f} SHIFT {shift} seed {seed}: tau {record.estimate.tau} "
+              f"bin {record.estimate.bin} freq {record.estimate.freq} depth {depth:.1f} dB")
