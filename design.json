@@ -78,7 +78,9 @@
       "tests/cases/boundary.samples.hex",
       "tests/cases/boundary.expect.hex",
       "tests/cases/overlap.samples.hex",
-      "tests/cases/overlap.expect.hex"
+      "tests/cases/overlap.expect.hex",
+      "tests/cases/depth.samples.hex",
+      "tests/cases/depth.expect.hex"
     ],
     "seconds": 40,
     "timescale": "1ns/1ps",
@@ -93,7 +95,8 @@
       "+test=config",
       "+test=amplitude",
       "+test=boundary",
-      "+test=overlap"
+      "+test=overlap",
+      "+test=depth"
     ]
   },
   "spec": "doc/spec.rst",

@@ -4,7 +4,7 @@
 # ===========================================================================
 """Writes tests/cases/NAME.samples.hex and NAME.expect.hex for every case.
 
-Run from the repository root: python3 model/lahr_cases.py
+Run from the repository root: python3 model/lahr_cases.py [DIRECTORY [CASE ...]]
 Every case draws from numpy's PCG64 with seed BASE_SEED + its number, so the
 files are the same on every run.
 """
@@ -282,10 +282,62 @@ def case_overlap(rng):
             Subslot({c: exact(rng) for c in range(CARRIERS)})]
 
 
+# A burst alone at 30 dB over the noise for each of four SHIFT values, near
+# the top of the window's range on one carrier and near its bottom on the
+# next (window amplitudes of about 80 and 6 LSB; at SHIFT 0 the low one is
+# 40 LSB so that the samples still resolve the noise).  No port shows the
+# rescan's metric at the burst's own offset and bin, so the generator holds
+# that depth to the specification from the model's bounds.
+DEPTH_LEVELS   = [(0, 80.0, 40.0), (3, 640.0, 48.0), (5, 2560.0, 192.0), (8, 16000.0, 1536.0)]
+DEPTH_DB       = 15.0
+WINDOW_LOW     = 4           # lowest amplitude, in units of 2^SHIFT
+WINDOW_HIGH    = 84          # highest amplitude that leaves the window unsaturated
+
+
+def case_depth(rng):
+    subslots = []
+    for index, (shift, high, low) in enumerate(DEPTH_LEVELS):
+        carriers = {}
+        for c, amplitude in ((2 * index, high), (2 * index + 1, low)):
+            carriers[c] = Carrier(single(rng, amplitude=amplitude), sigma=amplitude * 10 ** (-30 / 20))
+        subslots.append(Subslot(carriers, config={"shift": shift, "threshold": 1, "radius": 0,
+                                                  "max_cancel": 1}))
+    return subslots
+
+
+def depth_at_burst(outcome):
+    """Depth at the first record's offset and bin: nominal, and from the
+    first search's lowest metric to the rescan's highest."""
+    estimate = outcome.records[0].estimate
+    first, again = outcome.searches[0], outcome.searches[1]
+    offset, bin_ = estimate.offset, estimate.bin
+    nominal = first.metric[offset, bin_] / max(again.metric[offset, bin_], 1e-9)
+    bound = first.metric_low[offset, bin_] / max(again.metric_high[offset, bin_], 1e-9)
+    return 10 * math.log10(nominal), 10 * math.log10(max(bound, 1e-12))
+
+
+def check_depth_case(subslots, results):
+    notes = []
+    for index, (subslot, per_carrier) in enumerate(zip(subslots, results)):
+        shift = subslot.config["shift"]
+        for c, (_, outcome) in sorted(per_carrier.items()):
+            amplitude = subslot.carriers[c].bursts[0].amplitude
+            nominal, bound = depth_at_burst(outcome)
+            note = (f"// subslot {index} carrier {c}: SHIFT {shift}, amplitude {amplitude:.0f}, "
+                    f"depth at the burst's offset and bin {nominal:.1f} dB, {bound:.1f} dB at the bounds")
+            if bound < DEPTH_DB:
+                raise SystemExit(f"depth case: {note[3:]}, below {DEPTH_DB} dB")
+            if not WINDOW_LOW << shift <= amplitude <= WINDOW_HIGH << shift:
+                raise SystemExit(f"depth case: {note[3:]}, outside the window's range")
+            notes.append(note)
+    return notes
+
+
 CASES = [("storm", case_storm), ("core_reset", case_core_reset), ("reg_reset", case_reg_reset),
          ("reset_min", case_reset_min), ("cancel", case_cancel), ("tready_low", case_tready_low),
          ("ingest", case_ingest), ("config", case_config),
-         ("amplitude", case_amplitude), ("boundary", case_boundary), ("overlap", case_overlap)]
+         ("amplitude", case_amplitude), ("boundary", case_boundary), ("overlap", case_overlap),
+         ("depth", case_depth)]
 
 # ---------------------------------------------------------------------------
 # Model run
@@ -387,7 +439,7 @@ def write_case(name, number, directory):
     sample_lines = []
     header = []
     table = []
-    notes = []
+    notes = check_depth_case(subslots, results) if name == "depth" else []
     offset = 0
     for index, (subslot, per_carrier) in enumerate(zip(subslots, results)):
         mask = 0
@@ -428,8 +480,11 @@ def write_case(name, number, directory):
 
 def main():
     directory = sys.argv[1] if len(sys.argv) > 1 else "tests/cases"
+    chosen = sys.argv[2:] or [name for name, _ in CASES]
     os.makedirs(directory, exist_ok=True)
     for number, (name, _) in enumerate(CASES):
+        if name not in chosen:
+            continue
         for note in write_case(name, number, directory):
             print(name, note[3:])
     depth, _ = depth_check()

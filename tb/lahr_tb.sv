@@ -192,6 +192,7 @@ module lahr_tb;
             "amplitude":  run_amplitude();
             "boundary":   run_boundary();
             "overlap":    run_overlap();
+            "depth":      run_depth();
             default:      fail($sformatf("unknown run %s", test_name));
         endcase
         finish_run();

@@ -80,8 +80,8 @@
         end
         ratio = real'(record_metric[subslot][carrier][0])
                 / real'(record_metric[subslot][carrier][1] > 0 ? record_metric[subslot][carrier][1] : 1);
-        $display("[%0d] carrier %0d: cancellation depth %0.1f dB (metric %0d, rescan head %0d)", cycle,
-                 carrier, 10.0 * $log10(ratio), record_metric[subslot][carrier][0],
+        $display("[%0d] subslot %0d carrier %0d: cancellation depth %0.1f dB (metric %0d, rescan head %0d)",
+                 cycle, subslot, carrier, 10.0 * $log10(ratio), record_metric[subslot][carrier][0],
                  record_metric[subslot][carrier][1]);
         if (ratio < 31.62)
             fail($sformatf("carrier %0d: cancellation depth below 15 dB", carrier));
@@ -252,6 +252,26 @@
             fail($sformatf("five bursts: %0d records, expected 5", received[3][1]));
         if (received[1][4] < 1)
             fail("the weak burst beside the storm carrier was not found");
+    endtask
+
+    // =======================================================================
+    // depth: a burst alone at 30 dB for SHIFT 0, 3, 5 and 8
+    // =======================================================================
+
+    task automatic run_depth();
+        start_run("depth");
+        for (int j = 0; j < case_subslots; j++) begin
+            write_config(subslot_config(j));
+            feed_subslot(j);
+            wait_idle();
+        end
+        check_counts(0, case_subslots - 1);
+        check_counters();
+
+        for (int j = 0; j < case_subslots; j++)
+            for (int c = 0; c < 8; c++)
+                if (subslot_mask(j)[c])
+                    check_depth(j, c);
     endtask
 
     // =======================================================================
