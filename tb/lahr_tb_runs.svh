@@ -87,6 +87,18 @@
             fail($sformatf("carrier %0d: cancellation depth below 15 dB", carrier));
     endtask
 
+    // Every carrier of the storm ends on a not_cancelled record, so the
+    // latency figure covers MAX_CANCEL + 1 estimates per carrier.
+    task automatic check_storm_count(input int subslot);
+        int expected = 8 * (int'(subslot_config(subslot)[26:24]) + 1);
+        int made = 0;
+        for (int c = 0; c < 8; c++)
+            made += received[subslot][c];
+        $display("[%0d] storm subslot %0d: %0d records, expected %0d", cycle, subslot, made, expected);
+        if (made != expected)
+            fail($sformatf("storm subslot %0d made %0d records, not %0d", subslot, made, expected));
+    endtask
+
     function automatic longint latency(input int subslot);
         return last_record_cycle[subslot] - last_beat_cycle[subslot];
     endfunction
@@ -106,6 +118,7 @@
         check_counts(0, 1);
         check_counters();
         check_irq(3'b101);
+        check_storm_count(1);
         if (last_record_cycle[1] == 0) begin
             fail("the storm subslot made no record");
         end else begin
