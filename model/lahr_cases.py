@@ -284,8 +284,9 @@ def case_overlap(rng):
 
 # A burst alone at 30 dB over the noise for each of four SHIFT values, near
 # the top of the window's range on one carrier and near its bottom on the
-# next (window amplitudes of about 80 and 6 LSB; at SHIFT 0 the low one is
-# 40 LSB so that the samples still resolve the noise).  No port shows the
+# next.  The window amplitudes are 80 and 6 LSB, except 40 LSB for the low
+# one at SHIFT 0, so that the samples still resolve the noise, and 62 LSB for
+# the high one at SHIFT 8, the estimator's highest amplitude of 16,000.  No port shows the
 # rescan's metric at the burst's own offset and bin, so the generator holds
 # that depth to the specification from the model's bounds.
 DEPTH_LEVELS   = [(0, 80.0, 40.0), (3, 640.0, 48.0), (5, 2560.0, 192.0), (8, 16000.0, 1536.0)]
