@@ -80,11 +80,23 @@
         end
         ratio = real'(record_metric[subslot][carrier][0])
                 / real'(record_metric[subslot][carrier][1] > 0 ? record_metric[subslot][carrier][1] : 1);
-        $display("[%0d] carrier %0d: cancellation depth %0.1f dB (metric %0d, rescan head %0d)", cycle,
-                 carrier, 10.0 * $log10(ratio), record_metric[subslot][carrier][0],
+        $display("[%0d] subslot %0d carrier %0d: cancellation depth %0.1f dB (metric %0d, rescan head %0d)",
+                 cycle, subslot, carrier, 10.0 * $log10(ratio), record_metric[subslot][carrier][0],
                  record_metric[subslot][carrier][1]);
         if (ratio < 31.62)
             fail($sformatf("carrier %0d: cancellation depth below 15 dB", carrier));
+    endtask
+
+    // Every carrier of the storm ends on a not_cancelled record, so the
+    // latency figure covers MAX_CANCEL + 1 estimates per carrier.
+    task automatic check_storm_count(input int subslot);
+        int expected = 8 * (int'(subslot_config(subslot)[26:24]) + 1);
+        int made = 0;
+        for (int c = 0; c < 8; c++)
+            made += received[subslot][c];
+        $display("[%0d] storm subslot %0d: %0d records, expected %0d", cycle, subslot, made, expected);
+        if (made != expected)
+            fail($sformatf("storm subslot %0d made %0d records, not %0d", subslot, made, expected));
     endtask
 
     function automatic longint latency(input int subslot);
@@ -106,6 +118,7 @@
         check_counts(0, 1);
         check_counters();
         check_irq(3'b101);
+        check_storm_count(1);
         if (last_record_cycle[1] == 0) begin
             fail("the storm subslot made no record");
         end else begin
@@ -252,6 +265,26 @@
             fail($sformatf("five bursts: %0d records, expected 5", received[3][1]));
         if (received[1][4] < 1)
             fail("the weak burst beside the storm carrier was not found");
+    endtask
+
+    // =======================================================================
+    // depth: a burst alone at 30 dB for SHIFT 0, 3, 5 and 8
+    // =======================================================================
+
+    task automatic run_depth();
+        start_run("depth");
+        for (int j = 0; j < case_subslots; j++) begin
+            write_config(subslot_config(j));
+            feed_subslot(j);
+            wait_idle();
+        end
+        check_counts(0, case_subslots - 1);
+        check_counters();
+
+        for (int j = 0; j < case_subslots; j++)
+            for (int c = 0; c < 8; c++)
+                if (subslot_mask(j)[c])
+                    check_depth(j, c);
     endtask
 
     // =======================================================================
