@@ -21,3 +21,7 @@ proc routed_repair {} {
 proc routed_check {report} {
     detailed_route -check_only -output_drc $report
 }
+
+# The tree builder takes a latency set on a clock pin as that pin's
+# insertion target, builds it as skew and removes the latency.
+set clock_pin_latency_options {-latency_as_skew}
