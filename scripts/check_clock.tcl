@@ -156,6 +156,8 @@ if {[catch {
         }
         set offset [expr {[lindex [spread $capture] 1] - $clock_arrival}]
         lappend offsets $offset
+        puts [format "       SRAM %-46s clock %.3f, capture registers %.3f, early by %.3f ns" \
+                  [get_full_name $inst] $clock_arrival [expr {$clock_arrival + $offset}] $offset]
         if {$offset < $sram_early_min || $offset > $sram_early_max} {
             lappend outside [format "%s %.3f" [get_full_name $inst] $offset]
         }
