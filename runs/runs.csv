@@ -61,3 +61,6 @@ layout_lanes6_stacks S3,global route,0.213,0.000,0.063,3,,3.268,191051
 layout_lanes6_stacks S4,global route,0.304,0.000,0.071,0,,3.284,192931
 layout_lanes6_stacks AA,detailed route,0.288,0.000,0.100,0,0,3.287,193232
 rebuild_ab AB,detailed route,0.288,0.000,0.100,0,0,3.287,193232
+clock_sram_lead K1,detailed route,0.407,0.000,0.100,2,0,3.265,189675
+clock_sram_lead K3,global route,0.293,0.000,0.065,3,,3.269,191541
+clock_sram_lead K2,detailed route,0.338,0.000,0.100,2,0,3.341,195716
