@@ -57,7 +57,11 @@ The mean register clock arrival rises from 3.206 ns (run AB) to 3.708 ns
 registers falls from 0.237 to 0.115 ns (K1) and from 0.216 to 0.123 ns
 (P2). A trial on run AB's placement with a latency of -0.37 ns lengthened
 the tree by about 1.2 ns (24 to 30 levels), so the growth does not follow
-the target in a simple way, and the plan's 0.4 ns was kept.
+the target in a simple way, and the plan's 0.4 ns was kept. Two more
+trials of the tree alone at -0.4 ns, one with ``sg13g2_buf_2`` added to
+the tree's cells and one with the tree built without regard to the data
+paths, lengthened it by 0.5 to 0.6 ns as well, and the first left one SRAM
+at 0.514 ns.
 
 3 Leads per SRAM
 ================
