@@ -66,3 +66,6 @@ census_ab AB units,synthesis,,,,,,2.478,151571
 census_ab AB,placement,-1.047,-350.9,-0.561,,,3.042,175018
 census_ab AB,clock tree,0.239,0.000,0.100,,,3.259,191394
 census_ab AB,global route,0.304,0.000,0.071,0,,3.284,192931
+clock_sram_lead K1,detailed route,0.407,0.000,0.100,2,0,3.265,189675
+clock_sram_lead K3,global route,0.293,0.000,0.065,3,,3.269,191541
+clock_sram_lead K2,detailed route,0.338,0.000,0.100,2,0,3.341,195716
