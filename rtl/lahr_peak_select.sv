@@ -253,9 +253,11 @@ module lahr_peak_select #(
                 pass_step   <= '0;
                 pass_last   <= flush;
             end else if (pass_active) begin
-                pass_step <= pass_step + 1'b1;
                 if (pass_step == LAST_PAIR) begin
                     pass_active <= 1'b0;
+                    pass_step   <= '0;
+                end else begin
+                    pass_step <= pass_step + 1'b1;
                 end
             end
 
