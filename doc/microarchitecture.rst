@@ -165,6 +165,11 @@ leaves the port's output register at ``e + 3``.  With one register at the
 engine on each side, data reaches the engine's input register 5 edges after
 its request register.  Engines use ``rd_valid``, not the count.
 
+The port has one 128-bit data register for engine returns and subtract
+results, because the scheduler never runs an engine read and a subtract pass
+of one carrier at once.  ``rd_data`` is that register gated by ``rd_valid``,
+so it is 0 outside ``rd_valid`` and the top can OR the ports' returns.
+
 5 Subtract pass
 ===============
 

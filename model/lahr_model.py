@@ -275,6 +275,7 @@ def metric_intervals(buffer, shift, slack):
 @dataclass
 class SearchResult:
     listed:      list          # (offset, bin, metric) strongest first, nominal
+    head:        tuple         # the one entry written to the list bank, or None
     count:       int
     count_low:   int
     count_high:  int
@@ -366,7 +367,8 @@ def search(buffer, config, floor, cancelled, slack, margin_checks, residue=0.0, 
         except ModelError as error:
             problem = str(error)
 
-    return SearchResult(listed[:LIST_ENTRIES], count, min(int(sure.sum()), LIST_ENTRIES),
+    head = listed[0] if listed else None
+    return SearchResult(listed[:LIST_ENTRIES], head, count, min(int(sure.sum()), LIST_ENTRIES),
                         min(int(possible.sum()), LIST_ENTRIES), used, used_low, used_high,
                         mean, mean_low, mean_high, metric, metric_low, metric_high, best_bin,
                         problem, bool(sure.any()))
@@ -762,7 +764,7 @@ def process_subslot(buffer, bursts, config, floor, margin_checks=True):
         if result.count == 0:
             update_floor(floor, result, bool(problem))
             break
-        head = result.listed[0]
+        head = result.head
         estimate_ = estimate(buffer, head, slack)
         cancel = len(cancelled) < config["max_cancel"]
         matched = match_burst(bursts, estimate_.tau, taken)
