@@ -105,7 +105,7 @@ module lahr_buffer_port (
     logic          capture_reduce;
     logic [127:0]  capture_data;
     logic          result_valid;
-    logic [127:0]  result_data;
+    logic [127:0]  port_data;
 
     // ========================================================================
     // Arbitration
@@ -143,8 +143,8 @@ module lahr_buffer_port (
             sram_address = {pass_half, read_word};
         end
 
-        sram_data_branch0 = grant_writeback ? result_data[63:0]   : {write_high, write_low};
-        sram_data_branch1 = grant_writeback ? result_data[127:64] : {write_high, write_low};
+        sram_data_branch0 = grant_writeback ? port_data[63:0]   : {write_high, write_low};
+        sram_data_branch1 = grant_writeback ? port_data[127:64] : {write_high, write_low};
     end
 
     lahr_sram_512x64 u_sram_branch0 (
@@ -336,27 +336,14 @@ module lahr_buffer_port (
     end
 
     // ========================================================================
-    // Subtract datapath
+    // Return and subtract data
     // ========================================================================
 
     logic even_clock;
     logic odd_clock;
     logic inflight_clock;
     logic capture_clock;
-    logic result_clock;
-    logic output_clock;
-    logic output_clear;
-
-    // rd_data holds its start value until the first return, and the top ORs
-    // it onto the engine buses, so it is cleared in the first cycle after
-    // reset.
-    always_ff @(posedge clk or negedge rst_n) begin
-        if (!rst_n) begin
-            output_clear <= 1'b1;
-        end else begin
-            output_clear <= 1'b0;
-        end
-    end
+    logic data_clock;
 
     lahr_clock_gate u_even_gate (
         .clk     (clk),
@@ -386,18 +373,11 @@ module lahr_buffer_port (
         .gclk    (capture_clock)
     );
 
-    lahr_clock_gate u_result_gate (
+    lahr_clock_gate u_data_gate (
         .clk     (clk),
-        .enable  (capture_valid & ~capture_engine),
+        .enable  (capture_valid),
         .scan_en (scan_en),
-        .gclk    (result_clock)
-    );
-
-    lahr_clock_gate u_output_gate (
-        .clk     (clk),
-        .enable  ((capture_valid & capture_engine) | rd_valid | output_clear),
-        .scan_en (scan_en),
-        .gclk    (output_clock)
+        .gclk    (data_clock)
     );
 
     always_ff @(posedge even_clock) begin
@@ -416,19 +396,6 @@ module lahr_buffer_port (
         capture_data <= {read_data_branch1, read_data_branch0};
     end
 
-    // Stored minus regenerated, per branch and sample
-    always_ff @(posedge result_clock) begin
-        for (int branch = 0; branch < 2; branch++) begin
-            for (int part = 0; part < 2; part++) begin
-                for (int component = 0; component < 2; component++) begin
-                    result_data[64*branch + 32*part + 16*component +: 16] <=
-                        subtract_component(capture_data[64*branch + 32*part + 16*component +: 16],
-                                           inflight_samples[64*part + 32*branch + 16*component +: 16]);
-                end
-            end
-        end
-    end
-
     // Shift decode
     logic [8:0] shift_select;
 
@@ -438,23 +405,37 @@ module lahr_buffer_port (
         end
     end
 
-    // Returns are zero outside rd_valid, and reduced returns are zero in bits
-    // 127:64, so the top can OR the ports onto the engine buses.
-    always_ff @(posedge output_clock) begin
-        rd_data <= '0;
-        if (capture_valid && capture_engine) begin
+    // Engine return or stored minus regenerated.  Reduced returns are zero
+    // in bits 127:64.
+    always_ff @(posedge data_clock) begin
+        if (capture_engine) begin
             if (capture_reduce) begin
+                port_data <= '0;
                 for (int sample = 0; sample < 4; sample++) begin
                     for (int component = 0; component < 2; component++) begin
-                        rd_data[16*sample + 8*component +: 8] <=
+                        port_data[16*sample + 8*component +: 8] <=
                             reduce_component(capture_data[32*sample + 16*component +: 16], shift_select);
                     end
                 end
             end else begin
-                rd_data <= capture_data;
+                port_data <= capture_data;
+            end
+        end else begin
+            for (int branch = 0; branch < 2; branch++) begin
+                for (int part = 0; part < 2; part++) begin
+                    for (int component = 0; component < 2; component++) begin
+                        port_data[64*branch + 32*part + 16*component +: 16] <=
+                            subtract_component(capture_data[64*branch + 32*part + 16*component +: 16],
+                                               inflight_samples[64*part + 32*branch + 16*component +: 16]);
+                    end
+                end
             end
         end
     end
+
+    // Returns are zero outside rd_valid, so the top can OR the ports onto
+    // the engine buses.
+    assign rd_data = port_data & {128{rd_valid}};
 
     // ========================================================================
     // Checks

@@ -55,7 +55,6 @@ module lahr_peak_select #(
 
     logic [2:0] state;
     logic       scan_active;
-    logic       write_shift;
     logic       finish;
 
     assign scan_active = state == SCAN;
@@ -593,56 +592,31 @@ module lahr_peak_select #(
     end
 
     // =======================================================================
-    // Sorted list
+    // Head entry
     // =======================================================================
 
-    // Candidates arrive in offset order, so a new one goes behind every
-    // entry of equal metric.  The write phase shifts the list toward entry
-    // 31 and writes entry 31, which gives the entries from last to first.
+    // Candidates arrive in offset order, so a later one takes the head only
+    // with a larger metric and the lower offset wins a tie.
 
-    logic [ENTRIES-1:0] beats;
-    logic [23:0]        entry_metric [ENTRIES];
-    logic [6:0]         entry_offset [ENTRIES];
-    logic [2:0]         entry_bin    [ENTRIES];
+    logic        entry_load;
+    logic        entry_clock;
+    logic [23:0] entry_metric;
+    logic [6:0]  entry_offset;
+    logic [2:0]  entry_bin;
 
-    for (genvar i = 0; i < ENTRIES; i++) begin : g_entry
-        logic        load;
-        logic        entry_clock;
-        logic [23:0] metric;
-        logic [6:0]  offset;
-        logic [2:0]  best_bin;
+    assign entry_load = candidate_valid && (list_count == 6'd0 || candidate_metric > entry_metric);
 
-        assign beats[i] = 6'(i) >= list_count || candidate_metric > metric;
-        assign load     = (candidate_valid && beats[i]) || write_shift;
+    lahr_clock_gate u_entry_gate (
+        .clk     (clk),
+        .enable  (entry_load),
+        .scan_en (scan_en),
+        .gclk    (entry_clock)
+    );
 
-        lahr_clock_gate u_gate (
-            .clk     (clk),
-            .enable  (load),
-            .scan_en (scan_en),
-            .gclk    (entry_clock)
-        );
-
-        if (i == 0) begin : g_first
-            always_ff @(posedge entry_clock) begin
-                metric   <= candidate_metric;
-                offset   <= candidate_offset;
-                best_bin <= candidate_bin;
-            end
-        end else begin : g_next
-            logic from_previous;
-
-            assign from_previous = write_shift || beats[i-1];
-
-            always_ff @(posedge entry_clock) begin
-                metric   <= from_previous ? entry_metric[i-1] : candidate_metric;
-                offset   <= from_previous ? entry_offset[i-1] : candidate_offset;
-                best_bin <= from_previous ? entry_bin[i-1]    : candidate_bin;
-            end
-        end
-
-        assign entry_metric[i] = metric;
-        assign entry_offset[i] = offset;
-        assign entry_bin[i]    = best_bin;
+    always_ff @(posedge entry_clock) begin
+        entry_metric <= candidate_metric;
+        entry_offset <= candidate_offset;
+        entry_bin    <= candidate_bin;
     end
 
     always_ff @(posedge clk or negedge rst_n) begin
@@ -659,12 +633,10 @@ module lahr_peak_select #(
     // List banks
     // =======================================================================
 
-    logic [4:0]  write_index;
     logic        write_wanted;
     logic        write_go;
     logic        read_accept;
     logic        read_pending;
-    logic        read_waited;
     logic        read_bank;
     logic [7:0]  read_address;
     logic        read_conflict;
@@ -681,16 +653,15 @@ module lahr_peak_select #(
     // A request held until list_valid is taken once
     assign read_accept   = list_request && !read_pending && ~|read_issued && ~|read_captured && !list_valid;
 
-    // A read that meets a write on its bank waits one cycle.  It then takes
-    // the bank and the write phase holds for that cycle.
-    assign write_wanted  = state == WRITE && {1'b0, write_index} < list_count;
+    // The write phase is one cycle, so a read that meets it on its bank
+    // waits exactly that cycle.
+    assign write_wanted  = state == WRITE && list_count != 6'd0;
     assign read_conflict = read_pending && write_wanted && read_bank == bank;
-    assign write_go      = write_wanted && !(read_conflict && read_waited);
-    assign read_go       = read_pending && !(read_conflict && !read_waited);
-    assign write_shift   = state == WRITE && !(read_conflict && read_waited);
-    assign finish        = write_shift && write_index == 5'd0;
+    assign write_go      = write_wanted;
+    assign read_go       = read_pending && !read_conflict;
+    assign finish        = state == WRITE;
 
-    assign bank_data = {entry_metric[ENTRIES-1][23:2], entry_offset[ENTRIES-1], entry_bin[ENTRIES-1]};
+    assign bank_data = {entry_metric[23:2], entry_offset, entry_bin};
 
     for (genvar n = 0; n < 2; n++) begin : g_bank
         logic        capture_clock;
@@ -698,7 +669,7 @@ module lahr_peak_select #(
 
         assign bank_write[n]   = write_go && bank == 1'(n);
         assign bank_enable[n]  = bank_write[n] || (read_go && read_bank == 1'(n));
-        assign bank_address[n] = bank_write[n] ? {carrier, write_index} : read_address;
+        assign bank_address[n] = bank_write[n] ? {carrier, 5'd0} : read_address;
 
         lahr_clock_gate u_capture_gate (
             .clk     (clk),
@@ -736,26 +707,15 @@ module lahr_peak_select #(
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            write_index   <= 5'd0;
             read_pending  <= 1'b0;
-            read_waited   <= 1'b0;
             read_issued   <= 2'b00;
             read_captured <= 2'b00;
             list_valid    <= 1'b0;
         end else begin
-            if (state != WRITE) begin
-                write_index <= 5'(ENTRIES - 1);
-            end else if (write_shift) begin
-                write_index <= write_index - 5'd1;
-            end
-
             if (read_accept) begin
                 read_pending <= 1'b1;
-                read_waited  <= 1'b0;
             end else if (read_go) begin
                 read_pending <= 1'b0;
-            end else if (read_conflict) begin
-                read_waited <= 1'b1;
             end
 
             read_issued[0] <= read_go && !read_bank;
