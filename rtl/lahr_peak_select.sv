@@ -174,6 +174,24 @@ module lahr_peak_select #(
         end
     end
 
+    // Read rows padded to a power of two, so that no lane index can pass
+    // the end of a stage
+    logic [23:0] first_metric [2**LANE_BITS];
+    logic [23:0] last_metric  [2**LANE_BITS];
+    logic [2:0]  last_bin     [2**LANE_BITS];
+
+    for (genvar l = 0; l < 2**LANE_BITS; l++) begin : g_row
+        if (l < LANES) begin : g_lane
+            assign first_metric[l] = stage_metric[1][l];
+            assign last_metric[l]  = stage_metric[GROUPS][l];
+            assign last_bin[l]     = stage_bin[GROUPS][l];
+        end else begin : g_pad
+            assign first_metric[l] = '0;
+            assign last_metric[l]  = '0;
+            assign last_bin[l]     = '0;
+        end
+    end
+
     // =======================================================================
     // Forward peak pass
     // =======================================================================
@@ -210,8 +228,8 @@ module lahr_peak_select #(
     logic        pending_emit;
 
     assign pair_offset      = stage_base + 7'({pass_step, 1'b0});
-    assign even_metric      = stage_metric[1][{pass_step, 1'b0}];
-    assign odd_metric       = stage_metric[1][{pass_step, 1'b1}];
+    assign even_metric      = first_metric[{pass_step, 1'b0}];
+    assign odd_metric       = first_metric[{pass_step, 1'b1}];
     assign pair_step        = pass_active && pair_offset < 7'(OFFSETS);
 
     assign distance         = pair_offset - pending_offset;
@@ -559,8 +577,8 @@ module lahr_peak_select #(
 
     always_ff @(posedge clk) begin
         if (scan_active) begin
-            check_metric    <= stage_metric[GROUPS][scan_lane];
-            check_bin       <= stage_bin[GROUPS][scan_lane];
+            check_metric    <= last_metric[scan_lane];
+            check_bin       <= last_bin[scan_lane];
             check_offset    <= scan_offset;
             check_tentative <= radius_zero || tentative[0];
             check_opens     <= window_opens;
