@@ -236,6 +236,11 @@ The peak selector also has the list read port for the estimator:
 
 Held from ``estimate_done`` until the next ``estimate_done``; read by the
 scheduler, the regenerator (at ``regen_start``) and the record FIFO.
+``result_dibits`` is the decision shift register itself and holds only until
+the next estimate's first decision, which comes long after the record FIFO
+has written the record and after ``regen_start``, because the scheduler
+starts no estimate while a result waits for a regenerator slot.  Its bits 1:0
+are 0.
 
 .. list-table::
    :header-rows: 1
