@@ -470,7 +470,7 @@ module lahr_estimator (
     logic [1:0][12:0]   product_imag;
     logic signed [7:0]  sum_real;
     logic signed [7:0]  sum_imag;
-    logic [205:0]       dibits;
+    logic [203:0]       dibits;
     logic [3:0]         shift_difference;
     logic signed [5:0]  tangent;
     logic signed [13:0] real_turned;
@@ -570,16 +570,17 @@ module lahr_estimator (
     assign real_turned = 14'(sum_real) * 14'sd32 + 14'(sum_imag) * 14'(tangent);
     assign imag_turned = 14'(sum_imag) * 14'sd32 - 14'(sum_real) * 14'(tangent);
 
+    // The 102 decisions refill every bit, so dibits needs no clear.  It is
+    // the result itself and holds from finish until the next estimate's
+    // first decision, which is long after the record is written and the
+    // regenerator has loaded it.
     always_ff @(posedge engine_clk) begin
-        if (start) begin
-            dibits <= 206'd0;
-        end
         if (decide_sum) begin
             sum_real <= combine(product_real[1], product_real[0], weight);
             sum_imag <= combine(product_imag[1], product_imag[0], weight);
         end
         if (decide_turn) begin
-            dibits <= {imag_turned < 0, real_turned < 0, dibits[205:2]};
+            dibits <= {imag_turned < 0, real_turned < 0, dibits[203:2]};
         end
     end
 
@@ -605,7 +606,6 @@ module lahr_estimator (
             result_gain1   <= 32'd0;
             result_freq0   <= 16'd0;
             result_freq1   <= 16'd0;
-            result_dibits  <= 206'd0;
         end else begin
             result_carrier <= rd_carrier;
             result_half    <= rd_half;
@@ -622,8 +622,10 @@ module lahr_estimator (
             result_gain1   <= gain[63:32];
             result_freq0   <= frequency[15:0];
             result_freq1   <= frequency[31:16];
-            result_dibits  <= dibits;
         end
     end
+
+    // Dibit 0 is not decided
+    assign result_dibits = {dibits, 2'b00};
 
 endmodule
