@@ -556,9 +556,7 @@ module lahr_peak_select #(
                     end
                 end
                 WRITE: begin
-                    if (finish) begin
-                        state <= IDLE;
-                    end
+                    state <= IDLE;
                 end
                 default: begin
                     state <= IDLE;
