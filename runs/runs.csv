@@ -61,3 +61,5 @@ layout_lanes6_stacks S3,global route,0.213,0.000,0.063,3,,3.268,191051
 layout_lanes6_stacks S4,global route,0.304,0.000,0.071,0,,3.284,192931
 layout_lanes6_stacks AA,detailed route,0.288,0.000,0.100,0,0,3.287,193232
 rebuild_ab AB,detailed route,0.288,0.000,0.100,0,0,3.287,193232
+area_microarchitecture U1,synthesis,-1.887,-864.4,,,,2.334,145238
+area_microarchitecture U2,detailed route,0.318,0.000,0.100,3,0,3.111,187692
