@@ -165,6 +165,11 @@ leaves the port's output register at ``e + 3``.  With one register at the
 engine on each side, data reaches the engine's input register 5 edges after
 its request register.  Engines use ``rd_valid``, not the count.
 
+The port has one 128-bit data register for engine returns and subtract
+results, because the scheduler never runs an engine read and a subtract pass
+of one carrier at once.  ``rd_data`` is that register gated by ``rd_valid``,
+so it is 0 outside ``rd_valid`` and the top can OR the ports' returns.
+
 5 Subtract pass
 ===============
 
@@ -231,6 +236,11 @@ The peak selector also has the list read port for the estimator:
 
 Held from ``estimate_done`` until the next ``estimate_done``; read by the
 scheduler, the regenerator (at ``regen_start``) and the record FIFO.
+``result_dibits`` is the decision shift register itself and holds only until
+the next estimate's first decision, which comes long after the record FIFO
+has written the record and after ``regen_start``, because the scheduler
+starts no estimate while a result waits for a regenerator slot.  Its bits 1:0
+are 0.
 
 .. list-table::
    :header-rows: 1

@@ -69,3 +69,5 @@ census_ab AB,global route,0.304,0.000,0.071,0,,3.284,192931
 clock_sram_lead K1,detailed route,0.407,0.000,0.100,2,0,3.265,189675
 clock_sram_lead K3,global route,0.293,0.000,0.065,3,,3.269,191541
 clock_sram_lead K2,detailed route,0.338,0.000,0.100,2,0,3.341,195716
+area_microarchitecture U1,synthesis,-1.887,-864.4,,,,2.334,145238
+area_microarchitecture U2,detailed route,0.318,0.000,0.100,3,0,3.111,187692
