@@ -12,8 +12,10 @@ Lahr-RAD design review
 The plan of Lahr-RAD was reviewed against its requirements before design work
 began, by working concrete cases through it and recomputing its budgets.
 Findings R1 to R8 and M1 to M11 came from that review, and F1 to F5 came up
-while the specification was completed.  Each finding is fixed in the
-specification.  A finding is serious when it gives a wrong result at the ports
+while the specification was completed.  Findings A1 to A5 came from the same
+kind of review of the area change (section 14.5 of the specification), given
+only the requirements and the changed plan.  Each finding except A3 is fixed
+in the specification.  A finding is serious when it gives a wrong result at the ports
 or misses a target, and minor otherwise.  The cover names the bench run or
 flow run that checks the fix.  A cover marked planned has not run yet.  The bench
 runs all pass at 6 lanes; the flow runs are recorded under runs/ with the
@@ -252,3 +254,55 @@ The findings are listed below.
        row's gap between carriers 5 and 6 (specification, section 14.4), to
        be recomputed from the trial synthesis.
      - First placement and global route, per-region utilization
+   * - A1
+     - Area change, the estimator's decision register as its result.  The
+       plan held the result until the next estimate's end and left the
+       order of a record FIFO write and a record read free.  With the FIFO
+       full and ``m_axis_tready`` rising as an estimate ends, a FIFO write
+       that waits behind 160 reads would take beats 4 to 7 after the next
+       estimate's first decisions had shifted the dibits.
+     - serious
+     - The record FIFO writes the 8 beats in the 10 cycles after
+       ``estimate_done`` and keeps reads off its SRAMs meanwhile, which the
+       interface and the unit interfaces now state.  The RTL already did
+       so, and asserts that no record read is issued during a write.
+     - Bench runs ``tready_low`` (records held back through two storms),
+       ``depth`` and ``random_traffic`` (random ``m_axis_tready``), with
+       every record's dibits held to the model
+   * - A2
+     - Area change.  The interface, the unit interfaces and the planned size
+       still described the result as held to the next estimate's end, a
+       list of 32 entries and two decision buffers.
+     - minor
+     - The three documents now describe the head entry, the count and the
+       one decision register.
+     - None, a document fault
+   * - A3
+     - Area change.  The saving (about 0.14 mm2 of registers, 0.2 mm2 with
+       the sort logic) leaves the 7 mm2 outline missed, with a core of
+       about 7.7 mm2 needed.
+     - serious
+     - No fix in this change.  The outline stays open with its best figure
+       (specification, section 14.1).
+     - Census and trial synthesis per unit (runs U1 and U2)
+   * - A4
+     - Area change.  The statement's peak selector lists candidates
+       strongest first, and a search now writes only the head and the
+       count, so each list memory holds 8 of its 256 words.
+     - minor
+     - The selector still ranks every candidate and reports the head and
+       the count.  Every cancellation is followed by a new search, and the
+       estimator reads only the head, so no port or register shows the
+       rest of a list.  The deviation is stated here.
+     - Storm and collision runs, with the head and count of every record
+       held to the model
+   * - A5
+     - Area change.  The plan said the top ORs the ports' returns gated by
+       ``rd_valid`` alone, which would put a full return of one carrier
+       onto the correlator's bus while the correlator reads another.
+     - minor
+     - The top selects bits 63:0 by ``rd_reduced``, and a reduced return
+       is 0 in bits 127:64, as the unit interfaces now state.  The gate
+       after the port's data register stays.
+     - Storm run, in which the correlator and the estimator read different
+       carriers in the same cycles

@@ -272,10 +272,11 @@ free, no data changes and the bench accepts either order.
    * - Estimator result
      - the held result and the next estimate
      - The next estimate may run while the held result is formatted into its
-       record and while its regenerator slot starts.  The result changes only
-       at the next estimate's end, and a new estimate does not start while a
-       finished one waits for a regenerator slot.  Each record comes from one
-       estimate.
+       record and while its regenerator slot starts.  The record FIFO writes
+       the record's 8 beats in the 10 cycles after the estimate ends, ahead of
+       any record read, and the next estimate's first decision comes later
+       than that.  A new estimate does not start while a finished one waits
+       for a regenerator slot.  Each record comes from one estimate.
    * - Correlator, estimator, regenerator slot
      - several waiting carriers
      - The engine serves the waiting carrier next after the one it served

@@ -168,7 +168,9 @@ its request register.  Engines use ``rd_valid``, not the count.
 The port has one 128-bit data register for engine returns and subtract
 results, because the scheduler never runs an engine read and a subtract pass
 of one carrier at once.  ``rd_data`` is that register gated by ``rd_valid``,
-so it is 0 outside ``rd_valid`` and the top can OR the ports' returns.
+so it is 0 outside ``rd_valid``, and a reduced return is 0 in bits 127:64.
+The top selects each port's bits 63:0 for the correlator or the estimator by
+``rd_reduced``, and ORs bits 127:64 of every port into the estimator's bus.
 
 5 Subtract pass
 ===============
@@ -234,13 +236,15 @@ The peak selector also has the list read port for the estimator:
 8 Estimator result
 ==================
 
-Held from ``estimate_done`` until the next ``estimate_done``; read by the
-scheduler, the regenerator (at ``regen_start``) and the record FIFO.
-``result_dibits`` is the decision shift register itself and holds only until
-the next estimate's first decision, which comes long after the record FIFO
-has written the record and after ``regen_start``, because the scheduler
-starts no estimate while a result waits for a regenerator slot.  Its bits 1:0
-are 0.
+The fields other than the dibits are held from ``estimate_done`` until the
+next ``estimate_done``, and are read by the scheduler, the regenerator (at
+``regen_start``) and the record FIFO.  ``result_dibits`` is the decision
+shift register itself and holds only until the next estimate's first
+decision.  The record FIFO writes all 8 beats of a record in the 10 cycles
+after ``estimate_done`` and keeps record reads off its SRAMs meanwhile
+(``write_hold``), and the scheduler starts no estimate while a result waits
+for a regenerator slot, so both take the dibits before they shift.  Bits 1:0
+of ``result_dibits`` are 0.
 
 .. list-table::
    :header-rows: 1
