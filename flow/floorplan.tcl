@@ -32,8 +32,8 @@ make_tracks TopMetal2 -x_offset 2.0  -x_pitch 4.0  -y_offset 2.0  -y_pitch 4.0
 # SRAM placement
 # ---------------------------------------------------------------------------
 
-set site_width 0.48
-set row_height 3.78
+set site_width $SITE_WIDTH
+set row_height $ROW_HEIGHT
 
 proc snap {value step origin direction} {
     set steps [expr {($value - $origin) / $step}]
@@ -79,6 +79,16 @@ set stream_height [expr {double([$stream_master getWidth]) / $dbu}]
 set small_master  [[dict get $list_srams 0] getMaster]
 set small_long    [expr {double([$small_master getWidth]) / $dbu}]
 set small_short   [expr {double([$small_master getHeight]) / $dbu}]
+
+# The outline was sized from the SRAMs' area and the row width in the
+# settings, so those must match the macros found here.
+set sram_area [expr {16 * $stream_width * $stream_height + 4 * $small_long * $small_short}]
+if {abs($sram_area - $SRAM_AREA) > 1.0 || abs($stream_width - $STREAM_WIDTH) > 0.01} {
+    error "SRAM_AREA or STREAM_WIDTH in the settings does not match the SRAMs ($sram_area um2, $stream_width um)"
+}
+puts [format "outline: core %.2f x %.2f um, die %.3f mm2, free core %.3f mm2 for %.3f mm2 of cells" \
+    $CORE_WIDTH $CORE_HEIGHT [expr {$DIE_WIDTH * $DIE_HEIGHT / 1e6}] \
+    [expr {($CORE_WIDTH * $CORE_HEIGHT - $SRAM_AREA - $KEEPOUT_CORE_AREA) / 1e6}] [expr {$CELL_AREA / 1e6}]]
 
 # Stream buffers: pairs face each other across their channel, pairs stand
 # back to back, and the corridor opens between carriers 1 and 2. R90 turns the

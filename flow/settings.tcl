@@ -41,24 +41,24 @@ set TIELO_CELL      {sg13g2_tielo L_LO}
 # Floorplan
 # ---------------------------------------------------------------------------
 
-# The core holds the 20 SRAMs (2.600 mm2) and the keep-out (0.084 mm2 of
-# core), plus the final standard cells at 62% of what is left. The synthesis
-# at 6 lanes gives 2.670 mm2 of cells, 3.068 mm2 with scan flops, and
-# 3.724 mm2 after 15% for the tree and repair, 4% decap and 1.5% spares.
-# That is 6.006 mm2 of free core and 8.690 mm2 of core at 1.3:1, a die of
-# 8.81 mm2, over the 7 mm2 that the specification allows.
+# The outline follows the area of the final standard cells (decap, spares,
+# clock and repair buffers in, filler and gap decap out). The free core, the
+# core less the SRAMs and the keep-out, holds them at 62%, and the core is
+# 1.3 times as tall as wide. Where the rows of stream buffers would not fit
+# that width, the core widens and the aspect moves toward square. Run AB's
+# cells take 3.429 mm2 (57.1% of its free core of 6.004 mm2).
+set CELL_AREA       3428700.0
+set TARGET_UTILIZATION 0.62
+set CORE_ASPECT     1.3
+set SRAM_AREA       2599592.4
 set PLACE_SITE      CoreSite
+set SITE_WIDTH      0.48
+set ROW_HEIGHT      3.78
 set CORE_MARGIN_X   10.08
 set CORE_MARGIN_Y   11.34
-set CORE_WIDTH      2585.28
-set CORE_HEIGHT     3360.42
-set DIE_WIDTH       [expr {$CORE_WIDTH + 2 * $CORE_MARGIN_X}]
-set DIE_HEIGHT      [expr {$CORE_HEIGHT + 2 * $CORE_MARGIN_Y}]
-
-# Process monitor corner, measured from the die's south-east corner
 set KEEPOUT_SIZE    300.0
-set KEEPOUT_BOX     [list [expr {$DIE_WIDTH - $KEEPOUT_SIZE}] 0.0 $DIE_WIDTH $KEEPOUT_SIZE]
-set KEEPOUT_LAYERS  {Metal1 Metal2 Metal3 Metal4 Metal5}
+set KEEPOUT_CORE_AREA [expr {($KEEPOUT_SIZE - $CORE_MARGIN_X) * ($KEEPOUT_SIZE - $CORE_MARGIN_Y)}]
+set CORE_AREA       [expr {$CELL_AREA / $TARGET_UTILIZATION + $SRAM_AREA + $KEEPOUT_CORE_AREA}]
 
 # Stream buffer rows, west to east. A net between a channel and the band can
 # also cross an SRAM on Metal5 and turn into the gap behind it; at 10 um these
@@ -67,6 +67,7 @@ set KEEPOUT_LAYERS  {Metal1 Metal2 Metal3 Metal4 Metal5}
 # band logic beside carrier 6, so most of its routes take the gap between
 # carriers 6 and 7, which is widened by moving carrier 6 west into the empty
 # gap between carriers 5 and 6.
+set STREAM_WIDTH    191.34
 set CHANNEL_WIDTH   140.0
 set PAIR_GAP        20.0
 set CARRIER_7_GAP   60.0
@@ -74,6 +75,17 @@ set CORRIDOR_WIDTH  140.0
 set FIFO_CHANNEL_WIDTH 100.0
 set MACRO_HALO      10.0
 set MOUTH_DEPTH     80.0
+set ROW_WIDTH       [expr {4 * (2 * $STREAM_WIDTH + $CHANNEL_WIDTH) + 2 * $PAIR_GAP + $CORRIDOR_WIDTH}]
+
+set CORE_WIDTH      [expr {max(sqrt($CORE_AREA / $CORE_ASPECT), $ROW_WIDTH + 2 * $MACRO_HALO)}]
+set CORE_WIDTH      [format %.2f [expr {ceil($CORE_WIDTH / $SITE_WIDTH - 1e-6) * $SITE_WIDTH}]]
+set CORE_HEIGHT     [format %.2f [expr {ceil($CORE_AREA / $CORE_WIDTH / $ROW_HEIGHT - 1e-6) * $ROW_HEIGHT}]]
+set DIE_WIDTH       [format %.2f [expr {$CORE_WIDTH + 2 * $CORE_MARGIN_X}]]
+set DIE_HEIGHT      [format %.2f [expr {$CORE_HEIGHT + 2 * $CORE_MARGIN_Y}]]
+
+# Process monitor corner, measured from the die's south-east corner
+set KEEPOUT_BOX     [list [expr {$DIE_WIDTH - $KEEPOUT_SIZE}] 0.0 $DIE_WIDTH $KEEPOUT_SIZE]
+set KEEPOUT_LAYERS  {Metal1 Metal2 Metal3 Metal4 Metal5}
 
 # ---------------------------------------------------------------------------
 # Pins
