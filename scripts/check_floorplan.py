@@ -206,6 +206,22 @@ def main():
     report.check("corridor between carriers 1 and 2", abs(corridor[2] - corridor[0] - float(settings["CORRIDOR_WIDTH"])) < 12,
                  "%.1f um" % (corridor[2] - corridor[0]))
 
+    # Outline
+    margin_x, margin_y = float(settings["CORE_MARGIN_X"]), float(settings["CORE_MARGIN_Y"])
+    core_width, core_height = die_width - 2 * margin_x, die_height - 2 * margin_y
+    aspect = core_height / core_width
+    report.check("outline taller than wide, 1.2 to 1.35", 1.2 <= aspect <= 1.35,
+                 "core %.2f x %.2f um, %.3f:1, die %.3f mm2" % (core_width, core_height, aspect, die_width * die_height / 1e6))
+    keepout_core = (float(settings["KEEPOUT_SIZE"]) - margin_x) * (float(settings["KEEPOUT_SIZE"]) - margin_y)
+    macro_area = sum(sizes[layout.components[name][0]][0] * sizes[layout.components[name][0]][1]
+                     for name in list(stream.values()) + list(small))
+    free_core = core_width * core_height - macro_area - keepout_core
+    sized = float(settings["CELL_AREA"]) / free_core
+    target = float(settings["TARGET_UTILIZATION"])
+    report.check("outline sized for the cell area", abs(sized - target) <= 0.01,
+                 "%.3f mm2 of cells in %.3f mm2 of free core, %.1f%% (target %.0f%%)" % (
+                     float(settings["CELL_AREA"]) / 1e6, free_core / 1e6, 100 * sized, 100 * target))
+
     # Keep-out
     keepout = (die_width - float(settings["KEEPOUT_SIZE"]), 0.0, die_width, float(settings["KEEPOUT_SIZE"]))
     inside = [name for name in layout.components if layout.components[name][1] is not None and name not in ("",)
@@ -344,10 +360,11 @@ def check_chains(layout, settings, report):
     report.check("every flop a scan flop", not plain and flops, "%d scan, %d plain" % (len(flops), len(plain)))
 
     # Buffers and inverters that repair put on a chain or a port are followed.
+    # A hop that rides on a buffered functional net can pass 14 levels (run F1).
     def reached(net, pin_wanted):
         found = []
         nets = [net]
-        for _ in range(12):
+        for _ in range(32):
             following = []
             for current in nets:
                 for inst, pin, master in loads.get(current, []):
