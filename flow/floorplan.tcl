@@ -160,13 +160,19 @@ create_blockage -region [list $pocket_west $core_lly $core_urx $raised_y]
 # hold no cells, to leave room for the turning routes. A partial blockage of
 # 30% served worse: the placed mouths held next to no cells either, and the
 # cells piled up at 75 to 90% just behind them in the channels, where the
-# routes gather and the overflow lay (runs N and P).
+# routes gather and the overflow lay (runs N and P). In the outline sized
+# at 62% (run F1) the channels filled to 50 to 65%, and all five overflow
+# gcells lay 15 to 40 um inside a channel behind its mouth, so the mouth
+# reaches deeper into the channel than into the band.
 set corridor_box [list [expr {double([[[dict get $stream_srams 1 1] getBBox] xMax]) / $dbu}] $north_y \
     [expr {double([[[dict get $stream_srams 2 0] getBBox] xMin]) / $dbu}] $core_ury]
 dict for {carrier box} [dict merge $channel_boxes [dict create corridor $corridor_box]] {
     lassign $box x1 y1 x2 y2
-    set edge [expr {$carrier eq "corridor" || $carrier < 4 ? $y1 : $y2}]
-    create_blockage -region [list $x1 [expr {$edge - $MOUTH_DEPTH}] $x2 [expr {$edge + $MOUTH_DEPTH}]]
+    if {$carrier eq "corridor" || $carrier < 4} {
+        create_blockage -region [list $x1 [expr {$y1 - $MOUTH_DEPTH}] $x2 [expr {$y1 + $CHANNEL_MOUTH_DEPTH}]]
+    } else {
+        create_blockage -region [list $x1 [expr {$y2 - $CHANNEL_MOUTH_DEPTH}] $x2 [expr {$y2 + $MOUTH_DEPTH}]]
+    }
 }
 
 # The south row's gap between carriers 5 and 6 takes no cells: placed there,
