@@ -267,3 +267,71 @@ the AXI4-Lite slave, the configuration, ``IRQ_*`` and the command toggle.  Its
 core-domain part holds the counters, the command receiver and the interrupt
 event stretchers.  Its inputs are the event pulses above, ``carrier_busy``
 and the FIFO's not-empty flag.
+
+10 Floorplan outline
+====================
+
+The macro rows, channels and regions are those of the Lahr-RAD specification,
+section 14.  This section gives how the outline follows the cell area and how
+wide the channels and their mouths are.
+
+10.1 Sizing
+-----------
+
+The layout settings hold one figure for the outline, ``CELL_AREA``, the area
+of the final standard cells with decap, spares and clock and repair buffers,
+and without filler or gap decap.  The free core holds it at 62%, the SRAMs
+and the part of the keep-out inside the core are added, and the core is 1.3
+times as tall as wide, rounded up to whole sites and rows.  A smaller cell
+area thus gives a smaller die with the same scripts.  The floorplan stops
+with an error where the SRAMs that it finds do not match the area and width
+in the settings.  The sizing for run AB's cells and for a die of 7 mm2 is
+given below.
+
+=======================================  ==============  ==============
+Item                                     Run AB's cells  7 mm2 die
+=======================================  ==============  ==============
+``CELL_AREA``                            3.429 mm2       2.600 mm2
+Free core at 62%                         5.530 mm2       4.194 mm2
+SRAMs, 16 x 512x64 and 4 x 256x32        2.600 mm2       2.600 mm2
+Keep-out inside the core                 0.084 mm2       0.084 mm2
+Core                                     2,513.76 x      2,300.16 x
+                                         3,269.70 um     2,989.98 um
+Die                                      8.343 mm2       6.990 mm2
+Band between the rows                    1,700.7 um      1,421.0 um
+Rows' west end                           242 um          29 um
+=======================================  ==============  ==============
+
+The rows are 2,270.72 um long, so the core is never narrower than that and
+two halos, 2,290.72 um.  Below about 2.57 mm2 of cells the width stays there
+and the aspect moves toward square, and below about 2.24 mm2 it falls under
+1.2:1, where the rows themselves would have to change.  The floorplan check
+holds the core to 1.2 to 1.35:1, taller than wide, and the outline to within
+one point of 62% for ``CELL_AREA``.
+
+10.2 Orientation
+----------------
+
+A landscape core of the same area and aspect would put each row of four
+pairs along a 3,270 um edge and leave 998 um beside the rows (719 um at
+7 mm2), with a band of 945 um between them (731 um).  The keep-out would
+then lie beside the rows, so carrier 7 would need no raising.  The engines
+that serve every carrier (correlator, peak selector, estimator and
+regenerator) would be split between that short band and the room beside the
+rows, the farthest channel mouth about 1,800 um from the latter.  The
+portrait core keeps every channel mouth facing one band that holds all the
+engines, 1,700 um tall for run AB's cells, and keeps the mouths, gaps and
+stack columns that runs N to AA set.  The outline is therefore portrait.  A
+landscape layout was not run.
+
+10.3 Channels and mouths
+------------------------
+
+A channel mouth carries about 275 signals (specification, section 14.3) on
+Metal2 and Metal4 at a pitch of 0.48 um.  With half of each layer's tracks
+left for the port's own wiring and the supply stacks, a channel needs
+275 x 0.48 um = 132 um, so the channels and the corridor, whose 113 north
+pins need less, stay at 140 um.  The mouths hold no cells for 80 um into
+the band and 120 um into the channel.  At 80 um into the channel every
+overflow gcell of run F1 lay 15 to 40 um behind a mouth, where the channel's
+nets gather and the channel held 50 to 65% of its rows.

@@ -61,3 +61,7 @@ layout_lanes6_stacks S3,global route,0.213,0.000,0.063,3,,3.268,191051
 layout_lanes6_stacks S4,global route,0.304,0.000,0.071,0,,3.284,192931
 layout_lanes6_stacks AA,detailed route,0.288,0.000,0.100,0,0,3.287,193232
 rebuild_ab AB,detailed route,0.288,0.000,0.100,0,0,3.287,193232
+layout_outline F1,global route,0.006,0.000,0.080,5,,3.235,188392
+layout_outline F2,placement,-2.387,-2735.565,-0.559,,,3.043,175918
+layout_outline F3,global route,0.294,0.000,0.073,1,,3.262,191461
+layout_outline F4,placement,-3.959,-2302.843,-0.471,,,3.056,176705
