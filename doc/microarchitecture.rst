@@ -271,8 +271,8 @@ and the FIFO's not-empty flag.
 10 Floorplan outline
 ====================
 
-The macro rows, channels and regions are those of the Lahr-RAD specification,
-section 14.  This section gives how the outline follows the cell area and how
+The macro rows, channels and regions are those of the Lahr-RAD
+specification, section 14.  This section gives how the outline follows the cell area and how
 wide the channels and their mouths are.
 
 10.1 Sizing
@@ -327,11 +327,16 @@ landscape layout was not run.
 10.3 Channels and mouths
 ------------------------
 
-A channel mouth carries about 275 signals (specification, section 14.3) on
-Metal2 and Metal4 at a pitch of 0.48 um.  With half of each layer's tracks
-left for the port's own wiring and the supply stacks, a channel needs
-275 x 0.48 um = 132 um, so the channels and the corridor, whose 113 north
-pins need less, stay at 140 um.  The mouths hold no cells for 80 um into
+A channel mouth carries about 275 signals (Lahr-RAD specification,
+section 14.3) on Metal2 and Metal4 at a pitch of 0.48 um.  With half of
+each layer's tracks left for the port's own wiring and the supply stacks,
+a channel needs 275 x 0.48 um = 132 um, so the channels and the corridor,
+whose 113 north pins need less, stay at 140 um.  The mouths hold no cells for 80 um into
 the band and 120 um into the channel.  At 80 um into the channel every
 overflow gcell of run F1 lay 15 to 40 um behind a mouth, where the channel's
 nets gather and the channel held 50 to 65% of its rows.
+
+The ports' cells are left to the placer, as in the layouts before.  The
+placer keeps all other cells out of a region, and regions that held each
+port beside its pair, with its registers alone (run F4) or with its gates
+found by their connections (run F5), made placement and routing worse.

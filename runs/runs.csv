@@ -65,3 +65,5 @@ layout_outline F1,global route,0.006,0.000,0.080,5,,3.235,188392
 layout_outline F2,placement,-2.387,-2735.565,-0.559,,,3.043,175918
 layout_outline F3,global route,0.294,0.000,0.073,1,,3.262,191461
 layout_outline F4,placement,-3.959,-2302.843,-0.471,,,3.056,176705
+layout_outline F5,global route,-12.124,-1414.929,-0.689,59993,,3.368,200812
+layout_outline F3,detailed route,0.209,0.000,0.100,1,0,3.264,191722
