@@ -46,8 +46,9 @@ set TIELO_CELL      {sg13g2_tielo L_LO}
 # core less the SRAMs and the keep-out, holds them at 62%, and the core is
 # 1.3 times as tall as wide. Where the rows of stream buffers would not fit
 # that width, the core widens and the aspect moves toward square. Run AB's
-# cells take 3.429 mm2 (57.1% of its free core of 6.004 mm2).
-set CELL_AREA       3428700.0
+# cells take 3.429 mm2 (57.1% of its free core of 6.004 mm2), and run U2's,
+# with the registers cut from the RTL, 3.245 mm2.
+set CELL_AREA       3245200.0
 set TARGET_UTILIZATION 0.62
 set CORE_ASPECT     1.3
 set SRAM_AREA       2599592.4
