@@ -143,8 +143,72 @@ buffer_ports
 # functional constraints, so it gets its own input buffer.
 insert_buffer -buffer_cell sg13g2_buf_2 -net test_mode -buffer_name test_mode_buffer -net_name test_mode_buffered
 repair_design
-repair_tie_fanout -separation 4 [lindex $TIELO_CELL 0]/[lindex $TIELO_CELL 1]
-repair_tie_fanout -separation 4 [lindex $TIEHI_CELL 0]/[lindex $TIEHI_CELL 1]
+
+# ---------------------------------------------------------------------------
+# Shared tie cells
+# ---------------------------------------------------------------------------
+
+# Repair gives every tied input a tie cell of its own: 3,664 in run AB,
+# nearly all on the SRAMs' mask, delay and BIST pins. Neighbouring loads of
+# one kind take one tie cell instead, up to the fanout limit and within
+# TIE_SPAN of each other, and that cell is kept under dont_touch so that
+# later repairs leave the group whole.
+proc pin_centre {iterm} {
+    set box [$iterm getBBox]
+    return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+set span [expr {round($TIE_SPAN * $dbu)}]
+set ties_before 0
+set ties_after 0
+foreach tie_cell [list $TIELO_CELL $TIEHI_CELL] {
+    lassign $tie_cell tie_name tie_pin
+    set loads {}
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] getName] ne $tie_name || [$inst isDoNotTouch]} continue
+        set net [[$inst findITerm $tie_pin] getNet]
+        if {$net eq "NULL"} continue
+        set sinks [lsearch -all -inline -not [$net getITerms] [$inst findITerm $tie_pin]]
+        if {[llength $sinks] != 1 || [llength [$net getBTerms]] > 0} continue
+        set load [lindex $sinks 0]
+        lappend loads [list [[$load getInst] getName] {*}[pin_centre $load] $inst $net $load]
+        incr ties_before
+    }
+
+    # Loads are grouped per cell, in order along the cell's edge.
+    set groups {}
+    set group {}
+    foreach entry [lsort -index 0 [lsort -integer -index 2 [lsort -integer -index 1 $loads]]] {
+        lassign $entry owner x y
+        if {[llength $group] > 0} {
+            lassign [lindex $group 0] first_owner first_x first_y
+            if {$owner ne $first_owner || [llength $group] == $SPARE_TIE_FANOUT ||
+                abs($x - $first_x) + abs($y - $first_y) > $span} {
+                lappend groups $group
+                set group {}
+            }
+        }
+        lappend group $entry
+    }
+    if {[llength $group] > 0} {
+        lappend groups $group
+    }
+
+    foreach group $groups {
+        lassign [lindex $group [expr {[llength $group] / 2}]] - - - keeper keeper_net
+        foreach entry $group {
+            lassign $entry - - - inst net load
+            if {$inst eq $keeper} continue
+            $load disconnect
+            $load connect $keeper_net
+            odb::dbInst_destroy $inst
+            odb::dbNet_destroy $net
+        }
+        set_dont_touch [get_cells [$keeper getName]]
+        incr ties_after
+    }
+}
+puts "tie cells shared: $ties_before loads on $ties_after ties"
 detailed_placement
 check_placement
 

@@ -115,32 +115,37 @@ set MAX_REGION_DENSITY  0.70
 # A cluster of 12 cells and their ties every 180 um gives about 1.5% of
 # the instances, and puts every register within 130 um of a spare flop
 # away from the SRAMs.
-set SPARE_CELLS         {sg13g2_sdfrbp_1 sg13g2_nand2_2 sg13g2_nand2_2 sg13g2_nor2_2 sg13g2_nor2_2 sg13g2_inv_2
+set SPARE_CELLS         {sg13g2_sdfrbpq_1 sg13g2_nand2_2 sg13g2_nand2_2 sg13g2_nor2_2 sg13g2_nor2_2 sg13g2_inv_2
                          sg13g2_inv_2 sg13g2_mux2_1 sg13g2_buf_2 sg13g2_a21oi_1 sg13g2_o21ai_1 sg13g2_and2_1}
 set SPARE_PITCH         205.0
 set SPARE_TIE_FANOUT    8
+set TIE_SPAN            30.0
 set DECAP_CELL          sg13g2_decap_8
 set DECAP_SQUARE        100.0
-set DECAP_SHARE         0.045
+set DECAP_SHARE         0.04
 set SCAN_FLOP_MASTERS   {sg13g2_dfrbp_1 sg13g2_sdfrbp_1 sg13g2_dfrbp_2 sg13g2_sdfrbp_2 sg13g2_dfrbpq_1 sg13g2_sdfrbpq_1 sg13g2_dfrbpq_2 sg13g2_sdfrbpq_2}
 
 # ---------------------------------------------------------------------------
 # Clock tree
 # ---------------------------------------------------------------------------
 
-# The kit's fanout limit of 8 holds on clock nets too.
-set CTS_BUF_LIST        {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+# The kit's fanout limit of 8 holds on clock nets too. Within 60 um a leaf
+# gathered 3.9 registers on average (run AB: 6,736 leaves, 8,754 buffers,
+# all of at least buf_4); within 100 um, and with buf_2 for the lightest
+# nets, run I1 has 4,740 leaves and 6,543 buffers.
+set CTS_BUF_LIST        {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 set CTS_CLUSTER_SIZE    8
-set CTS_CLUSTER_DIAMETER 60
+set CTS_CLUSTER_DIAMETER 100
 set CTS_MAX_SKEW        0.15
 set CTS_BALANCE_BUFFER  sg13g2_buf_4
 set CTS_BALANCE_TOLERANCE 0.05
 set CTS_BALANCE_LIMIT   40
 set HOLD_SLACK_MARGIN   0.1
-# Sign-off reads the worst paths about 0.2 to 0.3 ns worse than the flow's
-# own extraction (run E, and run K: +0.170 ns in the flow, -0.017 ns at
-# sign-off on a capture-to-result path of carrier 7).
-set SETUP_SLACK_MARGIN  0.3
+# Sign-off read the worst paths 0.2 to 0.3 ns worse than the flow's own
+# extraction before repair ran on extracted wires (runs E and K). Since then
+# it reads 0.03 to 0.05 ns worse (run AB: +0.304 ns at global routing,
+# +0.288 ns routed, +0.260 ns at sign-off).
+set SETUP_SLACK_MARGIN  0.15
 
 # ---------------------------------------------------------------------------
 # Routing
