@@ -61,3 +61,7 @@ layout_lanes6_stacks S3,global route,0.213,0.000,0.063,3,,3.268,191051
 layout_lanes6_stacks S4,global route,0.304,0.000,0.071,0,,3.284,192931
 layout_lanes6_stacks AA,detailed route,0.288,0.000,0.100,0,0,3.287,193232
 rebuild_ab AB,detailed route,0.288,0.000,0.100,0,0,3.287,193232
+area_implementation I1,global route,0.253,0.000,0.049,4,,3.210,185762
+area_implementation I2,global route,0.202,0.000,0.041,5,,3.177,184226
+area_implementation I3,global route,0.154,0.000,0.007,1,,3.220,189811
+area_implementation I4,global route,0.214,0.000,0.077,2,,3.159,182822
