@@ -32,10 +32,9 @@ foreach cell $sram_cells {
     read_lef [view $platform/lef/$cell.lef $pdk_libs/sg13g2_sram/lef/$cell.lef]
 }
 
-# Registers map to dfrbpq_1 only, whose scan twin has the same pins plus SCD
-# and SCE, so scan replacement in the layout is a swap. The larger flops
-# (dfrbp with its QN, dfrbpq_2) are left to repair where a path needs them.
-set_dont_use {sg13g2_sdf* sg13g2_dl* sg13g2_dfrbp_* sg13g2_dfrbpq_2 sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_ebufn_* sg13g2_einvn_* sg13g2_antennanp sg13g2_fill_* sg13g2_decap_*}
+# Registers map to dfrbp and dfrbpq only, whose scan twins have the same
+# pins plus SCD and SCE, so scan replacement in the layout is a swap.
+set_dont_use {sg13g2_sdf* sg13g2_dl* sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_ebufn_* sg13g2_einvn_* sg13g2_antennanp sg13g2_fill_* sg13g2_decap_*}
 set_tie_cells -high {sg13g2_tiehi L_HI} -low {sg13g2_tielo L_LO}
 
 # ---------------------------------------------------------------------------
