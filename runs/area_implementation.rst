@@ -1,10 +1,10 @@
 .. ==========================================================================
-.. area_implementation.rst   Runs I1 to I4: cell area added by the flow
+.. area_implementation.rst   Runs I1 to I6: cell area added by the flow
 .. ==========================================================================
 
-=================================================
-Cell area added by synthesis and the flow, I1-I4
-=================================================
+========================================================
+Cell area added by synthesis and the flow, runs I1 to I6
+========================================================
 
 1 Runs
 ======
@@ -18,12 +18,11 @@ add beyond what the function needs, and remove what can be justified.
 
 Every run is made by ``make grt`` on four threads (``NUM_CORES=4``) from
 the RTL of commit 836bd02 and judged at global routing. None was routed or
-signed off. Run I2's scripts are those of commit 297db65, and runs I1 and
-I3 differ from it as the table below shows. Run I4 is a trial from run
-I2's placement with one exception added in files that these runs do not
-change (section 2), and its files were not committed. A second run of
-``make grt`` with the committed settings gave run I2's figures exactly at
-every stage.
+signed off. Run I6's scripts are those of commit 8d41ed3, and the other
+runs differ from it as the table below shows. Runs I4 and I5 were made
+from copies of the working tree, and their changes were not committed. A
+second run of ``make grt`` with run I2's settings gave its figures exactly
+at every stage.
 
 The runs are listed below with their change from run AB.
 
@@ -35,10 +34,12 @@ I1      synthesis maps registers to ``dfrbpq_1`` alone; tie cells shared
         spare flop; clock tree leaves within 100 um and ``buf_2`` allowed;
         setup margin 0.15 ns; the layout tool gives slack beyond the
         margin back as area (``spend_slack``)
-I2      as I1, without ``spend_slack`` (the settings committed)
+I2      as I1, without ``spend_slack`` (commit 297db65)
 I3      as I2, with clock tree leaves within 60 um as in run AB
 I4      as I2 from I2's placement, with setup from ``scan_en`` cut in the
-        flow's timing (trial, not committed)
+        flow's timing (trial)
+I5      as I2, with a tie cell for every load as in run AB (trial)
+I6      as I2, with run AB's synthesis script (commit 8d41ed3)
 ======  ==============================================================
 
 2 Causes and fixes
@@ -57,7 +58,7 @@ keeps its constants, so only the cell count changes.
 area, against the specification's 4%. The share is now 4.0% (4.2% with the
 one cell that every square gets at least), 0.015 mm2 less. Repair adds
 cells after the decap is placed, so at global routing the placed decap is
-3.98% of the cell area in run I2 (``scripts/check_layout.py`` on its DEF),
+3.91% of the cell area in run I6 (``scripts/check_layout.py`` on its DEF),
 and the gap decap that goes in before detailed routing brings the share
 over 4%; it alone covered 56% in run AB. A share of 4.2% would keep 4%
 without the gap decap, for about 0.006 mm2.
@@ -67,8 +68,8 @@ least ``buf_4``, and its 6,736 leaves drove 3.9 registers each on
 average, because a leaf gathers registers only within 60 um. With leaves
 within 100 um and ``buf_2`` allowed for the lightest nets, run I2 has
 6,238 buffers (0.102 mm2), and fewer levels left less skew to pad: its
-hold repair is 0.044 mm2 against run I3's 0.068 mm2 at 60 um. All 20
-SRAM clocks stay in the lead band (0.316 to 0.428 ns in run I1).
+hold repair is 0.044 mm2 against run I3's 0.068 mm2 at 60 um. The SRAM
+clock leads that follow from the tree are given in section 5.
 
 **Setup margin.** The margin of 0.3 ns was set when sign-off read the
 worst paths 0.2 to 0.3 ns worse than the flow. Since repair runs on
@@ -88,10 +89,13 @@ times with the same hold uncertainty. A smaller margin would save a few
 hundred buffers at the risk of that check.
 
 **Flops.** Synthesis gave 132 ``dfrbpq_2``, and the spare clusters held
-``sdfrbp_1`` (68.9 um2, with ``QN``). Synthesis now maps every register to
-``dfrbpq_1`` and spares take ``sdfrbpq_1``, so repair alone picks a larger
-flop where a wire needs it (about 490 ``sdfrbpq_2`` in every run). Neither
-change moved the area measurably. Every other register is a
+``sdfrbp_1`` (68.9 um2, with ``QN``). Spares now take ``sdfrbpq_1``
+(0.001 mm2 less). Synthesis that maps every register to ``dfrbpq_1``
+(runs I1 to I5) moved no area, since repair sizes about 490 flops up to
+``sdfrbpq_2`` in every run, but its netlist placed differently, and every
+run made from it overflowed in carrier 5's channel (section 5). With run
+AB's synthesis script and the same flow settings, run I6 ends with no
+overflow, so that change was taken back. Every other register is a
 ``sdfrbpq_1`` of 63.5 um2, and scan replacement itself adds 0.38 mm2 over
 the plain flops, which full scan needs.
 
@@ -128,41 +132,44 @@ run's DEF at global routing and from run AB's routed DEF (301 cells and
 (setup) and fast (hold) in ``func`` with ``scan_en`` free, and overflow is
 the global router's after repair, with the first route's in brackets.
 
-==============================  ========  ========  ========  ========  ========
-Cause                           AB        I1        I2        I3        I4
-==============================  ========  ========  ========  ========  ========
-Scan flops                      1.667     1.668     1.667     1.668     1.668
-Logic of synthesis              1.125     1.126     1.124     1.125     1.126
-Setup, slew and fanout repair   0.218     0.204     0.186     0.199     0.166
-Decap placed by the flow        0.141     0.126     0.126     0.126     0.126
-Clock tree                      0.141     0.105     0.102     0.107     0.102
-Hold repair                     0.062     0.054     0.044     0.068     0.044
-Spares with their ties          0.041     0.040     0.040     0.040     0.040
-Tie cells                       0.027     0.006     0.006     0.006     0.006
-Clock gates and port buffers    0.008     0.008     0.008     0.008     0.008
-Total                           3.428     3.336     3.304     3.346     3.286
-Cells, decap included           204,322   195,659   194,171   199,758   192,766
-Spare share of instances        1.60%     1.66%     1.68%     1.63%     1.69%
-Placement, ``clk_core`` (ns)    -0.240    -0.360    -0.340    -0.340    -0.340
-Setup at global routing (ns)    +0.304    +0.253    +0.202    +0.154    +0.214
-Hold at global routing (ns)     +0.071    +0.049    +0.041    +0.007    +0.077
-Overflow (first route)          0 (1)     4 (0)     5 (2)     1 (2)     2 (1)
-==============================  ========  ========  ========  ========  ========
+==============================  =======  =======  =======  =======  =======  =======  =======
+Cause                           AB       I1       I2       I3       I4       I5       I6
+==============================  =======  =======  =======  =======  =======  =======  =======
+Scan flops                      1.667    1.668    1.667    1.668    1.668    1.667    1.667
+Logic of synthesis              1.125    1.126    1.124    1.125    1.126    1.130    1.124
+Setup, slew and fanout repair   0.218    0.204    0.186    0.199    0.166    0.207    0.198
+Decap placed by the flow        0.141    0.126    0.126    0.126    0.126    0.126    0.126
+Clock tree                      0.141    0.105    0.102    0.107    0.102    0.104    0.111
+Hold repair                     0.062    0.054    0.044    0.068    0.044    0.038    0.058
+Spares with their ties          0.041    0.040    0.040    0.040    0.040    0.040    0.040
+Tie cells                       0.027    0.006    0.006    0.006    0.006    0.027    0.006
+Clock gates and port buffers    0.008    0.008    0.008    0.008    0.008    0.008    0.008
+Total                           3.428    3.336    3.304    3.346    3.286    3.347    3.338
+Cells, decap included           204,322  195,659  194,171  199,758  192,766  197,235  196,018
+Spare share of instances        1.60%    1.66%    1.68%    1.63%    1.69%    1.65%    1.66%
+Placement, ``clk_core`` (ns)    -0.240   -0.360   -0.340   -0.340   -0.340   -0.340   -0.240
+Setup at global routing (ns)    +0.304   +0.253   +0.202   +0.154   +0.214   +0.290   +0.184
+Hold at global routing (ns)     +0.071   +0.049   +0.041   +0.007   +0.077   +0.045   +0.052
+Overflow (first route)          0 (1)    4 (0)    5 (2)    1 (2)    2 (1)    5 (3)    0 (0)
+==============================  =======  =======  =======  =======  =======  =======  =======
 
 Run AB's setup, hold and overflow are its global-route figures. The run
 table's area is the flow's own figure, which leaves the placed decap out.
-The synthesized netlist of runs I1 to I4 has 151,890 cells and 2.480 mm2
-of standard cells, against 151,598 and 2.478 mm2 in run AB.
+The synthesized netlist of runs I1 to I5 has 151,890 cells and 2.480 mm2
+of standard cells, against run AB's 151,598 and 2.478 mm2, which run I6
+uses. Runs I2, I5 and I6 share their flow settings but for the ties, and
+their repair and hold cells still differ by up to 0.03 mm2, which is the
+spread that one run can show.
 
 4 Outline
 =========
 
-The committed settings (run I2) give 3.304 mm2 of final cells at global
-routing, 0.124 mm2 less than run AB. At 62% that is a free core of
-5.33 mm2, a core of 8.01 mm2 with the SRAMs and the keep-out, and a die of
-about 8.13 mm2 at 1.3:1 (2,483 by 3,228 um of core), against run AB's
-8.81 mm2 and the limit of 7 mm2. With the scan enable cut of trial I4 it
-would be 3.286 mm2 and about 8.11 mm2.
+The committed settings (run I6) give 3.338 mm2 of final cells at global
+routing, 0.090 mm2 less than run AB. At 62% that is a free core of
+5.38 mm2, a core of 8.07 mm2 with the SRAMs and the keep-out, and a die of
+about 8.19 mm2 at 1.3:1 (2,491 by 3,239 um of core), against run AB's
+8.81 mm2 and the limit of 7 mm2. Run I2 reached 3.304 mm2 (8.13 mm2), and
+the scan enable cut of trial I4 3.286 mm2 (8.11 mm2), both with overflow.
 
 The scan flops and the logic of synthesis alone come to 2.79 mm2, above
 the 2.60 mm2 that the limit allows for all cells, so the flow cannot reach
@@ -172,31 +179,41 @@ register comparison, take 1.67 mm2 with scan.
 5 What failed or went unchecked
 ===============================
 
-* Global routing overflows in every run, where run AB ended at 0: run I2
-  ends at 5. In runs I1 to I3 the tightest area (about 1,066 to 1,108 um
-  by 677 to 706 um, 120% of what detailed routing can fill) lies in
-  carrier 5's channel, where the rebuffered row buses of carriers 4 and 5
-  pass (``write_low``, ``write_high``, ``capture_data``), and an overflow
-  gcell at 1,138 um by 691 um remains in trial I4. Run AB's tightest area,
-  also in that channel, held 118 to 119%, and 1.3% of the die was above
-  100% against 1.5 to 1.6% here. The overflow was not traced to one
-  change, and the clock tree setting does not explain it (run I3). The
-  flow's check fails any overflow, so the committed settings cannot land
-  before it is cleared.
-* The placed ``clk_core`` slack is -0.340 ns, inside the bar of -0.39 ns,
-  and the placed recovery slack +0.330 ns (run AB +1.520 ns); both recover
-  after the clock tree.
+* Every run made from the synthesis that maps registers to ``dfrbpq_1``
+  alone overflowed at global routing (1 to 5), where run AB ended at 0.
+  The tightest area (about 1,066 to 1,108 um by 677 to 706 um, 120% of
+  what detailed routing can fill) lay in carrier 5's channel, where the
+  rebuffered row buses of carriers 4 and 5 pass (``write_low``,
+  ``write_high``, ``capture_data``). Neither the clock tree setting (run
+  I3) nor the shared ties (run I5) explain it. Run I6, with run AB's
+  synthesis, has its tightest area where run AB had it (1,066 um by
+  562 um, 119%) and no overflow. That rests on one run of each netlist.
+* The SRAM clock step leaves SRAMs outside the band of 0.3 to 0.5 ns in
+  most runs, by the clock tree stage's own estimate: in run I6 the two
+  record FIFO SRAMs at 0.282 and 0.283 ns, in run I2 a candidate list
+  SRAM at 0.532 ns, in run I3 the FIFO SRAMs at 0.280 and 0.291 ns and
+  carrier 0's branch 0 at 0.299 ns, and in run I1 none. The 256x32 SRAMs
+  have about 1.8 ns in hand on their read paths, but
+  ``make check-clock`` holds all 20 to the band and would fail on a
+  routed layout that keeps them there.
+* The placed ``clk_core`` slack is -0.240 ns in run I6 (-0.340 ns in runs
+  I1 to I5), inside the bar of -0.39 ns, and the placed recovery slack
+  +0.880 ns (run AB +1.520 ns); both recover after the clock tree.
 * No run was routed or signed off, so the setup and hold margins are
   judged only by run AB's difference between the flow and sign-off.
-  Hold at global routing was +0.041 ns in run I2, which routed repair
+  Hold at global routing was +0.052 ns in run I6, which routed repair
   brings back to the margin in run AB's flow.
-* The runs used four threads, where the flow's recorded runs use eight,
-  and only run I2 was repeated.
-* ``make equiv``, the scan and four-state simulations and the layout
-  check on a routed DEF were not run. On run I2's placement the floorplan
-  and scan check passed 37 of 37, and on its global-route DEF the layout
-  check passed every item but the decap share (3.98%, see section 2),
-  with spares at 1.68% and the farthest flop 191 um from a spare flop.
+* The runs used four threads, where the flow's recorded runs use eight.
+* ``make equiv``, the scan and four-state simulations and the layout check
+  on a routed DEF were not run. A second run of ``make grt`` at commit
+  8d41ed3 gave run I6's figures exactly at every stage. On that
+  placement the floorplan and scan check passed 37 of 37. The flow's
+  stage bars passed at placement, clock tree and global routing but for
+  the placed figure with ``scan_en`` free (-1.048 ns), which
+  ``signoff/pending`` lists as before. On the global-route DEF the
+  layout check passed every item but the decap share (3.91%, see section
+  2), with spares at 1.66% and the farthest flop 185 um from a spare
+  flop.
 * The scan enable cut (trial I4) and inferred clock gates were not taken,
   because they belong to the stage loader, the clock tree script, the
   constraints and scan replacement.

@@ -65,3 +65,5 @@ area_implementation I1,global route,0.253,0.000,0.049,4,,3.210,185762
 area_implementation I2,global route,0.202,0.000,0.041,5,,3.177,184226
 area_implementation I3,global route,0.154,0.000,0.007,1,,3.220,189811
 area_implementation I4,global route,0.214,0.000,0.077,2,,3.159,182822
+area_implementation I5,global route,0.290,0.000,0.045,5,,3.220,187287
+area_implementation I6,global route,0.184,0.000,0.052,0,,3.212,186119
