@@ -77,3 +77,9 @@ layout_outline F3,global route,0.294,0.000,0.073,1,,3.262,191461
 layout_outline F4,placement,-3.959,-2302.843,-0.471,,,3.056,176705
 layout_outline F5,global route,-12.124,-1414.929,-0.689,59993,,3.368,200812
 layout_outline F3,detailed route,0.209,0.000,0.100,1,0,3.264,191722
+area_implementation I1,global route,0.253,0.000,0.049,4,,3.210,185762
+area_implementation I2,global route,0.202,0.000,0.041,5,,3.177,184226
+area_implementation I3,global route,0.154,0.000,0.007,1,,3.220,189811
+area_implementation I4,global route,0.214,0.000,0.077,2,,3.159,182822
+area_implementation I5,global route,0.290,0.000,0.045,5,,3.220,187287
+area_implementation I6,global route,0.184,0.000,0.052,0,,3.212,186119
