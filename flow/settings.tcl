@@ -47,8 +47,9 @@ set TIELO_CELL      {sg13g2_tielo L_LO}
 # 1.3 times as tall as wide. Where the rows of stream buffers would not fit
 # that width, the core widens and the aspect moves toward square. Run AB's
 # cells take 3.429 mm2 (57.1% of its free core of 6.004 mm2), and run U2's,
-# with the registers cut from the RTL, 3.245 mm2.
-set CELL_AREA       3245200.0
+# with the registers cut from the RTL, 3.245 mm2. The flow settings of run
+# I6 take 0.090 mm2 more off run AB's cells, which gives 3.155 mm2.
+set CELL_AREA       3155000.0
 set TARGET_UTILIZATION 0.62
 set CORE_ASPECT     1.3
 set SRAM_AREA       2599592.4
