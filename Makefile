@@ -16,6 +16,7 @@ CONFIG       := signoff/$(DESIGN).toml
 
 RTL_FILES     = $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 LAYOUT_TCL   := flow/config.mk flow/settings.tcl flow/load.tcl flow/report.tcl constraints/lahr_rad_func.sdc \
+                constraints/lahr_rad_shift.sdc \
                 $(TOOL_LAYOUT_FILES)
 
 .PHONY: all synth units floorplan place cts grt route final views gatesim-scan gatesim-xprop check-layout check-clock check-power equiv early check-floorplan flow-check picture \

@@ -57,6 +57,9 @@ write_def     $BUILD_DIR/route/$DESIGN_NAME.def
 write_verilog $BUILD_DIR/route/$DESIGN_NAME.v
 set database_written 1
 
+# The timer takes the extraction through its SPEF.
 extract_parasitics -ext_model_file $RCX_RULES
+write_spef $BUILD_DIR/route/$DESIGN_NAME.spef
+read_spef  $BUILD_DIR/route/$DESIGN_NAME.spef
 set stage route
 source flow/report.tcl

@@ -31,21 +31,27 @@ set bars {
     flow_illegal_macros           illegal_macros           {$value > 0}
     flow_unconnected_supply       unconnected_supply       {$value > 0}
     flow_placement                placement_faults         {$value > 0}
-    flow_setup_slack              setup_slack_slow         {$value < 0}
-    flow_setup_slack              setup_slack_fast         {$value < 0}
+    flow_setup_slack              shift_setup_slack_slow   {$value < 0}
+    flow_setup_slack              shift_setup_slack_fast   {$value < 0}
 }
-# Before the clock tree the register paths of clk_core in func, with scan_en
-# held low, are to be within 5% of the period.
+
+# Before the clock tree func is to be within 5% of the period of clk_core.
 if {$stage eq "place"} {
-    lappend bars flow_placed_slack func_setup_slack_clk_core {$value < -0.39}
-}
-if {$stage ne "place"} {
-    lappend bars flow_hold_slack hold_slack_slow {$value < 0} flow_hold_slack hold_slack_fast {$value < 0}
+    lappend bars flow_placed_slack func_setup_slack_slow {$value < -0.39} \
+                 flow_placed_slack func_setup_slack_fast {$value < -0.39}
+} else {
+    lappend bars flow_setup_slack func_setup_slack_slow {$value < 0} \
+                 flow_setup_slack func_setup_slack_fast {$value < 0}
+    foreach mode {func shift} {
+        foreach corner {slow fast} {
+            lappend bars flow_hold_slack ${mode}_hold_slack_$corner {$value < 0}
+        }
+    }
 }
 if {$stage eq "grt"} {
     lappend bars flow_overflow overflow {$value > 0}
 }
-if {$stage eq "route"} {
+if {$stage in {route eco}} {
     lappend bars flow_router_drc router_violations {$value > 0}
 }
 

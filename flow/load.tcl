@@ -49,10 +49,28 @@ lassign $KEEPOUT_BOX keepout_llx - - keepout_ury
 # Constraints and parasitics
 # ---------------------------------------------------------------------------
 
-# The functional constraints are used throughout, with scan_en left free so
-# that the shift paths get hold repair. Sign-off holds it per mode.
-read_sdc constraints/lahr_rad_func.sdc
-unset_case_analysis [get_ports scan_en]
+# Each mode is timed as sign-off times it: func with its case analysis at
+# 129.6 MHz, shift at 25 MHz. The shift scenes give the scan paths their
+# hold repair, which func disables by holding scan_en low.
+set_mode func
+set_mode shift
+foreach corner $corners {
+    define_scene shift_$corner -mode shift -liberty [set [string toupper $corner]_LIB_FILES]
+}
+
+# Port budgets follow the tree once it is built, so stages behind it read
+# the constraints again.
+proc read_modes {} {
+    foreach mode {func shift} {
+        read_sdc -mode $mode constraints/lahr_rad_$mode.sdc
+        if {[info exists ::clock_tree_built]} {
+            set_mode $mode
+            set_propagated_clock [all_clocks]
+        }
+    }
+    set_mode func
+}
+read_modes
 
 source $PLATFORM_DIR/setRC.tcl
 set_dont_use $DONT_USE_CELLS
@@ -67,7 +85,6 @@ if {[info exists ::env(LAYOUT_HOOK)]} {
 # ---------------------------------------------------------------------------
 
 if {[info exists clock_tree_built]} {
-    set_propagated_clock [all_clocks]
     set_routing_layers -signal $MIN_ROUTING_LAYER-$MAX_ROUTING_LAYER
     foreach {layer adjustment} $ROUTING_LAYER_ADJUSTMENTS {
         set_global_routing_layer_adjustment $layer $adjustment

@@ -103,49 +103,60 @@ if {$stage ne "floorplan"} {
 # Timing
 # ---------------------------------------------------------------------------
 
+# Figures per mode and corner. Stages behind the tree read the constraints
+# again, because a repair moves the mean clock arrival that port budgets
+# count from, and the clock tree stage frees scan_en for its own repair.
 if {$stage ne "floorplan"} {
-check_setup -verbose > $stage_dir/check_setup.rpt
-with_output_to_variable unconstrained { check_setup -unconstrained_endpoints -verbose }
-set unconstrained_count 0
-regexp {(\d+) unconstrained endpoints} $unconstrained -> unconstrained_count
-figure unconstrained_endpoints $unconstrained_count
-
-foreach corner {slow fast} {
-    report_checks -path_delay max -corner $corner -group_path_count 5 -format full_clock_expanded > $stage_dir/setup_$corner.rpt
-    report_checks -path_delay min -corner $corner -group_path_count 5 -format full_clock_expanded > $stage_dir/hold_$corner.rpt
-    figure setup_slack_$corner [format %.3f [worst_slack -max -corner $corner]]
-    figure setup_tns_$corner   [format %.3f [total_negative_slack -max -corner $corner]]
-    figure hold_slack_$corner  [format %.3f [worst_slack -min -corner $corner]]
-    figure hold_tns_$corner    [format %.3f [total_negative_slack -min -corner $corner]]
-}
-report_check_types -violators -max_slew -max_capacitance -max_fanout > $stage_dir/electrical.rpt
-
-# The flow leaves scan_en free; func mode holds it low, as sign-off does.
-# Worst setup slack at slow in func, per path group: the register paths of
-# clk_core, and the recovery checks of the asynchronous resets.
-proc group_slack {group} {
-    with_output_to_variable text {
-        report_checks -path_delay max -corner slow -path_group $group -group_path_count 1 -format end
+    if {[info exists ::clock_tree_built]} {
+        read_modes
     }
-    foreach line [split $text "\n"] {
-        if {[regexp {\s(-?[0-9.]+)\s+(-?[0-9.]+)\s+(-?[0-9.]+)\s+\((MET|VIOLATED)\)\s*$} $line -> required arrival slack]} {
-            return [format %.3f $slack]
+
+    set unconstrained_total 0
+    foreach mode {func shift} {
+        set_mode $mode
+        check_setup -verbose > $stage_dir/check_setup_$mode.rpt
+        with_output_to_variable unconstrained { check_setup -unconstrained_endpoints -verbose }
+        set unconstrained_count 0
+        regexp {(\d+) unconstrained endpoints} $unconstrained -> unconstrained_count
+        figure ${mode}_unconstrained_endpoints $unconstrained_count
+        incr unconstrained_total $unconstrained_count
+
+        foreach corner {slow fast} {
+            set scene [expr {$mode eq "func" ? $corner : "shift_$corner"}]
+            report_checks -path_delay max -scenes $scene -group_path_count 5 -format full_clock_expanded > $stage_dir/setup_${mode}_$corner.rpt
+            report_checks -path_delay min -scenes $scene -group_path_count 5 -format full_clock_expanded > $stage_dir/hold_${mode}_$corner.rpt
+            figure ${mode}_setup_slack_$corner [format %.3f [worst_slack -max -scene $scene]]
+            figure ${mode}_setup_tns_$corner   [format %.3f [total_negative_slack -max -scene $scene]]
+            figure ${mode}_hold_slack_$corner  [format %.3f [worst_slack -min -scene $scene]]
+            figure ${mode}_hold_tns_$corner    [format %.3f [total_negative_slack -min -scene $scene]]
         }
     }
-    error "no slack of path group $group in:\n$text"
-}
-set_case_analysis 0 [get_ports scan_en]
-figure func_setup_slack_clk_core [group_slack clk_core]
-figure func_recovery_slack       [group_slack asynchronous]
-report_checks -path_delay max -corner slow -path_group clk_core -group_path_count 5 -format full_clock_expanded > $stage_dir/setup_func_slow.rpt
-unset_case_analysis [get_ports scan_en]
+    set_mode func
+    figure unconstrained_endpoints $unconstrained_total
+    report_check_types -violators -max_slew -max_capacitance -max_fanout > $stage_dir/electrical.rpt
+
+    # Worst setup slack at slow in func per path group: the register paths
+    # of clk_core, and the recovery checks of the asynchronous resets
+    proc group_slack {group} {
+        with_output_to_variable text {
+            report_checks -path_delay max -scenes slow -path_group $group -group_path_count 1 -format end
+        }
+        foreach line [split $text "\n"] {
+            if {[regexp {\s(-?[0-9.]+)\s+(-?[0-9.]+)\s+(-?[0-9.]+)\s+\((MET|VIOLATED)\)\s*$} $line -> required arrival slack]} {
+                return [format %.3f $slack]
+            }
+        }
+        error "no slack of path group $group in:\n$text"
+    }
+    figure func_setup_slack_clk_core [group_slack clk_core]
+    figure func_recovery_slack       [group_slack asynchronous]
 }
 
 # ---------------------------------------------------------------------------
 # Routing
 # ---------------------------------------------------------------------------
 
-if {$stage eq "route"} {
+if {$stage in {route eco}} {
     set channel [open $stage_dir/drc.rpt]
     figure router_violations [regexp -all -line {^violation type:} [read $channel]]
     close $channel
