@@ -19,7 +19,7 @@ LAYOUT_TCL   := flow/config.mk flow/settings.tcl flow/load.tcl flow/report.tcl c
                 constraints/lahr_rad_shift.sdc \
                 $(TOOL_LAYOUT_FILES)
 
-.PHONY: all synth units floorplan place cts grt route final views gatesim-scan gatesim-xprop check-layout check-clock check-power equiv early check-floorplan flow-check picture \
+.PHONY: all synth units floorplan place cts grt route eco final views gatesim-scan gatesim-xprop check-layout check-clock check-power equiv early check-floorplan flow-check picture \
         design-bench ci signoff lock FORCE
 
 all: final
@@ -39,6 +39,7 @@ INPUTS_place     = cat $(BUILD)/floorplan/inputs.sha; sha256sum $(LAYOUT_TCL) fl
 INPUTS_cts       = cat $(BUILD)/place/inputs.sha; sha256sum $(LAYOUT_TCL) flow/cts.tcl
 INPUTS_grt       = cat $(BUILD)/cts/inputs.sha; sha256sum $(LAYOUT_TCL) flow/route.tcl flow/decap.tcl
 INPUTS_route     = cat $(BUILD)/grt/inputs.sha; sha256sum $(LAYOUT_TCL) flow/droute.tcl
+INPUTS_eco       = cat $(BUILD)/route/inputs.sha; sha256sum $(LAYOUT_TCL) flow/eco.tcl
 
 $(BUILD)/%/inputs.sha: FORCE
 	@mkdir -p $(@D)
@@ -50,6 +51,7 @@ $(BUILD)/place/inputs.sha:     $(BUILD)/floorplan/inputs.sha
 $(BUILD)/cts/inputs.sha:       $(BUILD)/place/inputs.sha
 $(BUILD)/grt/inputs.sha:       $(BUILD)/cts/inputs.sha
 $(BUILD)/route/inputs.sha:     $(BUILD)/grt/inputs.sha
+$(BUILD)/eco/inputs.sha:       $(BUILD)/route/inputs.sha
 
 # ---------------------------------------------------------------------------
 # Synthesis
@@ -82,18 +84,21 @@ place:     $(BUILD)/place/done
 cts:       $(BUILD)/cts/done
 grt:       $(BUILD)/grt/done
 route:     $(BUILD)/route/done
+eco:       $(BUILD)/eco/done
 
 $(BUILD)/floorplan/done: $(BUILD)/synth/done
 $(BUILD)/place/done:     $(BUILD)/floorplan/done
 $(BUILD)/cts/done:       $(BUILD)/place/done
 $(BUILD)/grt/done:       $(BUILD)/cts/done
 $(BUILD)/route/done:     $(BUILD)/grt/done
+$(BUILD)/eco/done:       $(BUILD)/route/done
 
 STAGE_SCRIPT_floorplan := flow/floorplan.tcl
 STAGE_SCRIPT_place     := flow/place.tcl
 STAGE_SCRIPT_cts       := flow/cts.tcl
 STAGE_SCRIPT_grt       := flow/route.tcl
 STAGE_SCRIPT_route     := flow/droute.tcl
+STAGE_SCRIPT_eco       := flow/eco.tcl
 
 $(BUILD)/%/done: $(BUILD)/%/inputs.sha
 	@rm -f $@
@@ -106,20 +111,20 @@ $(BUILD)/%/done: $(BUILD)/%/inputs.sha
 # GDS
 # ---------------------------------------------------------------------------
 
-# The routed DEF is streamed with the cells' and SRAMs' own layouts, then
+# The DEF of the ECO stage is streamed with the cells' and SRAMs' own layouts, then
 # density fill goes into the top cell, clear of the SRAMs and the keep-out.
 GDS_PLATFORM := $(FLOW_HOME)/platforms/ihp-sg13g2
 GDS_SRAM     := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
 KEEPOUT_BOX   = $(shell echo 'source flow/settings.tcl; puts $$KEEPOUT_BOX' | tclsh)
-INPUTS_final  = cat $(BUILD)/route/inputs.sha; sha256sum scripts/stream_gds.py scripts/fill_gds.py
+INPUTS_final  = cat $(BUILD)/eco/inputs.sha; sha256sum scripts/stream_gds.py scripts/fill_gds.py
 
-$(BUILD)/final/inputs.sha: $(BUILD)/route/inputs.sha
+$(BUILD)/final/inputs.sha: $(BUILD)/eco/inputs.sha
 
 final: $(BUILD)/final/done
 
-$(BUILD)/final/done: $(BUILD)/final/inputs.sha $(BUILD)/route/done
+$(BUILD)/final/done: $(BUILD)/final/inputs.sha $(BUILD)/eco/done
 	@rm -f $@
-	cp $(BUILD)/route/$(DESIGN).def $(BUILD)/final/$(DESIGN).def
+	cp $(BUILD)/eco/$(DESIGN).def $(BUILD)/final/$(DESIGN).def
 	$(PYTHON_EXE) scripts/stream_gds.py --def $(BUILD)/final/$(DESIGN).def --top $(DESIGN) \
 	    --tech-lef $(GDS_PLATFORM)/lef/sg13g2_tech.lef --lef $(GDS_PLATFORM)/lef/sg13g2_stdcell.lef \
 	    --gds $(GDS_PLATFORM)/gds/sg13g2_stdcell.gds --map $(GDS_PLATFORM)/sg13g2.map \
@@ -152,8 +157,8 @@ views: $(BUILD)/final/done
 # ---------------------------------------------------------------------------
 
 # Misses that signoff/pending does not list fail the stage's check.
-flow-check: $(BUILD)/route/done
-	for stage in place cts grt route; do tclsh flow/gate.tcl $$stage $(BUILD)/$$stage/figures.txt signoff/pending; done
+flow-check: $(BUILD)/eco/done
+	for stage in place cts grt route eco; do tclsh flow/gate.tcl $$stage $(BUILD)/$$stage/figures.txt signoff/pending; done
 
 check-floorplan: $(BUILD)/place/done
 	python3 scripts/check_floorplan.py --def $(BUILD)/place/$(DESIGN).def --settings flow/settings.tcl \
@@ -164,9 +169,9 @@ early: $(BUILD)/place/done
 
 # The layout netlist is proved equal to the synthesized one, and that one
 # to the RTL.
-equiv: $(BUILD)/route/done
+equiv: $(BUILD)/eco/done
 	mkdir -p $(SCRATCH)
-	tools/equivalence.sh $(BUILD)/synth/files.f $(BUILD)/synth/$(DESIGN).v $(BUILD)/route/$(DESIGN).v \
+	tools/equivalence.sh $(BUILD)/synth/files.f $(BUILD)/synth/$(DESIGN).v $(BUILD)/eco/$(DESIGN).v \
 	    $(BUILD)/synth/stages $(BUILD)/equiv $(LANES) > $(SCRATCH)/equiv.log 2>&1 || { tail -30 $(SCRATCH)/equiv.log; exit 1; }
 	grep -h "Verdict" $(SCRATCH)/equiv.log | cut -c1-200
 
@@ -178,20 +183,20 @@ picture: $(BUILD)/route/done
 
 # Scan shift through every chain, and a four-state run in which no control
 # output is unknown after reset, both on the routed netlist
-gatesim-scan: $(BUILD)/route/done
-	$(call GATE_SIM,scan,$(BUILD)/route/$(DESIGN).v,$(BUILD)/gatesim/scan,$(BUILD)/place/scan_chains.rpt)
+gatesim-scan: $(BUILD)/eco/done
+	$(call GATE_SIM,scan,$(BUILD)/eco/$(DESIGN).v,$(BUILD)/gatesim/scan,$(BUILD)/place/scan_chains.rpt)
 
-gatesim-xprop: $(BUILD)/route/done
-	$(call GATE_SIM,xprop,$(BUILD)/route/$(DESIGN).v,$(BUILD)/gatesim/xprop)
+gatesim-xprop: $(BUILD)/eco/done
+	$(call GATE_SIM,xprop,$(BUILD)/eco/$(DESIGN).v,$(BUILD)/gatesim/xprop)
 
 # Utilization, decap and spares on the routed layout
-check-layout: $(BUILD)/route/done
-	python3 scripts/check_layout.py --def $(BUILD)/route/$(DESIGN).def
+check-layout: $(BUILD)/eco/done
+	python3 scripts/check_layout.py --def $(BUILD)/eco/$(DESIGN).def
 
 # Skew and insertion delay of the clock trees per domain, and the SRAM
 # clocks' offset
-check-clock: $(BUILD)/route/done
-	LAYOUT_DEF=$(BUILD)/route/$(DESIGN).def $(OPENROAD) -no_init -exit -threads 2 scripts/check_clock.tcl
+check-clock: $(BUILD)/eco/done
+	LAYOUT_DEF=$(BUILD)/eco/$(DESIGN).def $(OPENROAD) -no_init -exit -threads 2 scripts/check_clock.tcl
 
 # IR drop at 1.25 times the storm power and current density, from the last
 # whole sign-off run
