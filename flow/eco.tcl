@@ -270,9 +270,9 @@ figure eco_nets_rerouted  [dict size $touched]
 
 # The stream adds metal fill to the GDS alone, after this database, so no
 # extraction of the flow or of sign-off sees it. Here, in this session only,
-# fill of the stream's patterns and spacings goes into every gap of Metal2
-# to Metal5 that takes one, which is more than the stream adds for density,
-# and the block is timed again. Metal1 gets no fill in the stream.
+# fill of the stream's sizes and spacings goes into Metal2 to Metal5 and the
+# block is timed again. Its share of each layer is a figure, to be set
+# against what the stream adds. Metal1 gets no fill in the stream.
 set fill_layers {Metal2 10 Metal3 30 Metal4 50 Metal5 67}
 set layer_rule {"%s": {"layer": %d, "datatype": 0, "name": "%s", "space_to_outline": 0,
     "non-opc": {"datatype": 22, "width": [5.0, 5.0, 2.0, 2.0], "height": [5.0, 2.0, 5.0, 2.0],
