@@ -61,3 +61,8 @@ layout_lanes6_stacks S3,global route,0.213,0.000,0.063,3,,3.268,191051
 layout_lanes6_stacks S4,global route,0.304,0.000,0.071,0,,3.284,192931
 layout_lanes6_stacks AA,detailed route,0.288,0.000,0.100,0,0,3.287,193232
 rebuild_ab AB,detailed route,0.288,0.000,0.100,0,0,3.287,193232
+flow_modes_eco X1 placement,placement,-0.470,-5.580,-0.562,,,3.016,173622
+flow_modes_eco X1,detailed route and eco,0.491,0.000,0.101,0,0,3.255,190468
+flow_modes_eco X2,eco,0.287,0.000,0.100,,0,3.295,194347
+flow_modes_eco X3,placement,-1.047,-350.884,-0.561,,,3.042,175018
+flow_modes_eco X4,sign-off slack,0.363,,0.070,,,,
