@@ -212,7 +212,10 @@ scan input paths of ``func`` are seen at sign-off alone.
   stopped at the fill figures after writing its database and reports.
 * The hand-off views still read the route stage's database, and the
   README still names the flow's placement figure with ``scan_en`` free as
-  open.
+  open. ``make views`` at commit 85bf86e redid the ECO stage (the same
+  figures and changes as in run X1) and the GDS, and wrote every view; its
+  SDC is now the ``func`` mode's, with ``scan_en`` and ``test_mode`` held
+  low, where before it left ``scan_en`` free.
 * The fill bound rests on the flow's extraction with floating fill, scaled
   by the stream's share; sign-off's extraction with fill was not run.
 * The flow's ``func`` mode does not time the scan input ports into the
