@@ -83,3 +83,8 @@ area_implementation I3,global route,0.154,0.000,0.007,1,,3.220,189811
 area_implementation I4,global route,0.214,0.000,0.077,2,,3.159,182822
 area_implementation I5,global route,0.290,0.000,0.045,5,,3.220,187287
 area_implementation I6,global route,0.184,0.000,0.052,0,,3.212,186119
+flow_modes_eco X1 placement,placement,-0.470,-5.580,-0.562,,,3.016,173622
+flow_modes_eco X1,detailed route and eco,0.491,0.000,0.101,0,0,3.255,190468
+flow_modes_eco X2,eco,0.287,0.000,0.100,,0,3.295,194347
+flow_modes_eco X3,placement,-1.047,-350.884,-0.561,,,3.042,175018
+flow_modes_eco X4,sign-off slack,0.363,,0.070,,,,
