@@ -51,8 +51,7 @@ set_propagated_clock [all_clocks]
 detailed_placement
 
 set ::clock_tree_built 1
-read_sdc constraints/lahr_rad_func.sdc
-unset_case_analysis [get_ports scan_en]
+read_modes
 
 # ---------------------------------------------------------------------------
 # Clock balance
