@@ -134,17 +134,44 @@ $(BUILD)/final/done: $(BUILD)/final/inputs.sha $(BUILD)/route/done
 # Hand-off views
 # ---------------------------------------------------------------------------
 
-# Netlist, SDC, LEF abstract, SPEF and a timing model per corner, each in a
-# session of its own, from the routed database, beside the final GDS
-views: $(BUILD)/final/done
-	BUILD_DIR=$(BUILD) timeout $(STAGE_TIME) $(call PLACE_AND_ROUTE,flow/views.tcl) > $(BUILD)/views.log 2>&1 \
-	    || { tail -20 $(BUILD)/views.log; exit 1; }
-	for corner in slow fast; do \
-	    VIEW_CORNER=$$corner BUILD_DIR=$(BUILD) timeout $(STAGE_TIME) $(call PLACE_AND_ROUTE,flow/views.tcl) \
-	        > $(BUILD)/views_$$corner.log 2>&1 || { tail -20 $(BUILD)/views_$$corner.log; exit 1; }; \
+# Each view is written in a session of its own from the layout database whose
+# DEF the final GDS was streamed from: the netlists and abstract, the SDC of
+# each mode, and the SPEF and timing model of each corner, with the routed
+# port paths that check-views holds the model to.
+VIEW_CORNERS := slow typical fast
+VIEW_MODES   := func shift
+VIEW_INPUTS  := $(LAYOUT_TCL) flow/views.tcl constraints/lahr_rad_shift.sdc
+
+# $(1) view, $(2) corner or mode setting, $(3) log name
+VIEW_SESSION = env BUILD_DIR=$(BUILD) VIEW_STAGE=$$stage VIEW_PART=$(1) $(2) \
+                   timeout $(STAGE_TIME) $(call PLACE_AND_ROUTE,flow/views.tcl) > $(BUILD)/views/work/$(3).log 2>&1 \
+               || { tail -20 $(BUILD)/views/work/$(3).log; exit 1; }
+
+views: $(BUILD)/views/done
+
+$(BUILD)/views/done: $(BUILD)/final/done $(VIEW_INPUTS)
+	rm -rf $(BUILD)/views
+	mkdir -p $(BUILD)/views/work
+	stage=$$(for def in $(BUILD)/*/$(DESIGN).def; do \
+	             if [ $$def != $(BUILD)/final/$(DESIGN).def ] && cmp -s $$def $(BUILD)/final/$(DESIGN).def; then \
+	                 basename $$(dirname $$def); \
+	             fi; \
+	         done | tail -1); \
+	if [ -z "$$stage" ] || [ ! -f $(BUILD)/$$stage/$(DESIGN).odb ]; then \
+	    echo "views: no layout database has the DEF of the final GDS"; exit 1; \
+	fi; \
+	echo "views: from $(BUILD)/$$stage/$(DESIGN).odb"; \
+	$(call VIEW_SESSION,netlist,,netlist); \
+	for mode in $(VIEW_MODES); do \
+	    $(call VIEW_SESSION,sdc,VIEW_MODE=$$mode,sdc_$$mode); \
+	done; \
+	for corner in $(VIEW_CORNERS); do \
+	    $(call VIEW_SESSION,corner,VIEW_CORNER=$$corner,corner_$$corner); \
+	    $(call VIEW_SESSION,ports,VIEW_CORNER=$$corner,ports_$$corner); \
 	done
 	cp $(BUILD)/final/$(DESIGN).gds $(BUILD)/views/
 	ls -l $(BUILD)/views
+	touch $@
 
 # ---------------------------------------------------------------------------
 # Checks of the layout
