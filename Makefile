@@ -18,7 +18,7 @@ RTL_FILES     = $(shell python3 -c 'import json; print(" ".join(json.load(open("
 LAYOUT_TCL   := flow/config.mk flow/settings.tcl flow/load.tcl flow/report.tcl constraints/lahr_rad_func.sdc \
                 $(TOOL_LAYOUT_FILES)
 
-.PHONY: all synth units floorplan place cts grt route final views gatesim-scan gatesim-xprop check-layout check-clock check-power equiv early check-floorplan flow-check picture \
+.PHONY: all synth units floorplan place cts grt route final views check-views gatesim-scan gatesim-xprop check-layout check-clock check-power equiv early check-floorplan flow-check picture \
         design-bench ci signoff lock FORCE
 
 all: final
@@ -172,6 +172,13 @@ $(BUILD)/views/done: $(BUILD)/final/done $(VIEW_INPUTS)
 	cp $(BUILD)/final/$(DESIGN).gds $(BUILD)/views/
 	ls -l $(BUILD)/views
 	touch $@
+
+# The abstract against the final DEF, and each corner's timing model against
+# the routed port paths of the same corner
+check-views: $(BUILD)/views/done
+	python3 scripts/check_views.py --def $(BUILD)/final/$(DESIGN).def --lef $(BUILD)/views/$(DESIGN).lef \
+	    --liberty $(foreach corner,$(VIEW_CORNERS),$(corner)=$(BUILD)/views/$(DESIGN)_$(corner).lib) \
+	    --ports $(foreach corner,$(VIEW_CORNERS),$(corner)=$(BUILD)/views/work/ports_$(corner).json)
 
 # ---------------------------------------------------------------------------
 # Checks of the layout
