@@ -246,8 +246,66 @@ lock:
 # whole run at the command's default core count was stopped by the
 # out-of-memory killer, and on six cores it passed in 78 minutes.
 SIGNOFF_CORES ?= 6
+
+# make signoff builds the GDS and the views from the sources, then runs the
+# project's own checks, the whole sign-off command and the power check on its
+# results. A failed item does not stop the items after it, but nothing is run
+# on a build that failed. A miss that signoff/pending lists under the item's
+# key is open, and the run is signed off only when every item passes.
+#
+# SIGNOFF_TRIAL=GROUPS runs only those groups of the sign-off command, into a
+# folder of its own and without --record, to try the run's structure. Its
+# verdict is never a sign-off.
+SIGNOFF_TRIAL ?=
+SIGNOFF_RESULTS := build/signoff/$(DESIGN)_items
+SIGNOFF_SUMMARY := build/signoff/$(DESIGN)_summary.txt
+SIGNOFF_RUN      = $(SIGNOFF) run $(CONFIG) -j $(SIGNOFF_CORES) \
+                   $(if $(SIGNOFF_TRIAL),--only $(SIGNOFF_TRIAL) --out $(SIGNOFF_OUT),--record)
+ifneq ($(SIGNOFF_TRIAL),)
+SIGNOFF_OUT      = build/signoff/$(DESIGN)_trial
+endif
+
+# $(1) item, $(2) key in signoff/pending, $(3) command
+SIGNOFF_ITEM = log=$(SIGNOFF_RESULTS)/$(1).log; \
+    if [ $(1) != build ] && ! grep -q '^build  *pass' $(SIGNOFF_SUMMARY); then \
+        result="fail     not run, the build failed"; \
+    elif { $(3); } > $$log 2>&1 < /dev/null; then \
+        case "$$(tail -1 $$log)" in \
+            "SIGNOFF PASS"*) result="pass     $$(tail -1 $$log)";; \
+            "SIGNOFF OPEN"*) result="open     $$(tail -1 $$log), rows of signoff/pending";; \
+            "SIGNOFF PARTIAL"*) result="trial    $$(tail -1 $$log), groups $(SIGNOFF_TRIAL)";; \
+            *) result="pass";; \
+        esac; \
+    elif [ $(2) != - ] && grep -q "^$(2) " signoff/pending; then \
+        result="open     listed as $(2) in signoff/pending"; \
+    else \
+        result="fail     $$(grep -v '^make' $$log | tail -1 | cut -c1-120)"; \
+    fi; \
+    printf '%-16s %s\n' $(1) "$$result" | tee -a $(SIGNOFF_SUMMARY)
+
 signoff:
-	$(SIGNOFF) run $(CONFIG) -j $(SIGNOFF_CORES)
+	@rm -rf $(SIGNOFF_RESULTS) $(SIGNOFF_SUMMARY)
+	@mkdir -p $(SIGNOFF_RESULTS)
+	@$(call SIGNOFF_ITEM,build,-,$(MAKE) final views)
+	@$(call SIGNOFF_ITEM,check-floorplan,-,$(MAKE) check-floorplan)
+	@$(call SIGNOFF_ITEM,flow-check,-,$(MAKE) flow-check)
+	@$(call SIGNOFF_ITEM,check-layout,decap_coverage,$(MAKE) check-layout)
+	@$(call SIGNOFF_ITEM,check-clock,sram_clock,$(MAKE) check-clock)
+	@$(call SIGNOFF_ITEM,gatesim-scan,-,$(MAKE) gatesim-scan)
+	@$(call SIGNOFF_ITEM,gatesim-xprop,-,$(MAKE) gatesim-xprop)
+	@$(call SIGNOFF_ITEM,equiv,equivalence,$(MAKE) equiv)
+	@$(call SIGNOFF_ITEM,check-views,-,$(MAKE) check-views)
+	@$(call SIGNOFF_ITEM,sign-off,-,$(SIGNOFF_RUN))
+	@$(call SIGNOFF_ITEM,check-power,-,$(MAKE) check-power SIGNOFF_OUT=$(SIGNOFF_OUT))
+	@passed=$$(grep -c '^[^ ]*  *pass' $(SIGNOFF_SUMMARY) || true); \
+	 total=$$(wc -l < $(SIGNOFF_SUMMARY)); \
+	 if [ -n "$(SIGNOFF_TRIAL)" ]; then \
+	     echo "make signoff: TRIAL of groups $(SIGNOFF_TRIAL), $$passed of $$total items pass, not a sign-off" | tee -a $(SIGNOFF_SUMMARY); exit 1; \
+	 elif [ "$$passed" -eq "$$total" ]; then \
+	     echo "make signoff: SIGNED OFF, $$passed of $$total items pass" | tee -a $(SIGNOFF_SUMMARY); \
+	 else \
+	     echo "make signoff: NOT SIGNED OFF, $$passed of $$total items pass" | tee -a $(SIGNOFF_SUMMARY); exit 1; \
+	 fi
 
 ci:
 	bash .ci/run
