@@ -140,14 +140,38 @@ and its log to ``build/signoff/lahr_rad_items/``, and the last line says
 whether the run is signed off. ``SIGNOFF_TRIAL=GROUPS`` runs only those
 groups of the sign-off command, without ``--record``.
 
+The target was tried at commit 4a08cdd in a fresh clone, with an empty
+``HOME``, an empty build folder and ``NUM_CORES=4``, as
+``make signoff SIGNOFF_TRIAL=design``. It took 36 minutes: 18 to the routed
+database, 10 for the GDS and fill, 3 for the nine view sessions and 5 for
+the own checks and the trial group. Its routed DEF and its slow model are
+byte for byte those of run AB and of section 1, and its view check gave the
+figures of section 3. The summary it wrote is::
+
+    build            pass
+    check-floorplan  pass
+    flow-check       pass
+    check-layout     pass
+    check-clock      pass
+    gatesim-scan     pass
+    gatesim-xprop    pass
+    equiv            pass
+    check-views      pass
+    sign-off         trial    SIGNOFF PARTIAL lahr_rad (not signed off): 1 passed; not run: lock, ...
+    check-power      fail     FAIL: cannot read the inputs: 'power_mw'
+    make signoff: TRIAL of groups design, 9 of 11 items pass, not a sign-off
+
+``check-power`` failed as it must, because the trial ran no power or IR
+check, and the run ended with exit 2.
+
 5 Not run and not checked
 =========================
 
-The whole sign-off run was not made on these views. Neither was
-``make views`` on run AB, for the reason in section 1, so its recipe (the
-search for the database of the final GDS, and the session loop) ran only in
-the trial of section 4. The LVS netlist was not put through LVS, the
-abstract's antenna figures are as the layout tool writes them and are not
-checked, and the models are compared at zero slew and load only. No timing
-model of ``shift`` is written. The SPEF of the three corners hold the same
-RC (section 2).
+The whole sign-off run was not made, on run AB or in the trial, so the
+sign-off item of ``make signoff`` and ``check-power`` on its results were
+seen only in the trial above. ``make views`` was not run on run AB itself,
+for the reason in section 1, but ran in the trial on an equal layout. The
+LVS netlist was not put through LVS, the abstract's antenna figures are as
+the layout tool writes them and are not checked, and the models are
+compared at zero slew and load only. No timing model of ``shift`` is
+written. The SPEF of the three corners hold the same RC (section 2).
