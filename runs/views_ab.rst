@@ -162,14 +162,18 @@ figures of section 3. The summary it wrote is::
     make signoff: TRIAL of groups design, 9 of 11 items pass, not a sign-off
 
 ``check-power`` failed as it must, because the trial ran no power or IR
-check, and the run ended with exit 2.
+check, and the run ended with exit 2. The sign-off command's power and IR
+checks were then run alone on run AB (``--only power,ir -j 2``, 48 minutes,
+SIGNOFF PARTIAL with both passed, 91.337 mW), and ``make check-power`` with
+``SIGNOFF_OUT`` at that folder passed with 0.531% (VDD) and 0.397% (VSS) at
+1.25 times the storm power, and at most 31% of a DC current limit, as in
+run AB's record.
 
 5 Not run and not checked
 =========================
 
 The whole sign-off run was not made, on run AB or in the trial, so the
-sign-off item of ``make signoff`` and ``check-power`` on its results were
-seen only in the trial above. ``make views`` was not run on run AB itself,
+sign-off item of ``make signoff`` was seen only in the trial above. ``make views`` was not run on run AB itself,
 for the reason in section 1, but ran in the trial on an equal layout. The
 LVS netlist was not put through LVS, the abstract's antenna figures are as
 the layout tool writes them and are not checked, and the models are
