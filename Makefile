@@ -20,7 +20,7 @@ LAYOUT_TCL   := flow/config.mk flow/settings.tcl flow/load.tcl flow/report.tcl c
                 $(TOOL_LAYOUT_FILES)
 
 .PHONY: all synth units floorplan place cts grt route eco final views gatesim-scan gatesim-xprop check-layout check-clock check-power equiv early check-floorplan flow-check picture \
-        design-bench ci signoff lock FORCE
+        design-bench ci signoff checklist lock FORCE
 
 all: final
 
@@ -220,6 +220,11 @@ lock:
 SIGNOFF_CORES ?= 6
 signoff:
 	$(SIGNOFF) run $(CONFIG) -j $(SIGNOFF_CORES)
+
+# The checklist is written from the outputs of the last make signoff, under
+# the run name given as RUN.
+checklist:
+	python3 scripts/checklist.py --build build --run $(RUN) --output doc/checklist.rst
 
 ci:
 	bash .ci/run
