@@ -20,7 +20,7 @@ LAYOUT_TCL   := flow/config.mk flow/settings.tcl flow/load.tcl flow/report.tcl c
                 $(TOOL_LAYOUT_FILES)
 
 .PHONY: all synth units floorplan place cts grt route eco final views check-views gatesim-scan gatesim-xprop check-layout check-clock check-power equiv early check-floorplan flow-check picture \
-        design-bench ci signoff lock FORCE
+        design-bench ci signoff checklist lock FORCE
 
 all: final
 
@@ -312,6 +312,11 @@ signoff:
 	 else \
 	     echo "make signoff: NOT SIGNED OFF, $$passed of $$total items pass" | tee -a $(SIGNOFF_SUMMARY); exit 1; \
 	 fi
+
+# The checklist is written from the outputs of the last make signoff, under
+# the run name given as RUN.
+checklist:
+	python3 scripts/checklist.py --build build --run $(RUN) --output doc/checklist.rst
 
 ci:
 	bash .ci/run
