@@ -19,7 +19,7 @@ LAYOUT_TCL   := flow/config.mk flow/settings.tcl flow/load.tcl flow/report.tcl c
                 constraints/lahr_rad_shift.sdc \
                 $(TOOL_LAYOUT_FILES)
 
-.PHONY: all synth units floorplan place cts grt route eco final views check-views gatesim-scan gatesim-xprop check-layout check-clock check-power equiv early check-floorplan flow-check picture \
+.PHONY: all synth units floorplan place cts grt route eco final views check-views check-sram-drc gatesim-scan gatesim-xprop check-layout check-clock check-power equiv early check-floorplan flow-check picture \
         design-bench ci signoff checklist lock FORCE
 
 all: final
@@ -232,6 +232,11 @@ check-layout: $(BUILD)/eco/done
 check-clock: $(BUILD)/eco/done
 	LAYOUT_DEF=$(BUILD)/eco/$(DESIGN).def $(OPENROAD) -no_init -exit -threads 2 scripts/check_clock.tcl
 
+# The kit's DRC deck on each SRAM's own layout, which the sign-off command's
+# DRC check takes as a black box
+check-sram-drc:
+	$(PYTHON_EXE) scripts/check_sram_drc.py --kit $(PDK_ROOT)/ihp-sg13g2 --macros $(SRAM_MACROS) --out $(BUILD)/sram_drc
+
 # IR drop at 1.25 times the storm power and current density, from the last
 # whole sign-off run
 SIGNOFF_OUT ?= build/signoff/$(DESIGN)
@@ -301,6 +306,7 @@ signoff:
 	@$(call SIGNOFF_ITEM,gatesim-xprop,-,$(MAKE) gatesim-xprop)
 	@$(call SIGNOFF_ITEM,equiv,equivalence,$(MAKE) equiv)
 	@$(call SIGNOFF_ITEM,check-views,-,$(MAKE) check-views)
+	@$(call SIGNOFF_ITEM,check-sram-drc,sram_drc,$(MAKE) check-sram-drc)
 	@$(call SIGNOFF_ITEM,sign-off,-,$(SIGNOFF_RUN))
 	@$(call SIGNOFF_ITEM,check-power,-,$(MAKE) check-power SIGNOFF_OUT=$(SIGNOFF_OUT))
 	@passed=$$(grep -c '^[^ ]*  *pass' $(SIGNOFF_SUMMARY) || true); \

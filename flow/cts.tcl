@@ -34,7 +34,11 @@ set sram_clock_pins [get_pins [lmap inst $srams { string cat [$inst getName]/A_C
 if {![info exists clock_pin_latency_options]} {
     error "no tree builder option that builds clock pin latencies is known"
 }
-set_clock_latency -$lead_aim $sram_clock_pins
+# Each mode holds its own latencies, and the tree builder reads them all.
+foreach mode {shift func} {
+    set_mode $mode
+    set_clock_latency -$lead_aim $sram_clock_pins
+}
 
 # ---------------------------------------------------------------------------
 # Clock trees
@@ -46,7 +50,10 @@ clock_tree_synthesis -buf_list $CTS_BUF_LIST \
     -sink_clustering_max_diameter $CTS_CLUSTER_DIAMETER \
     -max_skew $CTS_MAX_SKEW \
     {*}$clock_pin_latency_options
-unset_clock_latency $sram_clock_pins
+foreach mode {shift func} {
+    set_mode $mode
+    unset_clock_latency $sram_clock_pins
+}
 set_propagated_clock [all_clocks]
 detailed_placement
 
