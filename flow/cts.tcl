@@ -5,6 +5,7 @@
 # The SDC is read behind the tree, so that port budgets count from the mean
 # clock arrival at the port registers.
 set input_stage place
+set tree_single_mode 1
 source flow/load.tcl
 
 # ---------------------------------------------------------------------------
@@ -34,11 +35,7 @@ set sram_clock_pins [get_pins [lmap inst $srams { string cat [$inst getName]/A_C
 if {![info exists clock_pin_latency_options]} {
     error "no tree builder option that builds clock pin latencies is known"
 }
-# Each mode holds its own latencies, and the tree builder reads them all.
-foreach mode {shift func} {
-    set_mode $mode
-    set_clock_latency -$lead_aim $sram_clock_pins
-}
+set_clock_latency -$lead_aim $sram_clock_pins
 
 # ---------------------------------------------------------------------------
 # Clock trees
@@ -50,15 +47,12 @@ clock_tree_synthesis -buf_list $CTS_BUF_LIST \
     -sink_clustering_max_diameter $CTS_CLUSTER_DIAMETER \
     -max_skew $CTS_MAX_SKEW \
     {*}$clock_pin_latency_options
-foreach mode {shift func} {
-    set_mode $mode
-    unset_clock_latency $sram_clock_pins
-}
+unset_clock_latency $sram_clock_pins
 set_propagated_clock [all_clocks]
 detailed_placement
 
 set ::clock_tree_built 1
-read_modes
+define_modes
 
 # ---------------------------------------------------------------------------
 # Clock balance

@@ -51,15 +51,9 @@ lassign $KEEPOUT_BOX keepout_llx - - keepout_ury
 
 # Each mode is timed as sign-off times it: func with its case analysis at
 # 129.6 MHz, shift at 25 MHz. The shift scenes give the scan paths their
-# hold repair, which func disables by holding scan_en low.
-set_mode func
-set_mode shift
-foreach corner $corners {
-    define_scene shift_$corner -mode shift -liberty [set [string toupper $corner]_LIB_FILES]
-}
-
-# Port budgets follow the tree once it is built, so stages behind it read
-# the constraints again.
+# hold repair, which func disables by holding scan_en low. Port budgets
+# follow the tree once it is built, so stages behind it read the constraints
+# again.
 proc read_modes {} {
     foreach mode {func shift} {
         read_sdc -mode $mode constraints/lahr_rad_$mode.sdc
@@ -70,7 +64,25 @@ proc read_modes {} {
     }
     set_mode func
 }
-read_modes
+
+proc define_modes {} {
+    set_mode func
+    set_mode shift
+    foreach corner $::corners {
+        define_scene shift_$corner -mode shift -liberty [set ::[string toupper $corner]_LIB_FILES]
+    }
+    read_modes
+}
+
+# The tree builder drops the latencies that set the SRAM clocks' lead when
+# more than one mode is defined, so the tree is built under func alone with
+# scan_en free, and the modes follow it.
+if {[info exists ::tree_single_mode]} {
+    read_sdc constraints/lahr_rad_func.sdc
+    unset_case_analysis [get_ports scan_en]
+} else {
+    define_modes
+}
 
 source $PLATFORM_DIR/setRC.tcl
 set_dont_use $DONT_USE_CELLS
