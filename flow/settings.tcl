@@ -70,11 +70,7 @@ set CORE_AREA       [expr {$CELL_AREA / $TARGET_UTILIZATION + $SRAM_AREA + $KEEP
 # carriers 6 and 7, which is widened by moving carrier 6 west into the empty
 # gap between carriers 5 and 6.
 set STREAM_WIDTH    191.34
-# At 140 um, the outline sized at 62% for run U2's cells less run I6's
-# saving overflowed 8 gcell edges by one track each on Metal4 (run AD1),
-# all just behind the mouths of carrier 2's and 5's channels, where 17 to 19
-# vertical tracks carried the port's read and result buses.
-set CHANNEL_WIDTH   150.0
+set CHANNEL_WIDTH   140.0
 set PAIR_GAP        20.0
 set CARRIER_7_GAP   60.0
 set CORRIDOR_WIDTH  140.0
