@@ -88,3 +88,6 @@ flow_modes_eco X1,detailed route and eco,0.491,0.000,0.101,0,0,3.255,190468
 flow_modes_eco X2,eco,0.287,0.000,0.100,,0,3.295,194347
 flow_modes_eco X3,placement,-1.047,-350.884,-0.561,,,3.042,175018
 flow_modes_eco X4,sign-off slack,0.363,,0.070,,,,
+closure_ad AD2,global route,0.140,0.000,0.065,6,,,
+closure_ad AD1,global route,0.382,0.000,0.064,8,,2.965,172993
+closure_ad AD1,detailed route,0.239,0.000,0.069,8,0,2.968,173440
