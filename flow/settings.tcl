@@ -42,15 +42,18 @@ set TIELO_CELL      {sg13g2_tielo L_LO}
 # ---------------------------------------------------------------------------
 
 # The outline follows the area of the final standard cells (decap, spares,
-# clock and repair buffers in, filler and gap decap out). The free core, the
-# core less the SRAMs and the keep-out, holds them at 62%, and the core is
+# clock and repair buffers in, filler and gap decap out) at a utilization of
+# the free core, the core less the SRAMs and the keep-out, and the core is
 # 1.3 times as tall as wide. Where the rows of stream buffers would not fit
-# that width, the core widens and the aspect moves toward square. Run AB's
-# cells take 3.429 mm2 (57.1% of its free core of 6.004 mm2), and run U2's,
-# with the registers cut from the RTL, 3.245 mm2. The flow settings of run
-# I6 take 0.090 mm2 more off run AB's cells, which gives 3.155 mm2.
-set CELL_AREA       3155000.0
-set TARGET_UTILIZATION 0.62
+# that width, the core widens and the aspect moves toward square. Run AD1's
+# cells take 3.087 mm2. At 62% of its free core (a die of 7.89 mm2) the
+# density fill left Metal2 at 33.0% over the die against the kit's minimum
+# of 35%: the SRAMs take a third of such a die and the routed logic leaves
+# too little room for fill, where run AB, with 29.5% of its die under SRAMs
+# and its cells at 57%, reached 35.6%. The utilization is set to 52%, which
+# puts 29.7% of the die under SRAMs.
+set CELL_AREA       3087200.0
+set TARGET_UTILIZATION 0.52
 set CORE_ASPECT     1.3
 set SRAM_AREA       2599592.4
 set PLACE_SITE      CoreSite
