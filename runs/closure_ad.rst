@@ -84,10 +84,35 @@ worse at every stage: placed slack -2.932 ns, two SRAM clocks outside the
 lead band after the tree, setup +0.140 ns and 6 overflow edges at global
 routing. The channels went back to 140 um.
 
-5 Not checked
+5 Metal2 density
+================
+
+The GDS step of run AD1 stopped: after the density fill, Metal2 covered
+33.0% of the die against the kit's minimum global density of 35%. Every
+other layer passed, as the fill step's report shows::
+
+    layer          fill           global       window min       window max  result
+    Metal2       131924    19.8 ->  33.0    10.1 ->  25.7    31.7 ->  40.7  global 33.0% < 35%
+    Metal3       139186    22.4 ->  36.2    14.2 ->  27.8    31.6 ->  47.0  pass
+
+In run AB the same fill brought Metal2 from 17.5% to 35.6%. The SRAMs take
+32.9% of AD1's die against 29.5% of AB's, and AD1's routed logic at 60.7%
+of its free core leaves less room between the Metal2 wires, so the fill
+added 13.2 points against 18.1. No fill with these shapes reaches 35% on
+AD1's layout.
+
+The outline is therefore sized at 52% of the free core for AD1's 3.087 mm2
+of cells, which gives a die of 2,595.36 by 3,371.76 um (8.751 mm2) with
+29.7% of it under SRAMs, and this is the layout of the release run. The
+statement's 62% stays open under ``outline_utilization`` in
+``signoff/pending``, and the 7 mm2 goal stays open with it. A fill with
+narrower shapes or tighter packing on Metal2, which would let the outline
+shrink again, was not tried.
+
+6 Not checked
 =============
 
-The sign-off of this layout is the release run (``runs/release_ae.rst``),
-which rebuilds it from a fresh clone. AD0 and AD2 stopped at global routing
+AD1 was not signed off, since its GDS step stopped. The release run
+(``runs/release_ae.rst``) rebuilds the 52% outline from a fresh clone. AD0 and AD2 stopped at global routing
 and were not routed. AD0's figure of -0.005 ns at global routing comes from
 the same tree at six threads.
