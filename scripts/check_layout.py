@@ -21,9 +21,8 @@ FLOP = re.compile(r"sg13g2_s?df")
 SCAN_FLOP = re.compile(r"sg13g2_sdf")
 SPARE = re.compile(r"spare_([^_]+)_")
 
-# The outline is sized for 62% of the free core. No region of logic may be
-# placed above 70%, so the whole free core above 70% is a miss.
-TARGET_UTILIZATION = 0.62
+# No region of logic may be placed above 70%, so the whole free core above
+# 70% is a miss. The outline's own sizing is held by the floorplan check.
 MAX_UTILIZATION = 0.70
 MIN_DECAP_SHARE = 0.04
 DECAP_SQUARE = 100.0
@@ -177,7 +176,7 @@ def check_utilization(layout, report):
     print("       cells %.4f mm2 (%d logic %.4f, %d decap %.4f), %d fillers and gap decap left out" % (
         used / 1e6, counts["logic"], areas["logic"] / 1e6, counts["decap"], areas["decap"] / 1e6, counts["filler"]))
     report.check("utilization of the free core", share <= MAX_UTILIZATION,
-                 "%.1f%% (sized for %.0f%%, limit %.0f%%)" % (100 * share, 100 * TARGET_UTILIZATION, 100 * MAX_UTILIZATION))
+                 "%.1f%% (limit %.0f%%)" % (100 * share, 100 * MAX_UTILIZATION))
 
 
 def check_decap(layout, report):
