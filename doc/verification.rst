@@ -22,9 +22,11 @@ the run that the README names.
 
 The sign-off command's mutant check draws 30 mutants over all modules and 20
 in control logic. The mutants that survive are listed below with the reason
-that no port shows them. With each of them, every port output was the same
-in every cycle of all bench runs as without the mutant. These statements
-rest on simulation, not on proofs.
+that no port shows them. With each of them but the ingest's round robin,
+every port output was the same in every cycle of the 11 bench runs of
+commit ca9643d as without the mutant. The depth run, added since, was not
+compared cycle by cycle. These statements rest on simulation, not on
+proofs.
 
 The survivors of the draw over all modules are given in the table below.
 
@@ -33,8 +35,6 @@ Mutant                                      Why no port shows it
 ==========================================  ==============================================
 Regenerator saturation constant bit         changes only regenerated values of -32,767 to
                                             -32,765, by at most 3 LSB
-Peak selector insert flag of list entry 24  changes only entries 24 to 31 of a list, and
-                                            the estimator reads only the head
 Estimator filter tap index bit, branch 0    zeroes two taps, which moves that branch's
                                             gain and frequency by a few LSB, within the
                                             accuracy of an estimate (specification,
@@ -53,8 +53,6 @@ held low                                    take the row bus, which the interfac
 Regenerator slot 0 done flag set held low   the buffer port's done pulse always comes after
                                             the slot's last sample has left its pipeline,
                                             so the slot returns to idle in the same cycle
-Peak selector metric compare of entry 22    changes only entries 22 to 31 of a list, which
-held high                                   nothing reads
 Correlator window half select loaded on     differs only in the cycle after a search
 the inverted start condition                starts, before any read
 ==========================================  ==============================================
