@@ -76,11 +76,12 @@ proc define_modes {} {
 
 # The tree builder drops the latencies that set the SRAM clocks' lead when
 # more than one mode is defined, so the tree is built under func alone with
-# scan_en free, and the modes follow it.
+# scan_en free, and the modes follow it. The views read constraints of their
+# own, one mode a session.
 if {[info exists ::tree_single_mode]} {
     read_sdc constraints/lahr_rad_func.sdc
     unset_case_analysis [get_ports scan_en]
-} else {
+} elseif {![info exists ::own_constraints]} {
     define_modes
 }
 

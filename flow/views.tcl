@@ -6,6 +6,7 @@
 # VIEW_STAGE the layout stage that the final GDS was streamed from, and
 # VIEW_CORNER or VIEW_MODE the corner or mode of the view.
 set clock_tree_built 1
+set own_constraints 1
 set input_stage $::env(VIEW_STAGE)
 set part        $::env(VIEW_PART)
 
@@ -35,8 +36,8 @@ proc constraints_copy {views name edit} {
     return $copy
 }
 
-# The first named mode takes the place of the one that load.tcl read, which
-# leaves scan_en free, and drops its constraints.
+# load.tcl reads no constraints for the views, and the first named mode
+# takes the place of its default one.
 proc read_functional_mode {sdc} {
     read_sdc -mode func $sdc
     set_mode func
