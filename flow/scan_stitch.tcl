@@ -244,8 +244,13 @@ dict for {chain flops} $chains {
                 odb::dbInst_destroy $inst
             }
         }
+        # A tie net that still has other loads must not keep the port's
+        # name, or the netlist, SPEF and sign-off take it for the port's net
+        # (run AE: scan_out[0] read as driven by a tie cell and its chain).
         if {[llength [$old_net getITerms]] == 0} {
             odb::dbNet_destroy $old_net
+        } elseif {[$old_net getName] eq [$scan_out getName]} {
+            $old_net rename "scan_tie_$chain"
         }
     }
     $scan_out connect $previous
