@@ -244,13 +244,8 @@ dict for {chain flops} $chains {
                 odb::dbInst_destroy $inst
             }
         }
-        # A tie net that still has other loads must not keep the port's
-        # name, or the netlist, SPEF and sign-off take it for the port's net
-        # (run AE: scan_out[0] read as driven by a tie cell and its chain).
         if {[llength [$old_net getITerms]] == 0} {
             odb::dbNet_destroy $old_net
-        } elseif {[$old_net getName] eq [$scan_out getName]} {
-            $old_net rename "scan_tie_$chain"
         }
     }
     $scan_out connect $previous
@@ -271,3 +266,15 @@ dict for {chain flops} $chains {
     }
 }
 close $report
+
+# Synthesis ties every scan_out to one constant net, which takes the name of
+# one of them. Once the ports have left it, that net must not keep a port's
+# name, or the netlist, SPEF and sign-off take it for the port's own net
+# (run AE: scan_out[0] read as driven by a tie cell and by its chain).
+foreach bterm [$block getBTerms] {
+    set named [$block findNet [$bterm getName]]
+    if {$named ne "NULL" && $named ne [$bterm getNet]} {
+        $named rename "[string map {\[ _ \] {}} [$bterm getName]]_tie"
+        puts "net [$bterm getName] renamed [$named getName], since its port has left it"
+    }
+}
