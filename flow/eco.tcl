@@ -76,13 +76,13 @@ foreach net [$block getNets] {
 
 global_route -start_incremental
 
-# Each repair runs only where its check fails, because the repair of hold
+# Timing repair runs only where its check fails, because the repair of hold
 # also pads ends that meet it narrowly (run AB's layout took 1,115 buffers
-# with no end under the margin).
-with_output_to_variable limits { report_check_types -violators -max_slew -max_capacitance -max_fanout }
-if {[string trim $limits] ne ""} {
-    repair_design -cap_margin 15
-}
+# with no end under the margin). Slew and capacitance are repaired with a
+# margin every time: sign-off takes the extraction's capacitance times 1.12
+# as its maximum RC, and run AE had two pins 3% over the slew limit there
+# that the flow's own extraction kept under it.
+repair_design -slew_margin 12 -cap_margin 15
 set worst_setup [tcl::mathfunc::min {*}[lmap slacks [dict values $slacks_before] { lindex $slacks 0 }]]
 set worst_hold  [tcl::mathfunc::min {*}[lmap slacks [dict values $slacks_before] { lindex $slacks 1 }]]
 if {$worst_setup < $eco_setup_margin} {
