@@ -91,3 +91,6 @@ flow_modes_eco X4,sign-off slack,0.363,,0.070,,,,
 closure_ad AD2,global route,0.140,0.000,0.065,6,,,
 closure_ad AD1,global route,0.382,0.000,0.064,8,,2.965,172993
 closure_ad AD1,detailed route,0.239,0.000,0.069,8,0,2.968,173440
+release_ae AE,global route,0.316,0.000,0.081,1,,3.030,179389
+release_ae AE,detailed route,0.254,0.000,0.100,1,0,3.031,179503
+release_ae AF,detailed route,0.218,0.000,0.100,1,0,3.031,179505
