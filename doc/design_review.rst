@@ -189,10 +189,12 @@ The findings are listed below.
      - SRAM input hold is about 0.5 ns short on about 1,400 pins, and the
        SRAM read path keeps only 0.1 to 0.2 ns at the slow corner.
      - minor
-     - SRAM clocks are taken about 0.4 ns early at the slow corner.
+     - SRAM clocks are taken about 0.4 ns early at the slow corner, as
+       per-pin insertion targets of the clock tree.
      - Sign-off slack at slow and fast (run AA: SRAM clocks 0.318 to
        0.414 ns early, setup +0.260 ns on an SRAM read path, hold
-       +0.068 ns on an SRAM data input)
+       +0.068 ns on an SRAM data input); ``make check-clock`` (run AE:
+       0.353 to 0.474 ns early)
    * - M11
      - The cell estimates summed to 114,000 at 16 lanes with the regenerator
        under-estimated, so the schedule was worked for a lane count that would
