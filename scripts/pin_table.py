@@ -67,7 +67,8 @@ def table(header, rows):
 
 def main():
     parser = argparse.ArgumentParser(description="Pins by edge and scan chains, as reStructuredText tables.")
-    parser.add_argument("--def", dest="def_path", default="build/lahr_rad/route/lahr_rad.def")
+    parser.add_argument("--run", required=True, help="name of the layout run, for the captions")
+    parser.add_argument("--def", dest="def_path", default="build/lahr_rad/eco/lahr_rad.def")
     parser.add_argument("--chains", default="build/lahr_rad/place/scan_chains.rpt")
     parser.add_argument("--ir", help="sign-off's IR folder, for the current of each supply tap")
     arguments = parser.parse_args()
@@ -97,7 +98,7 @@ def main():
             layers = ", ".join(sorted({member[2] for member in members}))
             span = "%.2f" % places[0] if len(places) == 1 else "%.2f to %.2f" % (min(places), max(places))
             rows.append([edge, name, layers, key[2].lower(), span])
-    print("Pins of run AB by edge. Positions are pin centres in um, x along the north and south")
+    print("Pins of run %s by edge. Positions are pin centres in um, x along the north and south" % arguments.run)
     print("edges and y along the west and east edges, from the die's south-west corner.\n")
     table(["Edge", "Pins", "Layer", "Direction", "Position (um)"], rows)
 
@@ -121,13 +122,13 @@ def main():
     table(["Chain", "Clock", "Flops", "Wire (um)", "scan_in x", "scan_out x"], rows)
 
     if arguments.ir:
-        tap_currents(arguments.ir, die, pins)
+        tap_currents(arguments.ir, arguments.run, die, pins)
     return 0
 
 
 # The current of a tap is the sum over the TopMetal1 segments of the IR
 # solution that leave its pin shape. Pin shapes are 30 x 12 um.
-def tap_currents(folder, die, pins):
+def tap_currents(folder, run, die, pins):
     import pandas
 
     rows = []
@@ -151,7 +152,7 @@ def tap_currents(folder, die, pins):
             total += amperes
             rows.append([net, edge_of(die, x, y), "%.2f" % x, "%.2f" % (1000 * amperes)])
         rows.append([net, "all", "", "%.2f" % (1000 * total)])
-    print("Tap currents at storm power, from %s:\n" % folder)
+    print("Tap currents of run %s at storm power, from %s:\n" % (run, folder))
     table(["Net", "Edge", "x (um)", "Current (mA)"], rows)
 
 
