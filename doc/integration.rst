@@ -12,11 +12,17 @@ Lahr-RAD integration notes
 Lahr-RAD is one flat hard block, ``lahr_rad``, in IHP SG13G2.  It takes 16
 sample streams from the channelizer on its west edge, sends burst records to
 the layer-2 processor from its east edge, and has its registers, clocks,
-resets and test ports on its north edge.  Its die is 2,605.44 by
-3,383.10 um (8.81 mm2) and its core 2,585.28 by 3,360.42 um, with a keep-out
+resets and test ports on its north edge.  Its die is 2,595.36 by
+3,371.76 um (8.75 mm2) and its core 2,575.20 by 3,349.08 um, with a keep-out
 in the south-east corner for the chip's process monitor.  Its ports and
-registers are specified in the Lahr-RAD interface.  The figures in these
-notes come from layout run AB and its sign-off run AC.
+registers are specified in the Lahr-RAD interface.
+
+The block is released as run AE, which ``make signoff`` built from a clean
+checkout of commit ff2f575.  The figures in these notes come from run AE,
+except the clock arrivals of section 2 and the supply figures of section 6.
+Those are still the figures of run AC, the sign-off run of the earlier
+layout AB, because the sign-off command's run within run AE had not ended
+when these notes were revised.
 
 2 Clocks
 ========
@@ -39,7 +45,11 @@ chip's test controller drives both clocks.
 
 The port budgets are counted from the mean clock arrival at the block's
 port registers, against which the chip balances its own registers on the
-block's interfaces.  Those arrivals in run AC are given below.
+block's interfaces.  Those arrivals in run AC, on the earlier layout AB,
+are given below.  They do not hold for run AE, whose trees are deeper.
+``make check-clock`` puts the mean register arrival of run AE at 4.449 ns
+against 3.206 ns for run AB (``clk_core``, slow corner, parasitics
+estimated from placement).
 
 =================  ======================  ======================
 Corner             ``clk_core`` (ns)       ``clk_reg`` (ns)
@@ -49,9 +59,10 @@ typical, 1.20 V    1.778                   1.951
 fast, 1.32 V       1.208                   1.319
 =================  ======================  ======================
 
-Over all registers of each domain the two trees have the same mean
-insertion delay (``make check-clock``, run AB).  The port registers of
-``clk_reg`` sit 0.34 ns later than those of ``clk_core`` at the slow corner.
+Over all registers of each domain the mean insertion delays of the two
+trees differ by 0.094 ns in run AE, in the same check.  In run AC the port
+registers of ``clk_reg`` sat 0.34 ns later than those of ``clk_core`` at
+the slow corner.
 
 3 Resets
 ========
@@ -86,56 +97,56 @@ either reset ends waits for its ready and is then served normally.
 4 Pins
 ======
 
-The pins of run AB are listed below by edge, with their layers and the
-span of their centres.  This table, the chain table of section 5 and the
-tap table of section 6 are written by ``scripts/pin_table.py`` from run AB's
-routed DEF and scan chain report and run AC's IR results.  Positions are in um from the die's south-west
-corner, along x on the north and south edges and along y on the west and
-east edges.  The buses of the north edge alternate between Metal2 and
-Metal4 bit by bit.
+The pins of run AE are listed below by edge, with their layers and the
+span of their centres.  This table and the chain table of section 5 are
+written by ``scripts/pin_table.py --run AE`` from run AE's DEF after the ECO
+stage, which is the DEF of the final GDS, and from its scan chain report.
+Positions are in um from the die's south-west corner, along x on the north
+and south edges and along y on the west and east edges.  The pins of the
+north edge are on Metal2 or Metal4, and the LEF gives the layer of each bit.
 
 =====  ===================  ==============  =========  ==================
 Edge   Pins                 Layer           Direction  Position (um)
 =====  ===================  ==============  =========  ==================
-north  VDD (3 taps)         TopMetal1       inout      216.25 to 1954.08
-north  scan_in[15:0]        Metal2, Metal4  input      525.60 to 2274.72
-north  scan_out[15:0]       Metal2, Metal4  output     577.44 to 2292.00
-north  VSS (3 taps)         TopMetal1       inout      651.36 to 2389.19
-north  clk_core             Metal4          input      1399.20
-north  scan_en              Metal2          input      1399.20
-north  s_axil_wdata[31:0]   Metal2, Metal4  input      1400.16 to 1508.64
-north  s_axil_wstrb[3:0]    Metal2, Metal4  input      1400.16 to 1449.12
-north  s_axil_araddr[11:0]  Metal2, Metal4  input      1411.68 to 1510.56
-north  s_axil_rdata[31:0]   Metal2, Metal4  output     1413.60 to 1517.28
-north  s_axil_arvalid       Metal2          input      1418.40
-north  s_axil_arready       Metal2          output     1419.36
-north  s_axil_rready        Metal4          input      1426.08
-north  s_axil_rresp[1:0]    Metal2          output     1427.04 to 1474.08
-north  s_axil_rvalid        Metal2          output     1428.96
-north  irq                  Metal2          output     1459.68
-north  s_axil_wvalid        Metal2          input      1467.36
-north  clk_reg              Metal2          input      1470.24
-north  s_axil_wready        Metal4          output     1470.24
-north  s_axil_bresp[1:0]    Metal2          output     1475.04 to 1485.60
-north  s_axil_bready        Metal2          input      1478.88
-north  s_axil_bvalid        Metal2          output     1480.80
-north  s_axil_awvalid       Metal4          input      1488.48
-north  s_axil_awready       Metal2          output     1489.44
-north  s_axil_awaddr[11:0]  Metal2, Metal4  input      1495.20 to 1509.60
-north  test_mode            Metal2          input      1517.28
-north  rst_core_n           Metal4          input      1518.24
-north  rst_reg_n            Metal2          input      1518.24
-west   s_axis_tdata[31:0]   Metal3          input      1921.50 to 2132.34
-west   s_axis_tdest[3:0]    Metal3          input      2128.98 to 2134.02
-west   s_axis_tvalid        Metal3          input      2134.86
-west   s_axis_tready        Metal3          output     2135.70
-west   s_axis_tlast         Metal3          input      2136.54
-east   m_axis_tdata[63:0]   Metal3          output     1799.70 to 1879.50
-east   m_axis_tvalid        Metal3          output     1864.38
-east   m_axis_tready        Metal3          input      1866.06
-east   m_axis_tlast         Metal3          output     1871.10
-south  VSS (2 taps)         TopMetal1       inout      325.68 to 1628.40
-south  VDD (2 taps)         TopMetal1       inout      977.04 to 2279.76
+north  VDD (3 taps)         TopMetal1       inout      215.41 to 1946.52
+north  scan_in[15:0]        Metal2, Metal4  input      515.04 to 2264.16
+north  scan_out[15:0]       Metal2, Metal4  output     564.96 to 2283.36
+north  VSS (3 taps)         TopMetal1       inout      648.84 to 2379.95
+north  clk_core             Metal4          input      1389.60
+north  scan_en              Metal2          input      1389.60
+north  s_axil_wdata[31:0]   Metal2, Metal4  input      1390.56 to 1503.84
+north  s_axil_wstrb[3:0]    Metal2, Metal4  input      1390.56 to 1438.56
+north  s_axil_rdata[31:0]   Metal2, Metal4  output     1397.28 to 1500.00
+north  s_axil_araddr[11:0]  Metal2, Metal4  input      1398.24 to 1505.76
+north  s_axil_rresp[1:0]    Metal2          output     1401.12 to 1431.84
+north  irq                  Metal2          output     1410.72
+north  s_axil_arvalid       Metal2          input      1412.64
+north  s_axil_arready       Metal2          output     1414.56
+north  s_axil_rready        Metal2          input      1419.36
+north  s_axil_rvalid        Metal2          output     1421.28
+north  clk_reg              Metal2          input      1438.56
+north  s_axil_bresp[1:0]    Metal2, Metal4  output     1458.72 to 1463.52
+north  s_axil_awaddr[11:0]  Metal2, Metal4  input      1460.64 to 1504.80
+north  s_axil_wvalid        Metal2          input      1463.52
+north  s_axil_bready        Metal2          input      1465.44
+north  s_axil_wready        Metal2          output     1466.40
+north  s_axil_bvalid        Metal2          output     1468.32
+north  s_axil_awvalid       Metal2          input      1471.20
+north  s_axil_awready       Metal2          output     1474.08
+north  rst_core_n           Metal2          input      1489.44
+north  test_mode            Metal2          input      1491.36
+north  rst_reg_n            Metal2          input      1495.20
+west   s_axis_tdata[31:0]   Metal3          input      2007.18 to 2121.42
+west   s_axis_tvalid        Metal3          input      2118.90
+west   s_axis_tready        Metal3          output     2120.58
+west   s_axis_tlast         Metal3          input      2122.26
+west   s_axis_tdest[3:0]    Metal3          input      2123.10 to 2125.62
+east   m_axis_tdata[63:0]   Metal3          output     1796.34 to 1871.94
+east   m_axis_tvalid        Metal3          output     1872.78
+east   m_axis_tready        Metal3          input      1873.62
+east   m_axis_tlast         Metal3          output     1876.14
+south  VSS (2 taps)         TopMetal1       inout      324.42 to 1622.10
+south  VDD (2 taps)         TopMetal1       inout      973.26 to 2270.94
 =====  ===================  ==============  =========  ==================
 
 The port budgets are 2.9 ns for the samples, 3.9 ns for the records and
@@ -154,30 +165,30 @@ shifts the chains, enables every clock gate through its test input and
 holds the SRAMs disabled.  Capture cycles run with ``scan_en`` low and
 exercise the functional clock gate enables.
 
-Every one of the 26,235 registers is on one of 16 scan chains, chain ``n``
+Every one of the 23,935 registers is on one of 16 scan chains, chain ``n``
 from ``scan_in[n]`` to ``scan_out[n]``, each within one clock domain.  The
-chains of run AB are listed below, with the x position of their pins on the
+chains of run AE are listed below, with the x position of their pins on the
 north edge.
 
 =====  ========  =====  =========  =========  ==========
 Chain  Clock     Flops  Wire (um)  scan_in x  scan_out x
 =====  ========  =====  =========  =========  ==========
-0      clk_core  1,741  39,853     526.56     578.40
-1      clk_core  1,742  56,263     526.56     577.44
-2      clk_core  1,743  48,018     525.60     581.28
-3      clk_core  1,742  37,142     525.60     580.32
-4      clk_core  1,742  52,803     1068.96    1092.00
-5      clk_core  1,742  52,396     1068.96    1093.92
-6      clk_core  1,742  42,827     1068.00    1094.88
-7      clk_reg   105    5,305      1068.00    1095.84
-8      clk_core  1,741  45,059     1730.40    1768.80
-9      clk_core  1,742  41,597     1730.40    1767.84
-10     clk_core  1,742  63,007     1731.36    1764.96
-11     clk_core  1,742  59,968     1731.36    1766.88
-12     clk_core  1,742  85,665     2274.72    2289.12
-13     clk_core  1,743  81,227     2274.72    2290.08
-14     clk_core  1,742  52,998     2273.76    2291.04
-15     clk_core  1,742  46,509     2273.76    2292.00
+0      clk_core  1,588  32,139     516.00     564.96
+1      clk_core  1,588  56,172     516.00     565.92
+2      clk_core  1,590  42,366     515.04     566.88
+3      clk_core  1,588  32,481     515.04     567.84
+4      clk_core  1,589  45,794     1058.40    1140.00
+5      clk_core  1,588  51,329     1058.40    1141.92
+6      clk_core  1,589  41,487     1057.44    1141.92
+7      clk_reg   105    6,660      1057.44    1142.88
+8      clk_core  1,589  41,053     1720.80    1740.00
+9      clk_core  1,588  39,516     1720.80    1740.96
+10     clk_core  1,589  52,593     1721.76    1740.00
+11     clk_core  1,590  52,898     1721.76    1741.92
+12     clk_core  1,588  70,793     2264.16    2280.48
+13     clk_core  1,589  86,448     2264.16    2281.44
+14     clk_core  1,588  47,847     2263.20    2282.40
+15     clk_core  1,589  51,858     2263.20    2283.36
 =====  ========  =====  =========  =========  ==========
 
 Each ``scan_out`` bit is low while its domain is in reset.  The SRAMs'
@@ -192,7 +203,9 @@ taps, 30 um wide and 12 um deep, three on the north edge and two on the
 south edge west of the keep-out, and these are the block's only supply pins.
 Inside the block the grid is a mesh of Metal5 straps running east to west
 and TopMetal1 straps running north to south.  The current of each tap at
-the storm power (91.3 mW at the typical corner, run AC) is listed below.
+the storm power (91.3 mW at the typical corner) in run AC is listed below.
+The positions are those of layout AB, and section 4 gives the taps of
+run AE, which lie up to 10 um west of them.
 
 ===  =====  =======  ============
 Net  Edge   x (um)   Current (mA)
@@ -213,7 +226,7 @@ VSS  all             76.02
 
 The drops of the block and of the chip grid up to the taps add, so the
 chip's IR limit of 2% per rail is shared between the two.  The block holds
-1.6% and the chip grid has 0.4% up to the taps.  Run AC measured the block
+1.6% and the chip grid has 0.4% up to the taps.  Run AC measured layout AB
 at 0.425% (VDD) and 0.317% (VSS) at the storm power with ideal supplies at
 the taps, and ``make check-power`` gives 0.531% and 0.397% at 1.25 times that
 power.  Note that the block's sign-off limit of 1.6% is applied at the storm
@@ -227,34 +240,91 @@ power is below 1.28%, which run AC meets.
 The south-east corner of 300 by 300 um is kept free for the chip's process
 monitor.  The block places no cells there and draws no Metal1 to Metal5
 there, its grid included.  Inside the block every SRAM has a halo of 10 um
-that holds no cells.  The LEF abstract obstructs the whole outline on
-Metal1 to TopMetal1, the keep-out corner included, so the chip's flow must
-open the corner before it places the monitor or routes to it.  TopMetal2
-is free over the whole block.
+that holds no cells.  The LEF abstract of run AE obstructs Metal1 to Metal5
+over the whole outline except that corner (x from 2,295.36 to 2,595.36 um,
+y from 0 to 300 um), so the chip can place the monitor there and route to
+it on those layers.  TopMetal1 is obstructed over the whole outline, the
+corner included, and TopMetal2 is free over the whole block.
 
 8 Views and timing model
 ========================
 
-The block is handed over as the views listed below, all from run AB's routed
-database.
+The block is handed over as the views listed below, all written from run
+AE's layout database after the ECO stage, whose DEF the final GDS was
+streamed from.
 
-==========  ========================================================================
-View        Content
-==========  ========================================================================
-GDS         final layout after fill, merged with the SRAM layouts
-LEF         abstract with the outline, pins, supply taps and obstructions
-Liberty     timing model of the ports, one file per corner (slow and fast)
-Netlist     final Verilog netlist with spares and decap
-SPEF        parasitics extracted from the final layout
-SDC         constraints of ``func`` as the layout read them
-==========  ========================================================================
+=============================  ===================================================
+View                           Content
+=============================  ===================================================
+``lahr_rad.gds``               final layout with density fill, merged with the
+                               SRAM layouts
+``lahr_rad_lvs.v``             final netlist with ``VDD`` and ``VSS`` on every
+                               cell, for LVS
+``lahr_rad.v``                 the same netlist without supply pins, for
+                               simulation
+``lahr_rad.lef``               abstract with the outline, 251 signal pins, five
+                               TopMetal1 taps per rail and the obstructions of
+                               section 7
+``lahr_rad_slow.lib``          timing model of ``func`` at 1.08 V and 125 C
+``lahr_rad_typical.lib``       timing model of ``func`` at 1.20 V and 25 C
+``lahr_rad_fast.lib``          timing model of ``func`` at 1.32 V and -40 C
+``lahr_rad_CORNER.spef``       parasitics of the final layout, one file per
+                               corner (slow, typical, fast)
+``lahr_rad_func.sdc``          constraints of ``func`` as the timer holds them on
+                               the routed clock trees
+``lahr_rad_shift.sdc``         constraints of ``shift``, in the same form
+=============================  ===================================================
 
-The Liberty models ``lahr_rad_slow`` (1.08 V, 125 C) and ``lahr_rad_fast``
-(1.32 V, -40 C) time every port against the clock pin of its domain.  Their
-arcs include the block's clock tree, so the chip times the block with its
-clocks at the block's pins and adds no latency for it.  The slow model
-serves setup and the fast model hold, and there is no typical model.  The
-models were written with the extracted parasitics of run AB, and the chip
-must use the models of the same run as the LEF and GDS.  The LEF abstract
-gives the outline, the pins and the obstructions for floorplanning and
-routing at the chip level.
+Both netlists hold the spares, decap and fillers.  Each SDC names the
+reference register of every port budget (``-reference_pin``), whose clock
+arrives nearest to its domain's mean arrival.  The three SPEF
+files carry the same nominal RC, because the kit's maximum and minimum
+extraction rules do not fit the extractor's wires, and sign-off also
+extracts nominal RC before it scales each corner.  They must therefore not
+be read as corner parasitics.  The netlists name one internal tie-low net
+``net_scan_out_0_``, which the layout and the SPEF call ``scan_out[0]``, so
+a flat timing run that reads the netlist and a SPEF puts that net's
+parasitics on the port net of ``scan_out[0]``.
+
+The Liberty models ``lahr_rad_slow``, ``lahr_rad_typical`` and
+``lahr_rad_fast`` time every port against the clock pin of its domain.  Each
+holds setup and hold at 91 inputs, clock-to-output arcs at 125 outputs, and
+the pulse width, least period and tree insertion delay of ``clk_core`` and
+``clk_reg``.  Their arcs include the block's clock tree, so the chip times
+the block with its clocks at the block's pins and adds no latency for it.
+The setup and hold times at the inputs include the derates of the block's
+constraints (0.95 early, 1.05 late).  The clock-to-output arcs include no
+derate, so the chip derates them as it derates its own cells.  The slow
+model serves setup and the fast model hold.  No model of ``shift`` is
+written, and ``shift`` is timed with the netlist, the SPEF and
+``lahr_rad_shift.sdc``.  The chip must use the models, LEF and GDS of one
+run.
+
+The view check (``make check-views``) failed on run AE.  It holds each
+model to the routed port paths of the same corner, and 131 (slow), 132
+(typical) and 182 (fast) of the 432 arcs differed by more than 5% or 20 ps.
+The routed paths that it read hold the paths of ``shift`` beside those of
+``func``, with the 40 ns period and 12 ns port delays of ``shift``, because
+the views' sessions of run AE keep both modes that the layout's sessions
+define.  For ``m_axis_tdata[15]`` at the slow corner, for example, the
+model gives 4.808 ns, the ``func`` path 4.863 ns and the ``shift`` path
+5.225 ns.  Against the ``func`` paths alone 0, 1 and 51 arcs are off, all
+of them hold times.  The range of model minus ``func`` path for each kind
+of arc is given below, in ns.
+
+==========================  ==================  ==================  ==================
+Arc                         Slow                Typical             Fast
+==========================  ==================  ==================  ==================
+Setup at 91 inputs          -0.013 to +0.019    -0.008 to +0.011    -0.006 to +0.007
+Hold at 91 inputs           -0.111 to -0.043    -0.086 to -0.046    -0.071 to -0.049
+Late clock-to-output, 125   -0.082 to -0.014    -0.052 to -0.011    -0.031 to -0.006
+Early clock-to-output, 125  -0.081 to -0.022    -0.047 to -0.013    -0.029 to -0.007
+==========================  ==================  ==================  ==================
+
+Every hold time and late arc of the models is shorter than its routed
+path, which is optimistic for the chip, and the cause of the hold
+difference is not known.  In run AB the setup and hold arcs agreed within
+1 ps.  Until a view check passes, the chip must add the worst difference of
+the corner to every hold time and late clock-to-output arc (at the fast
+corner 0.071 and 0.031 ns), or time the block flat with the netlist and the
+SPEF.
