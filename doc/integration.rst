@@ -328,3 +328,10 @@ difference is not known.  In run AB the setup and hold arcs agreed within
 the corner to every hold time and late clock-to-output arc (at the fast
 corner 0.071 and 0.031 ns), or time the block flat with the netlist and the
 SPEF.
+
+The views' sessions now read their own constraints, one mode a session
+(commit d6af440).  Written that way on run AE's routed database, the models
+pass the view check at every corner with no arc off (worst 1.1%, on
+``m_axis_tdata[35]``).  Those models, and not the ones that run AE wrote,
+are the ones to hand over, and the next ``make signoff`` writes them with
+the rest of its views.
