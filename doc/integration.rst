@@ -18,11 +18,28 @@ in the south-east corner for the chip's process monitor.  Its ports and
 registers are specified in the Lahr-RAD interface.
 
 The block is released as run AE, which ``make signoff`` built from a clean
-checkout of commit ff2f575.  The figures in these notes come from run AE,
-except the clock arrivals of section 2 and the supply figures of section 6.
-Those are still the figures of run AC, the sign-off run of the earlier
-layout AB, because the sign-off command's run within run AE had not ended
-when these notes were revised.
+checkout of commit ff2f575, and every figure in these notes comes from
+run AE and the sign-off command's run within it.  Run AE is not signed off.
+The sign-off command ended with ``SIGNOFF FAIL``, with 23 checks passed and
+the four below failed, and the die area stays open at 8.75 mm2 against the
+specification's 7 mm2.
+
+==========  ================================================================
+Check       Result in run AE
+==========  ================================================================
+equiv       8 of 23,935 registers and 176 of 5,160 SRAM inputs (among them
+            ``A_BIST_BM``) differ from the synthesized netlist
+rtl         the same 8 registers and 176 SRAM inputs differ from the RTL
+structure   the net ``scan_out[0]`` has drivers that can fight
+electrical  2 pins over the slew limit at the slow corner (2.582 ns at
+            ``rebuffer16688/A`` against 2.507 ns)
+==========  ================================================================
+
+The net ``scan_out[0]`` of the structure check is the internal tie-low net
+of section 8, which the layout names like the port bit.  Whether it also
+causes the equivalence misses has not been checked.  Of the block's own
+checks in ``make signoff``, the view check failed (section 8) and the SRAM
+DRC check stays open.
 
 2 Clocks
 ========
@@ -45,24 +62,22 @@ chip's test controller drives both clocks.
 
 The port budgets are counted from the mean clock arrival at the block's
 port registers, against which the chip balances its own registers on the
-block's interfaces.  Those arrivals in run AC, on the earlier layout AB,
-are given below.  They do not hold for run AE, whose trees are deeper.
-``make check-clock`` puts the mean register arrival of run AE at 4.449 ns
-against 3.206 ns for run AB (``clk_core``, slow corner, parasitics
-estimated from placement).
+block's interfaces.  Those arrivals in run AE, from the port skew items
+of its sign-off run in ``func`` (149 port registers of ``clk_core``, 75 of
+``clk_reg``), are given below.
 
 =================  ======================  ======================
 Corner             ``clk_core`` (ns)       ``clk_reg`` (ns)
 =================  ======================  ======================
-slow, 1.08 V       2.802                   3.138
-typical, 1.20 V    1.778                   1.951
-fast, 1.32 V       1.208                   1.319
+slow, 1.08 V       4.099                   4.444
+typical, 1.20 V    2.579                   2.759
+fast, 1.32 V       1.738                   1.865
 =================  ======================  ======================
 
 Over all registers of each domain the mean insertion delays of the two
-trees differ by 0.094 ns in run AE, in the same check.  In run AC the port
-registers of ``clk_reg`` sat 0.34 ns later than those of ``clk_core`` at
-the slow corner.
+trees differ by 0.094 ns (``make check-clock``, slow corner, parasitics
+estimated from placement).  The port registers of ``clk_reg`` sit 0.35 ns
+later than those of ``clk_core`` at the slow corner.
 
 3 Resets
 ========
@@ -203,36 +218,37 @@ taps, 30 um wide and 12 um deep, three on the north edge and two on the
 south edge west of the keep-out, and these are the block's only supply pins.
 Inside the block the grid is a mesh of Metal5 straps running east to west
 and TopMetal1 straps running north to south.  The current of each tap at
-the storm power (91.3 mW at the typical corner) in run AC is listed below.
-The positions are those of layout AB, and section 4 gives the taps of
-run AE, which lie up to 10 um west of them.
+the storm power (94.0 mW at the typical corner) in run AE is listed below.
+The table is written by ``scripts/pin_table.py --run AE --ir`` from the IR
+results of run AE's sign-off run.
 
 ===  =====  =======  ============
 Net  Edge   x (um)   Current (mA)
 ===  =====  =======  ============
-VDD  north  216.25   12.80
-VDD  north  1086.47  18.63
-VDD  north  1954.08  13.02
-VDD  south  977.04   18.96
-VDD  south  2279.76  12.60
-VDD  all             76.02
-VSS  north  651.36   17.44
-VSS  north  1518.97  14.37
-VSS  north  2389.19  12.63
-VSS  south  325.68   14.13
-VSS  south  1628.40  17.44
-VSS  all             76.02
+VDD  north  215.41   12.45
+VDD  north  1082.27  13.69
+VDD  north  1946.52  10.65
+VDD  south  973.26   25.35
+VDD  south  2270.94  16.11
+VDD  all             78.25
+VSS  north  648.84   18.49
+VSS  north  1513.09  13.73
+VSS  north  2379.95  13.47
+VSS  south  324.42   15.64
+VSS  south  1622.10  16.91
+VSS  all             78.24
 ===  =====  =======  ============
 
 The drops of the block and of the chip grid up to the taps add, so the
 chip's IR limit of 2% per rail is shared between the two.  The block holds
-1.6% and the chip grid has 0.4% up to the taps.  Run AC measured layout AB
-at 0.425% (VDD) and 0.317% (VSS) at the storm power with ideal supplies at
-the taps, and ``make check-power`` gives 0.531% and 0.397% at 1.25 times that
-power.  Note that the block's sign-off limit of 1.6% is applied at the storm
-power, which is 2% at 1.25 times the storm power.  The block stays inside a
-1.6% share at 1.25 times the storm power only while its drop at the storm
-power is below 1.28%, which run AC meets.
+1.6% and the chip grid has 0.4% up to the taps.  Run AE measured the block
+at 0.468% (VDD) and 0.358% (VSS) at the storm power with ideal supplies at
+the taps, and ``make check-power`` gives 0.584% and 0.448% at 1.25 times that
+power, with at most 34% of a DC current limit (a Metal1 rail of ``VDD``).
+Note that the block's sign-off limit of 1.6% is applied at the storm power,
+which is 2% at 1.25 times the storm power.  The block stays inside a 1.6%
+share at 1.25 times the storm power only while its drop at the storm power
+is below 1.28%, which run AE meets.
 
 7 Keep-out and halos
 ====================
