@@ -36,10 +36,14 @@ electrical  2 pins over the slew limit at the slow corner (2.582 ns at
 ==========  ================================================================
 
 The net ``scan_out[0]`` of the structure check is the internal tie-low net
-of section 8, which the layout names like the port bit.  Whether it also
-causes the equivalence misses has not been checked.  Of the block's own
-checks in ``make signoff``, the view check failed (section 8) and the SRAM
-DRC check stays open.
+of section 8, which the layout names like the port bit, and the 8 registers
+and 176 SRAM inputs of the equiv and rtl checks are loads of that net.  In
+run AF, ``make final`` at commit ee1c980, scan stitching renames that net
+and the ECO stage repairs slew with a margin, and the sign-off command's
+structure, equiv and electrical checks pass on its layout.  Of the block's
+own checks in ``make signoff``, the view check failed (section 8) and the
+SRAM DRC check stays open.  The fixes have not yet been through a
+``make signoff``.
 
 2 Clocks
 ========
