@@ -40,7 +40,7 @@ of section 8, which the layout names like the port bit, and the 8 registers
 and 176 SRAM inputs of the equiv and rtl checks are loads of that net.  In
 run AF, ``make final`` at commit ee1c980, scan stitching renames that net
 and the ECO stage repairs slew with a margin, and the sign-off command's
-structure, equiv and electrical checks pass on its layout.  Of the block's
+structure, equiv, rtl and electrical checks pass on its layout.  Of the block's
 own checks in ``make signoff``, the view check failed (section 8) and the
 SRAM DRC check stays open.  The fixes have not yet been through a
 ``make signoff``.

@@ -130,7 +130,9 @@ signoff`` has run on those commits yet.
 
 Run AF is ``make final`` at commit ee1c980 in the working build, with the
 sign-off command's structure, equiv and electrical checks on its layout
-(``--only``, its own output folder). All three passed: structure 7 of 7,
-equiv 6 of 6, electrical 19 of 19. Its ECO stage added 2 buffers and
+(``--only``, its own output folder), and then its rtl check. All four
+passed: structure 7 of 7, equiv 6 of 6, electrical 19 of 19 and rtl 7 of 7,
+with 1,545 of 77,074 compare points of the rtl check resting on 20,000
+random cycles, as its note says. Its ECO stage added 2 buffers and
 resized 1 cell, which took setup after routing from +0.254 to +0.218 ns.
 Its other stages are run AE's, figure for figure.

@@ -30,7 +30,7 @@ with their figures and causes.
 
 Every figure below comes from run AE at commit ff2f575 unless the row
 names run AF, which is `make final` at commit ee1c980 with the sign-off
-command's structure, equiv and electrical checks on its layout. The
+command's structure, equiv, electrical and rtl checks on its layout. The
 completed checklist is `doc/checklist.rst`, generated from run AE.
 
 | Target | Limit | Measured | Source | State |
@@ -46,7 +46,7 @@ completed checklist is `doc/checklist.rst`, generated from run AE.
 | One driver a net | clean | run AE: `scan_out[0]` read as driven twice, by the same net; run AF: clean | sign-off structure | fixed, not yet in a release run |
 | Slew, capacitance, fanout | library limits | run AE: 2 pins 3% over the slew limit at slow; run AF: clean | sign-off electrical | fixed, not yet in a release run |
 | Synthesized netlist equal to RTL, routed to synthesized | proved | equivalent | own proof (`make equiv`) | met |
-| Routed netlist against RTL | proved | run AE: the same 8 registers and 176 SRAM inputs as the equiv check; run AF not run | sign-off rtl | missed in run AE |
+| Routed netlist against RTL | proved | run AE: the same 8 registers and 176 SRAM inputs as the equiv check; run AF: passed, 1,545 of 77,074 compare points on 20,000 random cycles | sign-off rtl | fixed, not yet in a release run |
 | Router DRC, antennas | 0 | 0, 0 | sign-off routing, antenna | met |
 | DRC (main rules and density) | 0 | 0 | sign-off drc | met |
 | DRC inside the SRAM layouts | clean | 8 off-grid Metal1 pin shapes in each SRAM (own check); sign-off checks them as black boxes | `make check-sram-drc` | open |
