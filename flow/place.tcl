@@ -30,7 +30,8 @@ source flow/scan_stitch.tcl
 # Timing-driven placement
 # ---------------------------------------------------------------------------
 
-global_placement -incremental -timing_driven -routability_driven -density $PLACE_DENSITY
+global_placement -incremental -timing_driven -routability_driven -density $PLACE_DENSITY \
+    -overflow $PLACE_OVERFLOW
 
 # ---------------------------------------------------------------------------
 # Reset trees
@@ -209,6 +210,20 @@ foreach tie_cell [list $TIELO_CELL $TIEHI_CELL] {
     }
 }
 puts "tie cells shared: $ties_before loads on $ties_after ties"
+detailed_placement
+
+# ---------------------------------------------------------------------------
+# Setup repair before the tree
+# ---------------------------------------------------------------------------
+
+# repair_design buffers for slew, capacitance and fanout only, and the
+# legaliser then moves the cells that global placement left on SRAM edges
+# and in the gaps between pairs, by up to 250 um into the next channel.
+# Those paths reached the tree stage seconds over the period (-4.317 ns in
+# run AE). They are repaired here on the legal placement, with the same
+# margin as after the tree, and legalised again.
+estimate_parasitics -placement
+repair_timing -setup -setup_margin $SETUP_SLACK_MARGIN
 detailed_placement
 check_placement
 

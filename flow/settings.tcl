@@ -129,6 +129,14 @@ set PDN_SOUTH_PINS  {VDD {0.375 0.875} VSS {0.125 0.625}}
 # ---------------------------------------------------------------------------
 
 set PLACE_DENSITY       0.66
+# Global placement ends at this share of cell area over its bins. At the
+# default of 0.1, the cells left on SRAM edges and in the gaps between
+# pairs took 1,994 moves of over 10 um and 151 of over 100 um in
+# legalisation (run D1, run AE's flow at four threads), and split a port's
+# logic between two channels. With the repair at placement, 0.05 closed
+# global routing with no overflow and +0.430 ns (run P2), and 0.1 with
+# -0.171 ns (run P3).
+set PLACE_OVERFLOW      0.05
 set MAX_REGION_DENSITY  0.70
 # A cluster of 12 cells and their ties every 180 um gives about 1.5% of
 # the instances, and puts every register within 130 um of a spare flop

@@ -3,7 +3,8 @@
 # ===========================================================================
 
 # A cluster stands at each point of a grid over the core that is clear of
-# the SRAMs, their halo and the keep-out. Its inputs are tied low, so that a
+# the SRAMs, their halo, the keep-out and the placement blockages, with the
+# whole cluster inside the core. Its inputs are tied low, so that a
 # metal-only change can take any of its cells. The scan flop stays free of
 # dont_touch, which the clock tree builder refuses on a register.
 set spare_masters {}
@@ -28,17 +29,50 @@ foreach inst [$block getInsts] {
 }
 lappend blocked [list [expr {round($keepout_llx * $dbu) - $halo}] 0 \
                       [expr {round($DIE_WIDTH * $dbu)}] [expr {round($keepout_ury * $dbu) + $halo}]]
+# The floorplan's placement blockages (channel mouths, the pocket and the
+# free gaps of the south row) take no spares either.
+foreach blockage [$block getBlockages] {
+    set box [$blockage getBBox]
+    lappend blocked [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+}
 
-proc spare_site_free {x y} {
+# A box of width by height from (x, y) is free if it lies inside the core
+# and meets no blocked box. Points are boxes of no size. Without the core
+# test, clusters near the east edge stood up to 60 um outside the die and
+# the legaliser moved them by up to 479 um (run AE).
+proc spare_site_free {x y {width 0} {height 0}} {
     global blocked
+    set core [[ord::get_db_block] getCoreArea]
+    if {$x < [$core xMin] || $y < [$core yMin] ||
+        $x + $width > [$core xMax] || $y + $height > [$core yMax]} {
+        return 0
+    }
     foreach box $blocked {
         lassign $box x1 y1 x2 y2
-        if {$x >= $x1 && $x <= $x2 && $y >= $y1 && $y <= $y2} {
+        if {$x <= $x2 && $x + $width >= $x1 && $y <= $y2 && $y + $height >= $y1} {
             return 0
         }
     }
     return 1
 }
+
+# Width of one cluster: its cells and the tie cells that their inputs take
+set cluster_width 0
+set cluster_inputs 0
+foreach master $spare_masters {
+    set cluster_width [expr {$cluster_width + [$master getWidth]}]
+    set inputs 0
+    foreach mterm [$master getMTerms] {
+        if {[$mterm getSigType] in {POWER GROUND}} continue
+        if {[$mterm getIoType] eq "INPUT"} {
+            incr inputs
+        }
+    }
+    set cluster_inputs [expr {$cluster_inputs + $inputs}]
+}
+# Each cell's inputs may open a tie cell of their own at worst.
+set cluster_width [expr {$cluster_width + ($cluster_inputs / $SPARE_TIE_FANOUT + [llength $spare_masters]) * [$tie_master getWidth]}]
+set cluster_height [[lindex $spare_masters 0] getHeight]
 
 set pitch_x  [expr {round($SPARE_PITCH * $dbu)}]
 set pitch_y  [expr {round($SPARE_PITCH * $dbu)}]
@@ -51,7 +85,7 @@ proc spare_site_near {x y reach step} {
     for {set distance 0} {$distance <= $reach} {incr distance $step} {
         foreach {dx dy} [list 0 0 $distance 0 -$distance 0 0 $distance 0 -$distance \
                              $distance $distance -$distance $distance $distance -$distance -$distance -$distance] {
-            if {[spare_site_free [expr {$x + $dx}] [expr {$y + $dy}]]} {
+            if {[spare_site_free [expr {$x + $dx}] [expr {$y + $dy}] $::cluster_width $::cluster_height]} {
                 return [list [expr {$x + $dx}] [expr {$y + $dy}]]
             }
         }
