@@ -1,0 +1,115 @@
+.. ==========================================================================
+.. closure_place.rst   Runs D1 and P1 to P3: placed slack and overflow
+.. ==========================================================================
+
+==================================================
+Placed slack and global-route overflow, P1 to P3
+==================================================
+
+1 Runs
+======
+
+Run AE missed two of the flow's bars: the slack before the clock tree was
+-4.317 ns at the slow corner in ``func`` against -0.39 ns (5% of the
+period), and global routing left one gcell edge over its adjusted
+capacity by one track. Runs D1 and P1 to P3 found the cause of both and
+fixed it. Each started from run AF's synthesis and floorplan, which equal
+those of run AE and of commit 718f7d4. P1 to P3 ran on eight threads, D1
+on four.
+
+2 Cause, D1
+===========
+
+Run AE's worst placed path runs from a register of carrier 4's port
+through a 16-bit subtraction to ``port_data[109]``, with 1.4 ns and 1.2 ns
+on single gates. Its cells stood at x = 631, 835 and 1,057 um: in carrier
+4's channel, in the 20 um gap between carrier 4's and carrier 5's pairs,
+and in carrier 5's channel, 420 um apart.
+
+Run D1 repeated run AE's placement stage with the place of every cell
+written out before and after legalisation. The legaliser moved logic
+cells as follows.
+
+===============================  ==========
+Move in legalisation             Cells
+===============================  ==========
+over 10 um                       1,994
+over 20 um                       991
+over 50 um                       560
+over 100 um                      151
+over 200 um                      11
+===============================  ==========
+
+Global placement had left carrier 4's subtraction at x = 815 to 872 um,
+on the edges of the two SRAMs and in the gap between them, where no row
+stands. The legaliser split it: some cells went 210 um west into carrier
+4's channel, others 190 um east into carrier 5's. The global-route
+overflow of run AE lay in carrier 5's channel, with carrier 4's nets among
+those crossing it.
+
+The largest moves were spares. A spare cluster's site was searched up to
+half a pitch from its grid point and tested at its first cell only, so
+clusters stood up to 60 um outside the die (x = 2,602 to 2,654 um on a die
+2,595.36 um wide) and in the pocket blockage beside carrier 7, and the
+legaliser moved them by up to 479 um. Decap cells followed them, since
+decap goes to each 100 um square that holds logic.
+
+repair_design, which ran before legalisation, sizes for slew, capacitance
+and fanout only. The placed paths therefore carried the legaliser's moves
+unrepaired until the tree stage.
+
+3 Trials
+========
+
+Run P1 repaired setup (``repair_timing``, 0.15 ns margin) before
+legalisation. The repair reached +0.157 ns on the global placement, and
+legalisation then took it to -0.702 ns, so the repair belongs after it.
+
+Runs P2 and P3 both legalise, repair setup on the legal placement and
+legalise again, and test each spare cluster's whole box against the core,
+the SRAMs with their halo, the keep-out and every placement blockage. P2
+also ends global placement at 5% density overflow, where P3 keeps the
+default of 10%.
+
+==================  =================  =================  ================
+Stage               P1                 P2                 P3
+==================  =================  =================  ================
+Placement, setup    -0.702             +0.157             +0.155
+Clock tree, setup   +0.379             +0.378             +0.351
+Clock tree, hold    +0.106 / -         +0.152 / +0.099    +0.161 / +0.018
+Global route, setup +0.069             +0.430             -0.171
+Global route, hold  +0.183 / -         +0.156 / +0.067    +0.206 / +0.076
+Overflow            1                  0                  0
+Cell area, mm2                         2.969 (grt)        2.967 (grt)
+Legaliser, largest                     262.5 um           252.4 um
+==================  =================  =================  ================
+
+Setup is at the slow corner, hold at the slow and fast corners, all in
+``func``, in ns. P1's fast-corner figures were not kept, since its build
+folder was used again for P2. P2's legaliser moved cells by 2.5 um on average (P3
+2.7 um, run D1 3.4 um). Both P2 and P3 have 164 spare clusters.
+
+P2 went on to detailed routing and the ECO stage: setup +0.236 ns, hold
++0.100 ns at the fast corner, ``shift`` setup +20.5 ns, no router
+violation, 175,337 cells and 2.970 mm2 of cell area against run AE's
+179,503 and 3.031 mm2. The ECO stage added one buffer and resized two
+cells. ``make check-floorplan`` passed 39 of 39 on its placement.
+
+4 Result
+========
+
+P2's settings are the flow's (commit 718f7d4), and the rows
+``flow_placed_slack`` and ``flow_overflow`` are removed from
+``signoff/pending``. The release run of that commit
+(``runs/release_ag.rst``) rebuilds them from a fresh clone.
+
+5 Not checked
+=============
+
+The 5% overflow target was tried at one value only, and P3 shows that
+the repair after legalisation alone closes the placed slack and the
+overflow but not the setup at global routing. Why the timing-driven
+global placement leaves a port's logic on the far edge of its own SRAM is
+not explained; the legaliser's moves are reduced, not removed (the largest
+is still 262 um). D1 ran on four threads and its figures are not those of
+run AE's eight, though its placed slack was the same, -4.317 ns.
