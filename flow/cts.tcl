@@ -85,9 +85,7 @@ proc late_arrival {pin} {
     return [get_property $pin arrival_max_rise]
 }
 
-estimate_parasitics -placement
-set outside 0
-foreach inst $srams {
+proc sram_lead {inst} {
     set sum 0.0
     set count 0
     foreach cell [get_cells -of_objects [get_fanout -from [get_pins [$inst getName]/A_DOUT*] -endpoints_only -flat]] {
@@ -96,7 +94,38 @@ foreach inst $srams {
             incr count
         }
     }
-    set lead [expr {($sum / $count - [late_arrival [get_pins [$inst getName]/A_CLK]]) / $late_derate}]
+    return [expr {($sum / $count - [late_arrival [get_pins [$inst getName]/A_CLK]]) / $::late_derate}]
+}
+
+# The tree builder meets the aim of 0.4 ns to within about 0.1 ns, so a
+# lead can come out on the band's edge (0.501 ns on the first list bank in
+# the release run of commit a7b0c88, and it stays there to the routed
+# layout). An SRAM whose lead lies within SRAM_LEAD_GUARD of the top of
+# the band gets a buffer in front of its clock pin, beside the pin, which
+# delays its clock by about 0.1 ns, and the lead is measured again. Nothing
+# shortens a lead, so one near the bottom of the band is only reported.
+set SRAM_LEAD_GUARD 0.02
+estimate_parasitics -placement
+foreach inst $srams {
+    for {set trims 0} {$trims < 3} {incr trims} {
+        set lead [sram_lead $inst]
+        if {$lead <= $lead_max - $SRAM_LEAD_GUARD} break
+        set clock_pin [$inst findITerm A_CLK]
+        set box [$clock_pin getBBox]
+        insert_buffer -buffer_cell [lindex $CTS_BUF_LIST 0] -load_pins [get_pins [$inst getName]/A_CLK] \
+                        -location [list [expr {double([$box xMin] + [$box xMax]) / 2 / $dbu}] \
+                                        [expr {double([$box yMin] + [$box yMax]) / 2 / $dbu}]] \
+                        -buffer_name sram_clock_trim -net_name sram_clock_trim
+        puts [format "SRAM clock %-48s led by %.3f ns, a buffer added in front" [$inst getName] $lead]
+        estimate_parasitics -placement
+    }
+}
+detailed_placement
+
+estimate_parasitics -placement
+set outside 0
+foreach inst $srams {
+    set lead [sram_lead $inst]
     if {$lead < $lead_min || $lead > $lead_max} {
         incr outside
     }
