@@ -134,8 +134,8 @@ set PLACE_DENSITY       0.66
 # pairs took 1,994 moves of over 10 um and 151 of over 100 um in
 # legalisation (run D1, run AE's flow at four threads), and split a port's
 # logic between two channels. With the repair at placement, 0.05 closed
-# global routing with no overflow and +0.430 ns (run P2), and 0.1 with
-# -0.171 ns (run P3).
+# global routing with no overflow and +0.430 ns (run Q2), and 0.1 with
+# -0.171 ns (run Q3).
 set PLACE_OVERFLOW      0.05
 set MAX_REGION_DENSITY  0.70
 # A cluster of 12 cells and their ties every 180 um gives about 1.5% of

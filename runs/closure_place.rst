@@ -1,10 +1,10 @@
 .. ==========================================================================
-.. closure_place.rst   Runs D1 and P1 to P3: placed slack and overflow
+.. closure_place.rst   Runs D1 and Q1 to Q3: placed slack and overflow
 .. ==========================================================================
 
-==================================================
-Placed slack and global-route overflow, P1 to P3
-==================================================
+===========================================================
+Placed slack, global-route overflow and SRAM lead, Q1 to Q4
+===========================================================
 
 1 Runs
 ======
@@ -12,10 +12,12 @@ Placed slack and global-route overflow, P1 to P3
 Run AE missed two of the flow's bars: the slack before the clock tree was
 -4.317 ns at the slow corner in ``func`` against -0.39 ns (5% of the
 period), and global routing left one gcell edge over its adjusted
-capacity by one track. Runs D1 and P1 to P3 found the cause of both and
+capacity by one track. Runs D1 and Q1 to Q3 found the cause of both and
 fixed it. Each started from run AF's synthesis and floorplan, which equal
-those of run AE and of commit 718f7d4. P1 to P3 ran on eight threads, D1
-on four.
+those of run AE and of commit 718f7d4. Q1 to Q3 ran on eight threads, D1
+on four. Run Q4 fixed an SRAM clock lead that the release run of the
+placement fix (run AG) found 1 ps outside its band. The commit messages of
+718f7d4, a7b0c88 and 9fdc006 call runs Q1 to Q4 P1 to P4.
 
 2 Cause, D1
 ===========
@@ -61,35 +63,35 @@ unrepaired until the tree stage.
 3 Trials
 ========
 
-Run P1 repaired setup (``repair_timing``, 0.15 ns margin) before
+Run Q1 repaired setup (``repair_timing``, 0.15 ns margin) before
 legalisation. The repair reached +0.157 ns on the global placement, and
 legalisation then took it to -0.702 ns, so the repair belongs after it.
 
-Runs P2 and P3 both legalise, repair setup on the legal placement and
+Runs Q2 and Q3 both legalise, repair setup on the legal placement and
 legalise again, and test each spare cluster's whole box against the core,
-the SRAMs with their halo, the keep-out and every placement blockage. P2
-also ends global placement at 5% density overflow, where P3 keeps the
+the SRAMs with their halo, the keep-out and every placement blockage. Q2
+also ends global placement at 5% density overflow, where Q3 keeps the
 default of 10%.
 
-==================  =================  =================  ================
-Stage               P1                 P2                 P3
-==================  =================  =================  ================
-Placement, setup    -0.702             +0.157             +0.155
-Clock tree, setup   +0.379             +0.378             +0.351
-Clock tree, hold    +0.106 / -         +0.152 / +0.099    +0.161 / +0.018
-Global route, setup +0.069             +0.430             -0.171
-Global route, hold  +0.183 / -         +0.156 / +0.067    +0.206 / +0.076
-Overflow            1                  0                  0
-Cell area, mm2                         2.969 (grt)        2.967 (grt)
-Legaliser, largest                     262.5 um           252.4 um
-==================  =================  =================  ================
+=====================  =================  =================  ================
+Stage                  Q1                 Q2                 Q3
+=====================  =================  =================  ================
+Placement, setup       -0.702             +0.157             +0.155
+Clock tree, setup      +0.379             +0.378             +0.351
+Clock tree, hold       +0.106 / -         +0.152 / +0.099    +0.161 / +0.018
+Global route, setup    +0.069             +0.430             -0.171
+Global route, hold     +0.183 / -         +0.156 / +0.067    +0.206 / +0.076
+Overflow               1                  0                  0
+Cell area, mm2                            2.969 (grt)        2.967 (grt)
+Legaliser, largest                        262.5 um           252.4 um
+=====================  =================  =================  ================
 
 Setup is at the slow corner, hold at the slow and fast corners, all in
-``func``, in ns. P1's fast-corner figures were not kept, since its build
-folder was used again for P2. P2's legaliser moved cells by 2.5 um on average (P3
-2.7 um, run D1 3.4 um). Both P2 and P3 have 164 spare clusters.
+``func``, in ns. Q1's fast-corner figures were not kept, since its build
+folder was used again for Q2. Q2's legaliser moved cells by 2.5 um on average (Q3
+2.7 um, run D1 3.4 um). Both Q2 and Q3 have 164 spare clusters.
 
-P2 went on to detailed routing and the ECO stage: setup +0.236 ns, hold
+Q2 went on to detailed routing and the ECO stage: setup +0.236 ns, hold
 +0.100 ns at the fast corner, ``shift`` setup +20.5 ns, no router
 violation, 175,337 cells and 2.970 mm2 of cell area against run AE's
 179,503 and 3.031 mm2. The ECO stage added one buffer and resized two
@@ -98,15 +100,45 @@ cells. ``make check-floorplan`` passed 39 of 39 on its placement.
 4 Result
 ========
 
-P2's settings are the flow's (commit 718f7d4), and the rows
+Q2's settings are the flow's (commit 718f7d4), and the rows
 ``flow_placed_slack`` and ``flow_overflow`` are removed from
-``signoff/pending``. The release run of that commit
-(``runs/release_ag.rst``) rebuilds them from a fresh clone.
+``signoff/pending`` (commit a7b0c88).
 
-5 Not checked
+5 SRAM clock trim, Q4
+=====================
+
+The release run of commit a7b0c88 (run AG, ``runs/release_ah.rst``)
+rebuilt Q2's layout byte for byte (its routed DEF equals Q2's) and failed
+``make check-clock``: the first list bank's clock led its capture
+registers by 0.501 ns, against the band of 0.3 to 0.5 ns. The clock tree
+stage had already reported the same lead, and five SRAMs came out between
+0.493 and 0.501 ns. The tree builder aims at 0.4 ns and meets it to within
+about 0.1 ns.
+
+The clock tree stage now puts one buffer (the tree's smallest) in front of
+the clock pin of each SRAM whose lead lies within 0.02 ns of the band's
+top, and measures again (commit 9fdc006). Run Q4 ran the stages from the
+tree on run AG's placement, on eight threads:
+
+=====================================  ==================================
+Figure                                 Q4
+=====================================  ==================================
+SRAMs trimmed                          5, from 0.493 to 0.501 ns
+Their leads after the trim             0.393 to 0.400 ns
+Leads, routed layout (check-clock)     0.335 to 0.476 ns, mean 0.422 ns
+Global routing                         +0.333 ns, no overflow
+ECO stage                              +0.215 ns setup, +0.100 ns hold
+Cells, cell area                       175,386, 2.970 mm2
+=====================================  ==================================
+
+``make check-clock``, ``check-layout`` and ``flow-check`` passed on Q4.
+Nothing shortens a lead, so a lead near the band's bottom (the lowest is
+0.335 ns) is only reported.
+
+6 Not checked
 =============
 
-The 5% overflow target was tried at one value only, and P3 shows that
+The 5% overflow target was tried at one value only, and Q3 shows that
 the repair after legalisation alone closes the placed slack and the
 overflow but not the setup at global routing. Why the timing-driven
 global placement leaves a port's logic on the far edge of its own SRAM is

@@ -94,6 +94,7 @@ closure_ad AD1,detailed route,0.239,0.000,0.069,8,0,2.968,173440
 release_ae AE,global route,0.316,0.000,0.081,1,,3.030,179389
 release_ae AE,detailed route,0.254,0.000,0.100,1,0,3.031,179503
 release_ae AF,detailed route,0.218,0.000,0.100,1,0,3.031,179505
-closure_place P2,global route,0.430,0.000,0.067,0,,2.969,175177
-closure_place P2,detailed route,0.236,0.000,0.100,0,0,2.970,175336
-closure_place P3,global route,-0.171,-0.171,0.076,0,,2.967,174375
+closure_place Q2,global route,0.430,0.000,0.067,0,,2.969,175177
+closure_place Q2,detailed route,0.236,0.000,0.100,0,0,2.970,175336
+closure_place Q3,global route,-0.171,-0.171,0.076,0,,2.967,174375
+closure_place Q4,detailed route,0.215,0.000,0.100,0,0,2.970,175386
