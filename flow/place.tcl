@@ -75,6 +75,95 @@ if {[llength $reset_buffers] > 0} {
 }
 
 # ---------------------------------------------------------------------------
+# Constant trees
+# ---------------------------------------------------------------------------
+
+# Timing-driven placement also buffers the tie nets of synthesis, which
+# reach the SRAMs' mask and delay pins in trees of buffers and inverters.
+# The flow's timing propagates the constant through such a tree and gives
+# its pins no slew, but sign-off times the tree's buffers as switching, and
+# in the release run of commit 9fdc006 four SRAM mask pins behind one
+# inverter were 6% over their slew limit. Each load of a tree gets a tie
+# cell of its own polarity instead, and the trees are taken out. The tie
+# cells are shared among neighbours further below.
+proc constant_leaves {net polarity} {
+    set leaves {}
+    set buffers {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} continue
+        set inst [$iterm getInst]
+        set master [[$inst getMaster] getName]
+        set inverting [string match sg13g2_inv_* $master]
+        if {($inverting || [string match sg13g2_buf_* $master]) && ![$inst isDoNotTouch]} {
+            foreach output [$inst getITerms] {
+                if {![$output isOutputSignal] || [$output getNet] eq "NULL"} continue
+                if {[llength [[$output getNet] getBTerms]] > 0} {
+                    return {}
+                }
+                lassign [constant_leaves [$output getNet] [expr {$polarity ^ $inverting}]] more_leaves more_buffers
+                if {$more_leaves eq "" && $more_buffers eq ""} {
+                    return {}
+                }
+                lappend leaves {*}$more_leaves
+                lappend buffers {*}$more_buffers
+            }
+            lappend buffers $inst
+        } else {
+            lappend leaves [list $iterm $polarity]
+        }
+    }
+    return [list $leaves $buffers]
+}
+
+set constant_buffers 0
+set constant_ties 0
+foreach {tie_cell polarity} [list $TIELO_CELL 0 $TIEHI_CELL 1] {
+    lassign $tie_cell tie_name tie_pin
+    set tie_names {}
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] getName] eq $tie_name && ![$inst isDoNotTouch]} {
+            lappend tie_names [$inst getName]
+        }
+    }
+    foreach tie_instance $tie_names {
+        set inst [$block findInst $tie_instance]
+        if {$inst eq "NULL"} continue
+        set net [[$inst findITerm $tie_pin] getNet]
+        if {$net eq "NULL" || [llength [$net getBTerms]] > 0} continue
+        set tree [constant_leaves $net $polarity]
+        if {$tree eq "" || [llength [lindex $tree 1]] == 0} continue
+        lassign $tree leaves buffers
+        foreach leaf $leaves {
+            lassign $leaf iterm value
+            lassign [expr {$value ? $TIEHI_CELL : $TIELO_CELL}] leaf_tie_name leaf_tie_pin
+            set leaf_tie [odb::dbInst_create $block [[ord::get_db] findMaster $leaf_tie_name] const_tie_$constant_ties]
+            set box [$iterm getBBox]
+            $leaf_tie setLocation [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+            $leaf_tie setPlacementStatus PLACED
+            set leaf_net [odb::dbNet_create $block const_tie_net_$constant_ties]
+            [$leaf_tie findITerm $leaf_tie_pin] connect $leaf_net
+            $iterm disconnect
+            $iterm connect $leaf_net
+            incr constant_ties
+        }
+        foreach buffer $buffers {
+            foreach output [$buffer getITerms] {
+                if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+                    set output_net [$output getNet]
+                    odb::dbInst_destroy $buffer
+                    odb::dbNet_destroy $output_net
+                    break
+                }
+            }
+            incr constant_buffers
+        }
+        odb::dbInst_destroy $inst
+        odb::dbNet_destroy $net
+    }
+}
+puts "constant trees taken out: $constant_buffers buffers, replaced by $constant_ties tie cells"
+
+# ---------------------------------------------------------------------------
 # Spare cells
 # ---------------------------------------------------------------------------
 
