@@ -92,5 +92,13 @@ The weaknesses below are known and not yet closed.
   EN 300 392-2, clause 9, without a copy of the standard at hand to check
   it.
 * The kit's extra DRC rules are left out of the sign-off configuration
-  (``[decks] extra_rules = false``) and have not been run on any layout of
-  the block.
+  (``[decks] extra_rules = false``) and have not been run to the end on any
+  layout of the block. The sign-off's drc check alone with them switched
+  on ran on run AG's GDS for 48 minutes, and was stopped to run it on run
+  AH's GDS instead. That run was stopped after 33 minutes, because its
+  24 GB beside a sign-off run left too little memory
+  (``runs/release_ai.rst``).
+* The flow's own timing propagates constants through buffers, so it reads
+  no slew on a buffered tie net, where the sign-off does. The placement
+  stage now replaces such trees by tie cells (run Q5), but no flow check
+  looks for a buffered constant that a later stage adds.

@@ -2,9 +2,9 @@
 .. closure_place.rst   Runs D1 and Q1 to Q3: placed slack and overflow
 .. ==========================================================================
 
-===========================================================
-Placed slack, global-route overflow and SRAM lead, Q1 to Q4
-===========================================================
+==============================================================
+Placed slack, overflow, SRAM lead and constant trees, Q1 to Q5
+==============================================================
 
 1 Runs
 ======
@@ -16,8 +16,10 @@ capacity by one track. Runs D1 and Q1 to Q3 found the cause of both and
 fixed it. Each started from run AF's synthesis and floorplan, which equal
 those of run AE and of commit 718f7d4. Q1 to Q3 ran on eight threads, D1
 on four. Run Q4 fixed an SRAM clock lead that the release run of the
-placement fix (run AG) found 1 ps outside its band. The commit messages of
-718f7d4, a7b0c88 and 9fdc006 call runs Q1 to Q4 P1 to P4.
+placement fix (run AG) found 1 ps outside its band, and run Q5 the slew
+misses that the release run of that fix (run AH) found on the SRAMs' mask
+pins. The commit messages of 718f7d4, a7b0c88 and 9fdc006 call runs Q1 to
+Q4 P1 to P4.
 
 2 Cause, D1
 ===========
@@ -107,7 +109,7 @@ Q2's settings are the flow's (commit 718f7d4), and the rows
 5 SRAM clock trim, Q4
 =====================
 
-The release run of commit a7b0c88 (run AG, ``runs/release_ah.rst``)
+The release run of commit a7b0c88 (run AG, ``runs/release_ai.rst``)
 rebuilt Q2's layout byte for byte (its routed DEF equals Q2's) and failed
 ``make check-clock``: the first list bank's clock led its capture
 registers by 0.501 ns, against the band of 0.3 to 0.5 ns. The clock tree
@@ -135,7 +137,49 @@ Cells, cell area                       175,386, 2.970 mm2
 Nothing shortens a lead, so a lead near the band's bottom (the lowest is
 0.335 ns) is only reported.
 
-6 Not checked
+6 Constant trees, Q5
+====================
+
+Run AH, the release run of commit 9fdc006, failed the sign-off electrical
+check on four SRAM mask pins, in both modes at the slow corner::
+
+    fail slew/func/slow_1p08V_125C: 4 pins over; worst
+      g_carrier[6].u_port.u_sram_branch1.u_macro/A_BM[5] 0.6297 ns (at most 0.5952)
+
+Those pins hang on an inverter at the end of a tree of 5,254 buffers and
+inverters that timing-driven placement had built on one tie-high net of
+synthesis (``_243528_``), which reaches the mask pins of every SRAM. The
+flow's timing propagates the constant through the tree and reads 7 ps of
+slew at that pin, so the ECO stage's repair saw nothing. The sign-off
+times the tree's cells as switching. Run AE had the same tree.
+
+The placement stage now takes such trees out after timing-driven
+placement: every load gets a tie cell of its own polarity beside its pin,
+repair_design shares them among neighbours (17,639 taken out), and the
+flow's tie sharing groups the rest (commit 92f948f). Run Q5 ran the
+stages from the floorplan on eight threads:
+
+==========================  =================  =================
+Figure                      Run AH             Q5
+==========================  =================  =================
+Placement, setup            +0.157             +0.156
+Clock tree, setup           +0.309             +0.409
+Global routing, setup       +0.333             +0.360
+Global routing, overflow    0                  0
+ECO stage, setup            +0.215             +0.230
+ECO stage, hold (fast)      +0.100             +0.100
+Cells                       175,386            171,959
+Cell area, mm2              2.970              2.943
+==========================  =================  =================
+
+In Q5's routed layout no tie net drives a buffer or an inverter other than
+those of the spare clusters, whose inputs are tied by design.
+``make check-clock`` (leads 0.336 to 0.477 ns), ``check-layout``
+(51.6% of the free core), ``flow-check`` and ``check-floorplan`` passed.
+The sign-off's electrical check on this layout is part of run AI
+(``runs/release_ai.rst``).
+
+7 Not checked
 =============
 
 The 5% overflow target was tried at one value only, and Q3 shows that

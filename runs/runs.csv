@@ -98,3 +98,5 @@ closure_place Q2,global route,0.430,0.000,0.067,0,,2.969,175177
 closure_place Q2,detailed route,0.236,0.000,0.100,0,0,2.970,175336
 closure_place Q3,global route,-0.171,-0.171,0.076,0,,2.967,174375
 closure_place Q4,detailed route,0.215,0.000,0.100,0,0,2.970,175386
+closure_place Q5,global route,0.360,0.000,0.062,0,,2.941,171787
+closure_place Q5,detailed route,0.230,0.000,0.100,0,0,2.943,171959
