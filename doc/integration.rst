@@ -17,33 +17,13 @@ resets and test ports on its north edge.  Its die is 2,595.36 by
 in the south-east corner for the chip's process monitor.  Its ports and
 registers are specified in the Lahr-RAD interface.
 
-The block is released as run AE, which ``make signoff`` built from a clean
-checkout of commit ff2f575, and every figure in these notes comes from
-run AE and the sign-off command's run within it.  Run AE is not signed off.
-The sign-off command ended with ``SIGNOFF FAIL``, with 23 checks passed and
-the four below failed, and the die area stays open at 8.75 mm2 against the
-specification's 7 mm2.
-
-==========  ================================================================
-Check       Result in run AE
-==========  ================================================================
-equiv       8 of 23,935 registers and 176 of 5,160 SRAM inputs (among them
-            ``A_BIST_BM``) differ from the synthesized netlist
-rtl         the same 8 registers and 176 SRAM inputs differ from the RTL
-structure   the net ``scan_out[0]`` has drivers that can fight
-electrical  2 pins over the slew limit at the slow corner (2.582 ns at
-            ``rebuffer16688/A`` against 2.507 ns)
-==========  ================================================================
-
-The net ``scan_out[0]`` of the structure check is the internal tie-low net
-of section 8, which the layout names like the port bit, and the 8 registers
-and 176 SRAM inputs of the equiv and rtl checks are loads of that net.  In
-run AF, ``make final`` at commit ee1c980, scan stitching renames that net
-and the ECO stage repairs slew with a margin, and the sign-off command's
-structure, equiv, rtl and electrical checks pass on its layout.  Of the block's
-own checks in ``make signoff``, the view check failed (section 8) and the
-SRAM DRC check stays open.  The fixes have not yet been through a
-``make signoff``.
+The block is released as run AI, which ``make signoff`` built at commit
+92f948f, and every figure in these notes comes from run AI and the
+sign-off command's run within it.  The sign-off command ended with
+``SIGNOFF OPEN``, with 27 checks passed and only the outline goal open, so
+the block is not signed off.  The die area stays
+open at 8.75 mm2 against the specification's 7 mm2, and the kit's SRAM
+layouts hold off-grid Metal1 pin shapes that the sign-off does not judge.
 
 2 Clocks
 ========
@@ -66,21 +46,21 @@ chip's test controller drives both clocks.
 
 The port budgets are counted from the mean clock arrival at the block's
 port registers, against which the chip balances its own registers on the
-block's interfaces.  Those arrivals in run AE, from the port skew items
+block's interfaces.  Those arrivals in run AI, from the port skew items
 of its sign-off run in ``func`` (149 port registers of ``clk_core``, 75 of
 ``clk_reg``), are given below.
 
 =================  ======================  ======================
 Corner             ``clk_core`` (ns)       ``clk_reg`` (ns)
 =================  ======================  ======================
-slow, 1.08 V       4.099                   4.444
-typical, 1.20 V    2.579                   2.759
-fast, 1.32 V       1.738                   1.865
+slow, 1.08 V       3.549                   3.815
+typical, 1.20 V    2.219                   2.376
+fast, 1.32 V       1.465                   1.614
 =================  ======================  ======================
 
 Over all registers of each domain the mean insertion delays of the two
-trees differ by 0.094 ns (``make check-clock``, slow corner, parasitics
-estimated from placement).  The port registers of ``clk_reg`` sit 0.35 ns
+trees differ by 0.066 ns (``make check-clock``, slow corner, parasitics
+estimated from placement).  The port registers of ``clk_reg`` sit 0.27 ns
 later than those of ``clk_core`` at the slow corner.
 
 3 Resets
@@ -116,9 +96,9 @@ either reset ends waits for its ready and is then served normally.
 4 Pins
 ======
 
-The pins of run AE are listed below by edge, with their layers and the
+The pins of run AI are listed below by edge, with their layers and the
 span of their centres.  This table and the chain table of section 5 are
-written by ``scripts/pin_table.py --run AE`` from run AE's DEF after the ECO
+written by ``scripts/pin_table.py --run AI`` from run AI's DEF after the ECO
 stage, which is the DEF of the final GDS, and from its scan chain report.
 Positions are in um from the die's south-west corner, along x on the north
 and south edges and along y on the west and east edges.  The pins of the
@@ -186,7 +166,7 @@ exercise the functional clock gate enables.
 
 Every one of the 23,935 registers is on one of 16 scan chains, chain ``n``
 from ``scan_in[n]`` to ``scan_out[n]``, each within one clock domain.  The
-chains of run AE are listed below, with the x position of their pins on the
+chains of run AI are listed below, with the x position of their pins on the
 north edge.
 
 =====  ========  =====  =========  =========  ==========
@@ -222,37 +202,37 @@ taps, 30 um wide and 12 um deep, three on the north edge and two on the
 south edge west of the keep-out, and these are the block's only supply pins.
 Inside the block the grid is a mesh of Metal5 straps running east to west
 and TopMetal1 straps running north to south.  The current of each tap at
-the storm power (94.0 mW at the typical corner) in run AE is listed below.
-The table is written by ``scripts/pin_table.py --run AE --ir`` from the IR
-results of run AE's sign-off run.
+the storm power (91.5 mW at the typical corner) in run AI is listed below.
+The table is written by ``scripts/pin_table.py --run AI --ir`` from the IR
+results of run AI's sign-off run.
 
 ===  =====  =======  ============
 Net  Edge   x (um)   Current (mA)
 ===  =====  =======  ============
-VDD  north  215.41   12.45
-VDD  north  1082.27  13.69
-VDD  north  1946.52  10.65
-VDD  south  973.26   25.35
-VDD  south  2270.94  16.11
-VDD  all             78.25
-VSS  north  648.84   18.49
-VSS  north  1513.09  13.73
-VSS  north  2379.95  13.47
-VSS  south  324.42   15.64
-VSS  south  1622.10  16.91
-VSS  all             78.24
+VDD  north  215.41   12.25
+VDD  north  1082.27  13.38
+VDD  north  1946.52  10.25
+VDD  south  973.26   24.77
+VDD  south  2270.94  15.53
+VDD  all             76.18
+VSS  north  648.84   18.24
+VSS  north  1513.09  13.37
+VSS  north  2379.95  12.97
+VSS  south  324.42   15.28
+VSS  south  1622.10  16.33
+VSS  all             76.19
 ===  =====  =======  ============
 
 The drops of the block and of the chip grid up to the taps add, so the
 chip's IR limit of 2% per rail is shared between the two.  The block holds
-1.6% and the chip grid has 0.4% up to the taps.  Run AE measured the block
-at 0.468% (VDD) and 0.358% (VSS) at the storm power with ideal supplies at
-the taps, and ``make check-power`` gives 0.584% and 0.448% at 1.25 times that
-power, with at most 34% of a DC current limit (a Metal1 rail of ``VDD``).
+1.6% and the chip grid has 0.4% up to the taps.  Run AI measured the block
+at 0.451% (VDD) and 0.317% (VSS) at the storm power with ideal supplies at
+the taps, and ``make check-power`` gives 0.563% and 0.396% at 1.25 times that
+power, with at most 40% of a DC current limit (a Metal1 rail of ``VDD``).
 Note that the block's sign-off limit of 1.6% is applied at the storm power,
 which is 2% at 1.25 times the storm power.  The block stays inside a 1.6%
 share at 1.25 times the storm power only while its drop at the storm power
-is below 1.28%, which run AE meets.
+is below 1.28%, which run AI meets.
 
 7 Keep-out and halos
 ====================
@@ -260,7 +240,7 @@ is below 1.28%, which run AE meets.
 The south-east corner of 300 by 300 um is kept free for the chip's process
 monitor.  The block places no cells there and draws no Metal1 to Metal5
 there, its grid included.  Inside the block every SRAM has a halo of 10 um
-that holds no cells.  The LEF abstract of run AE obstructs Metal1 to Metal5
+that holds no cells.  The LEF abstract of run AI obstructs Metal1 to Metal5
 over the whole outline except that corner (x from 2,295.36 to 2,595.36 um,
 y from 0 to 300 um), so the chip can place the monitor there and route to
 it on those layers.  TopMetal1 is obstructed over the whole outline, the
@@ -270,7 +250,7 @@ corner included, and TopMetal2 is free over the whole block.
 ========================
 
 The block is handed over as the views listed below, all written from run
-AE's layout database after the ECO stage, whose DEF the final GDS was
+AI's layout database after the ECO stage, whose DEF the final GDS was
 streamed from.
 
 =============================  ===================================================
@@ -301,10 +281,7 @@ arrives nearest to its domain's mean arrival.  The three SPEF
 files carry the same nominal RC, because the kit's maximum and minimum
 extraction rules do not fit the extractor's wires, and sign-off also
 extracts nominal RC before it scales each corner.  They must therefore not
-be read as corner parasitics.  The netlists name one internal tie-low net
-``net_scan_out_0_``, which the layout and the SPEF call ``scan_out[0]``, so
-a flat timing run that reads the netlist and a SPEF puts that net's
-parasitics on the port net of ``scan_out[0]``.
+be read as corner parasitics.
 
 The Liberty models ``lahr_rad_slow``, ``lahr_rad_typical`` and
 ``lahr_rad_fast`` time every port against the clock pin of its domain.  Each
@@ -320,38 +297,9 @@ written, and ``shift`` is timed with the netlist, the SPEF and
 ``lahr_rad_shift.sdc``.  The chip must use the models, LEF and GDS of one
 run.
 
-The view check (``make check-views``) failed on run AE.  It holds each
-model to the routed port paths of the same corner, and 131 (slow), 132
-(typical) and 182 (fast) of the 432 arcs differed by more than 5% or 20 ps.
-The routed paths that it read hold the paths of ``shift`` beside those of
-``func``, with the 40 ns period and 12 ns port delays of ``shift``, because
-the views' sessions of run AE keep both modes that the layout's sessions
-define.  For ``m_axis_tdata[15]`` at the slow corner, for example, the
-model gives 4.808 ns, the ``func`` path 4.863 ns and the ``shift`` path
-5.225 ns.  Against the ``func`` paths alone 0, 1 and 51 arcs are off, all
-of them hold times.  The range of model minus ``func`` path for each kind
-of arc is given below, in ns.
-
-==========================  ==================  ==================  ==================
-Arc                         Slow                Typical             Fast
-==========================  ==================  ==================  ==================
-Setup at 91 inputs          -0.013 to +0.019    -0.008 to +0.011    -0.006 to +0.007
-Hold at 91 inputs           -0.111 to -0.043    -0.086 to -0.046    -0.071 to -0.049
-Late clock-to-output, 125   -0.082 to -0.014    -0.052 to -0.011    -0.031 to -0.006
-Early clock-to-output, 125  -0.081 to -0.022    -0.047 to -0.013    -0.029 to -0.007
-==========================  ==================  ==================  ==================
-
-Every hold time and late arc of the models is shorter than its routed
-path, which is optimistic for the chip, and the cause of the hold
-difference is not known.  In run AB the setup and hold arcs agreed within
-1 ps.  Until a view check passes, the chip must add the worst difference of
-the corner to every hold time and late clock-to-output arc (at the fast
-corner 0.071 and 0.031 ns), or time the block flat with the netlist and the
-SPEF.
-
-The views' sessions now read their own constraints, one mode a session
-(commit d6af440).  Written that way on run AE's routed database, the models
-pass the view check at every corner with no arc off (worst 1.1%, on
-``m_axis_tdata[35]``).  Those models, and not the ones that run AE wrote,
-are the ones to hand over, and the next ``make signoff`` writes them with
-the rest of its views.
+The view check (``make check-views``) holds the abstract to the final DEF
+and each model to the routed port paths of the same corner, written in a
+session of its own.  On run AI no arc of the 432 of each corner differs by
+more than 5% or 20 ps, and the worst differs by 0.8% (``m_axis_tdata[42]``,
+early clock-to-output at the slow corner, model 4.551 ns against 4.587 ns
+routed).
