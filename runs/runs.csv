@@ -100,3 +100,4 @@ closure_place Q3,global route,-0.171,-0.171,0.076,0,,2.967,174375
 closure_place Q4,detailed route,0.215,0.000,0.100,0,0,2.970,175386
 closure_place Q5,global route,0.360,0.000,0.062,0,,2.941,171787
 closure_place Q5,detailed route,0.230,0.000,0.100,0,0,2.943,171959
+release_ai AI,detailed route,0.230,0.000,0.100,0,0,2.943,171959
