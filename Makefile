@@ -19,7 +19,7 @@ LAYOUT_TCL   := flow/config.mk flow/settings.tcl flow/load.tcl flow/report.tcl c
                 constraints/lahr_rad_shift.sdc \
                 $(TOOL_LAYOUT_FILES)
 
-.PHONY: all synth units floorplan place cts grt route eco final views check-views check-sram-drc gatesim-scan gatesim-xprop check-layout check-clock check-power equiv early check-floorplan flow-check picture \
+.PHONY: all synth units floorplan place cts grt route eco final views check-views check-sram-drc gatesim-scan gatesim-xprop check-layout check-utilization check-clock check-power equiv early check-floorplan flow-check picture \
         design-bench ci signoff checklist lock FORCE
 
 all: final
@@ -225,7 +225,11 @@ gatesim-xprop: $(BUILD)/eco/done
 
 # Utilization, decap and spares on the routed layout
 check-layout: $(BUILD)/eco/done
-	python3 scripts/check_layout.py --def $(BUILD)/eco/$(DESIGN).def
+	python3 scripts/check_layout.py --def $(BUILD)/eco/$(DESIGN).def utilization decap spares
+
+# The statement's utilization, apart from the routability ceiling above
+check-utilization: $(BUILD)/eco/done
+	python3 scripts/check_layout.py --def $(BUILD)/eco/$(DESIGN).def target
 
 # Skew and insertion delay of the clock trees per domain, and the SRAM
 # clocks' offset
@@ -301,6 +305,7 @@ signoff:
 	@$(call SIGNOFF_ITEM,check-floorplan,-,$(MAKE) check-floorplan)
 	@$(call SIGNOFF_ITEM,flow-check,-,$(MAKE) flow-check)
 	@$(call SIGNOFF_ITEM,check-layout,decap_coverage,$(MAKE) check-layout)
+	@$(call SIGNOFF_ITEM,check-utilization,outline_utilization,$(MAKE) check-utilization)
 	@$(call SIGNOFF_ITEM,check-clock,sram_clock,$(MAKE) check-clock)
 	@$(call SIGNOFF_ITEM,gatesim-scan,-,$(MAKE) gatesim-scan)
 	@$(call SIGNOFF_ITEM,gatesim-xprop,-,$(MAKE) gatesim-xprop)

@@ -24,6 +24,12 @@ SPARE = re.compile(r"spare_([^_]+)_")
 # No region of logic may be placed above 70%, so the whole free core above
 # 70% is a miss. The outline's own sizing is held by the floorplan check.
 MAX_UTILIZATION = 0.70
+
+# The outline is sized at 62% for the cells of an earlier run, and the
+# final cells have moved by up to 5% between runs, so the final layout is
+# held to 62% within two points.
+TARGET_UTILIZATION = 0.62
+TARGET_BAND = 0.02
 MIN_DECAP_SHARE = 0.04
 DECAP_SQUARE = 100.0
 TARGET_SPARE_SHARE = 0.015
@@ -155,7 +161,7 @@ class Report:
         return 0
 
 
-def check_utilization(layout, report):
+def free_core_share(layout):
     core = layout.core
     core_area = (core[2] - core[0]) * (core[3] - core[1])
     macro_area = sum(area_inside(box, core) for box in layout.macro_boxes)
@@ -170,13 +176,23 @@ def check_utilization(layout, report):
         areas[kind] += area
         counts[kind] += 1
     used = areas["logic"] + areas["decap"]
-    share = used / free
     print("       core %.4f mm2, SRAMs %.4f, keep-out %.4f, free %.4f mm2" % (
         core_area / 1e6, macro_area / 1e6, keepout_area / 1e6, free / 1e6))
     print("       cells %.4f mm2 (%d logic %.4f, %d decap %.4f), %d fillers and gap decap left out" % (
         used / 1e6, counts["logic"], areas["logic"] / 1e6, counts["decap"], areas["decap"] / 1e6, counts["filler"]))
+    return used / free
+
+
+def check_utilization(layout, report):
+    share = free_core_share(layout)
     report.check("utilization of the free core", share <= MAX_UTILIZATION,
                  "%.1f%% (limit %.0f%%)" % (100 * share, 100 * MAX_UTILIZATION))
+
+
+def check_target(layout, report):
+    share = free_core_share(layout)
+    report.check("utilization at the outline target", abs(share - TARGET_UTILIZATION) <= TARGET_BAND + 1e-9,
+                 "%.1f%% (target %.0f%% within %.0f points)" % (100 * share, 100 * TARGET_UTILIZATION, 100 * TARGET_BAND))
 
 
 def check_decap(layout, report):
@@ -262,8 +278,8 @@ def check_spares(layout, report):
 # Main
 # ---------------------------------------------------------------------------
 
-CHECKS = {"utilization": check_utilization, "decap": check_decap, "spares": check_spares}
-ORDER = ["utilization", "decap", "spares"]
+CHECKS = {"utilization": check_utilization, "target": check_target, "decap": check_decap, "spares": check_spares}
+ORDER = ["utilization", "target", "decap", "spares"]
 
 
 def main():

@@ -10,7 +10,7 @@ import re
 import subprocess
 import sys
 
-ITEMS = ["build", "check-floorplan", "flow-check", "check-layout", "check-clock", "gatesim-scan",
+ITEMS = ["build", "check-floorplan", "flow-check", "check-layout", "check-utilization", "check-clock", "gatesim-scan",
          "gatesim-xprop", "equiv", "check-views", "sign-off", "check-power"]
 CORNER_NAMES = {"slow": "slow", "typ": "typical", "fast": "fast"}
 
@@ -420,7 +420,12 @@ def physical(run, rows):
     def utilization():
         text, good = run.line("check-layout", "utilization of the free core")
         return search(r"^([\d.]+%)", text, "utilization").group(1), good
-    table.append(rows.own("Utilization of the free core", "70%, sized for 62%", "check-layout", utilization))
+    table.append(rows.own("Utilization of the free core", "at most 70%", "check-layout", utilization))
+
+    def target():
+        text, good = run.line("check-utilization", "utilization at the outline target")
+        return search(r"^([\d.]+%)", text, "utilization").group(1), good
+    table.append(rows.own("Utilization at the outline target", "62% within 2 points", "check-utilization", target))
 
     if "size" in run.not_run or "placement" in run.not_run:
         cells = "not run"
