@@ -12,19 +12,32 @@ file mkdir $eco_dir
 # Extracted wires
 # ---------------------------------------------------------------------------
 
-# Sign-off's extraction read run AB's worst setup at slow 28 ps and its
-# worst hold at fast 32 ps below the flow's own, so the repair aims 50 ps
-# past zero in both.
-set eco_setup_margin 0.05
+# Each corner reads the extraction with its capacitance scaled as sign-off
+# scales it. The flow's extraction still puts 0.2 to 0.4 fF more on short
+# nets than sign-off's, and up to 3% less on long ones. On run AI's 1,000
+# worst setup ends at slow the flow read from 0.144 ns below to 0.099 ns
+# above sign-off, and on its ten worst hold ends at fast up to 0.013 ns
+# above. The repair therefore aims 0.1 ns past zero in setup and 0.05 ns in
+# hold.
+set eco_setup_margin 0.10
 set eco_hold_margin  0.05
 
 define_process_corner -ext_model_index 0 X
 
+# Port budgets count from the mean clock arrival, which the new wires move,
+# so the constraints are read again behind the parasitics.
 proc extract_wires {name} {
-    global RCX_RULES eco_dir
+    global RCX_RULES RC_CORNER_SCALE corners eco_dir
     extract_parasitics -ext_model_file $RCX_RULES
     write_spef $eco_dir/$name.spef
-    read_spef $eco_dir/$name.spef
+    foreach corner $corners {
+        set spef $eco_dir/${name}_$corner.spef
+        scaled_spef $eco_dir/$name.spef $spef [dict get $RC_CORNER_SCALE $corner]
+        read_spef -corner $corner $spef
+        read_spef -corner shift_$corner $spef
+        file delete $spef
+    }
+    read_modes
 }
 
 # Worst setup and hold slack by mode and corner
@@ -218,7 +231,6 @@ write_verilog $eco_dir/$DESIGN_NAME.v
 set database_written 1
 
 extract_wires $DESIGN_NAME
-read_modes
 set slacks_after [mode_slacks]
 
 # Change report

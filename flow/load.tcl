@@ -86,6 +86,27 @@ if {[info exists ::tree_single_mode]} {
 }
 
 source $PLATFORM_DIR/setRC.tcl
+foreach {layer ohms} $VIA_RESISTANCE {
+    set_layer_rc -via $layer -resistance [expr {$ohms / 1000.0}]
+}
+
+# Copy of an extraction with its capacitance scaled for one corner
+proc scaled_spef {source target factor} {
+    set input  [open $source]
+    set output [open $target w]
+    while {[gets $input line] >= 0} {
+        if {[string match {\*C_UNIT *} $line]} {
+            lassign $line - value unit
+            puts $output "*C_UNIT [expr {$value * $factor}] $unit"
+            break
+        }
+        puts $output $line
+    }
+    fcopy $input $output
+    close $input
+    close $output
+}
+
 set_dont_use $DONT_USE_CELLS
 
 # Settings of the layout tool's own, where the build names a file of them

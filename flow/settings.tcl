@@ -32,6 +32,16 @@ set FAST_LIB_FILES  [list $PLATFORM_DIR/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
                          {*}[lmap macro $SRAM_MACROS { string cat $PDK_LIBS/sg13g2_sram/lib/${macro}_fast_1p32V_m55C.lib }]]
 set RCX_RULES       $PLATFORM_DIR/IHP_rcx_patterns.rules
 
+# Resistance of one cut in ohms, as the technology LEF and sign-off's
+# extraction give it. The platform's wire values set 2 ohm on every via,
+# which left the routed nets of run AI with a quarter of sign-off's
+# resistance.
+set VIA_RESISTANCE  {Via1 20.0 Via2 20.0 Via3 20.0 Via4 20.0 TopVia1 4.0 TopVia2 2.2}
+
+# Sign-off times each corner on the nominal extraction with its capacitance
+# scaled: maximum RC at slow, minimum RC at fast. Resistance is not scaled.
+set RC_CORNER_SCALE {slow 1.12 typical 1.0 fast 0.88}
+
 set DONT_USE_CELLS  {sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dlygate4sd1_1 sg13g2_ebufn_* sg13g2_einvn_* sg13g2_sdfbbp_1
                      sg13g2_dlhq_1 sg13g2_dlhr_1 sg13g2_dlhrq_1 sg13g2_dllr_1 sg13g2_dllrq_1}
 set TIEHI_CELL      {sg13g2_tiehi L_HI}
@@ -170,7 +180,8 @@ set HOLD_SLACK_MARGIN   0.1
 # Sign-off read the worst paths 0.2 to 0.3 ns worse than the flow's own
 # extraction before repair ran on extracted wires (runs E and K). Since then
 # it reads 0.03 to 0.05 ns worse (run AB: +0.304 ns at global routing,
-# +0.288 ns routed, +0.260 ns at sign-off).
+# +0.288 ns routed, +0.260 ns at sign-off). Run AI read 0.142 ns worse at
+# sign-off than routed, from the maximum RC that the ECO stage now applies.
 set SETUP_SLACK_MARGIN  0.15
 
 # ---------------------------------------------------------------------------

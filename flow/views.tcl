@@ -109,9 +109,12 @@ if {$part eq "corner"} {
     # Every corner is extracted with the rules that the layout was repaired
     # with, which have one model. The kit's maximum and minimum rules for
     # the same extractor do not fit its wires (its maximum set made a routed
-    # path of 7.8 ns take 19.5 ns), so each corner's SPEF holds the same RC.
+    # path of 7.8 ns take 19.5 ns), so each corner's SPEF holds the same
+    # extraction with its capacitance scaled as sign-off scales it.
     extract_parasitics -ext_model_file $RCX_RULES
-    write_spef $views/${DESIGN_NAME}_$corner.spef
+    write_spef $views/work/${DESIGN_NAME}_nominal_$corner.spef
+    scaled_spef $views/work/${DESIGN_NAME}_nominal_$corner.spef $views/${DESIGN_NAME}_$corner.spef \
+        [dict get $RC_CORNER_SCALE $corner]
     read_spef $views/${DESIGN_NAME}_$corner.spef
     write_timing_model -corner $corner -library_name ${DESIGN_NAME}_$corner $views/${DESIGN_NAME}_$corner.lib
 }
@@ -124,7 +127,7 @@ if {$part eq "corner"} {
 # delays and loads of zero against the clock at its port and no
 # uncertainty, so that each port's worst path gives the model's arc at the
 # first point of its tables. Its wires are extracted afresh, apart from the
-# SPEF of the corner.
+# SPEF of the corner, and scaled in the same way.
 proc reference_line {line} {
     if {[regexp {^\s*set_clock_uncertainty\s} $line]} {
         return ""
@@ -146,7 +149,10 @@ proc reference_line {line} {
 if {$part eq "ports"} {
     set corner $::env(VIEW_CORNER)
     read_functional_mode [constraints_copy $views reference reference_line]
-    extract_parasitics -for_timing -ext_model_file $RCX_RULES
+    extract_parasitics -ext_model_file $RCX_RULES
+    write_spef $views/work/ports_nominal_$corner.spef
+    scaled_spef $views/work/ports_nominal_$corner.spef $views/work/ports_$corner.spef [dict get $RC_CORNER_SCALE $corner]
+    read_spef $views/work/ports_$corner.spef
     set report $views/work/ports_$corner.json
     file delete $report
     foreach port [all_inputs] {
