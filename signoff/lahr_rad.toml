@@ -102,5 +102,9 @@ reason = "every writable field lies in byte 0 of its register, so the upper writ
 [power]
 mode = "func"
 
-[decks]
-extra_rules = false
+# ---------------------------------------------------------------------------
+# Decks
+# ---------------------------------------------------------------------------
+
+# The kit's extra DRC rules run in a configuration of their own
+# (lahr_rad_drc.toml), after the whole run.
