@@ -285,10 +285,14 @@ figure eco_nets_rerouted  [dict size $touched]
 # fill of the stream's sizes and spacings goes into Metal2 to Metal5 and the
 # block is timed again. Its share of each layer is a figure, to be set
 # against what the stream adds. Metal1 gets no fill in the stream.
+#
+# The stream's shapes run from 1 to 5 um on each side, 0.42 um apart and
+# 0.42 um from drawn metal. The pairs below are the commonest of them.
 set fill_layers {Metal2 10 Metal3 30 Metal4 50 Metal5 67}
 set layer_rule {"%s": {"layer": %d, "datatype": 0, "name": "%s", "space_to_outline": 0,
-    "non-opc": {"datatype": 22, "width": [5.0, 5.0, 2.0, 2.0], "height": [5.0, 2.0, 5.0, 2.0],
-                "space_to_fill": 0.45, "space_to_non_fill": 0.43}}}
+    "non-opc": {"datatype": 22, "width":  [5.0, 5.0, 2.0, 5.0, 1.0, 2.0, 1.0],
+                                "height": [5.0, 2.0, 5.0, 1.0, 5.0, 2.0, 1.0],
+                "space_to_fill": 0.42, "space_to_non_fill": 0.42}}}
 set rules [lmap {layer number} $fill_layers { format $layer_rule $layer $number $layer }]
 set channel [open $eco_dir/fill_rules.json w]
 puts $channel "{\"layers\": {[join $rules ,\n]}}"

@@ -4,6 +4,7 @@
 # ===========================================================================
 
 import argparse
+import array
 import multiprocessing
 import sys
 import time
@@ -37,14 +38,28 @@ class Layer:
         self.patterns = patterns
 
 
-# Patterns are width, height and spacing in um, largest first. Metal fill
-# goes 0.45 um apart where the kit asks 0.42, and no shape is under 4 um2.
-METAL_PATTERNS = [(5.0, 5.0, 0.45), (5.0, 2.0, 0.45), (2.0, 5.0, 0.45), (5.0, 1.0, 0.45), (1.0, 5.0, 0.45),
-                  (4.0, 1.0, 0.45), (1.0, 4.0, 0.45), (2.0, 2.0, 0.45)]
+# Metal fill on Metal1 to Metal5 is drawn at the kit's limits: widths from
+# 1 um (MFil.a1) to 5 um (MFil.a2), 0.42 um between fill shapes (MFil.b) and
+# 0.42 um from drawn metal (MFil.c). The layout rules set no minimum fill area.
+METAL_MIN_WIDTH = 1.0
+METAL_MAX_WIDTH = 5.0
+METAL_FILL_SPACING = 0.42
+METAL_SPACING = 0.42
+GRID = 5
+
+# Passes in order: blocks of 5 um in rows and in columns across the tile,
+# then the corridors between wires in both directions, then 1 um rows and
+# columns in what is left. Each pass fills only what the earlier ones left.
+METAL_PASSES = [("rows", False, 5.0), ("rows", True, 5.0), ("corridors", True, None),
+                ("corridors", False, None), ("rows", False, 1.0), ("rows", True, 1.0)]
+
+# Metal fill stops at 70% of any tile, which holds every window under MFil.k
+# (75%). The global maximum (Mn.k, 60%) is left to the report below.
+TILE_CEILING = 70
+
 TOP_PATTERNS = [(9.0, 9.0, 3.0), (9.0, 5.0, 3.0), (5.0, 9.0, 3.0), (5.0, 5.0, 3.0)]
 
-# Metal fill keeps 0.43 um from drawn metal, where MFil.c asks 0.42
-METALS = [Layer(f"Metal{index}", number, (35, 60, 25, 75), 0.43, 0.45, METAL_PATTERNS)
+METALS = [Layer(f"Metal{index}", number, (35, 60, 25, 75), METAL_SPACING, METAL_FILL_SPACING, None)
           for index, number in enumerate([8, 10, 30, 50, 67], start=1)]
 TOP_METALS = [Layer("TopMetal1", 126, (25, 70, None, None), 4.9, 3.0, TOP_PATTERNS),
               Layer("TopMetal2", 134, (25, 70, None, None), 4.9, 3.0, TOP_PATTERNS)]
@@ -129,7 +144,7 @@ def scratch():
     marker = layout.layer(1, 0)
     second = layout.layer(2, 0)
     patterns = {}
-    for layer in METALS + TOP_METALS:
+    for layer in TOP_METALS:
         for width, height, _ in layer.patterns:
             key = (width, height)
             if key not in patterns:
@@ -164,6 +179,118 @@ def run_patterns(room, passes):
     return first, other
 
 
+# ---------------------------------------------------------------------------
+# Metal fill
+# ---------------------------------------------------------------------------
+
+def split(low, high):
+    """Equal pieces from low to high, as few as MFil.a2 allows."""
+    length = high - low
+    if length < um(METAL_MIN_WIDTH):
+        return []
+    spacing = um(METAL_FILL_SPACING)
+    count = -(-(length + spacing) // (um(METAL_MAX_WIDTH) + spacing))
+    size = (length - (count - 1) * spacing) // count // GRID * GRID
+    return [(low + step * (size + spacing), low + step * (size + spacing) + size) for step in range(count)]
+
+
+def on_grid(box):
+    """The largest box on the grid inside box, or None."""
+    left = -(-box.left // GRID) * GRID
+    bottom = -(-box.bottom // GRID) * GRID
+    right = box.right // GRID * GRID
+    top = box.top // GRID * GRID
+    return db.Box(left, bottom, right, top) if right > left and top > bottom else None
+
+
+def pieces(box):
+    box = on_grid(box)
+    if box is None:
+        return []
+    return [db.Box(x1, y1, x2, y2) for x1, x2 in split(box.left, box.right) for y1, y2 in split(box.bottom, box.top)]
+
+
+def rows(legal, tile, vertical, height):
+    """Shapes of one height in rows across the tile, cut at every obstacle."""
+    pitch = height + um(METAL_FILL_SPACING)
+    start = tile.left if vertical else tile.bottom
+    end = tile.right if vertical else tile.top
+    shapes = []
+
+    # Alternate rows go separately, so that an obstacle grown by the row
+    # height cannot reach into the next row
+    for parity in (0, 1):
+        lanes = db.Region()
+        position = start + parity * pitch
+        while position + height <= end:
+            if vertical:
+                lanes.insert(db.Box(position, tile.bottom, position + height, tile.top))
+            else:
+                lanes.insert(db.Box(tile.left, position, tile.right, position + height))
+            position += 2 * pitch
+        blocked = lanes - legal
+        blocked = blocked.sized(height, 0, 2) if vertical else blocked.sized(0, height, 2)
+        for free in (lanes - blocked).each():
+            shapes += pieces(free.bbox())
+    return shapes
+
+
+def corridors(room, vertical):
+    """Rectangles of room, each as long as its exact width runs."""
+    mode = db.Polygon.TD_htrapezoids if vertical else db.Polygon.TD_vtrapezoids
+    runs = {}
+    for slab in room.decompose_trapezoids_to_region(mode).each():
+        box = slab.bbox()
+        if vertical:
+            runs.setdefault((box.left, box.right), []).append((box.bottom, box.top))
+        else:
+            runs.setdefault((box.bottom, box.top), []).append((box.left, box.right))
+    boxes = []
+    for (low, high), spans in runs.items():
+        joined = []
+        for start, end in sorted(spans):
+            if joined and joined[-1][1] == start:
+                joined[-1][1] = end
+            else:
+                joined.append([start, end])
+        for start, end in joined:
+            boxes.append(db.Box(low, start, high, end) if vertical else db.Box(start, low, end, high))
+    return boxes
+
+
+def fill_metal(tile, drawn, macros, keepout, ceiling):
+    # Room stands half a fill spacing wider than where fill may go, and every
+    # shape keeps that half inside it. Shapes of neighbouring corridors and
+    # tiles are then a full spacing apart without a check between them.
+    half = um(METAL_FILL_SPACING) // 2
+    room = db.Region(tile) - drawn.sized(um(METAL_SPACING) - half) - macros.sized(um(METAL_SPACING) - half) - keepout
+    inner = tile.enlarged(-half, -half)
+    reach = um(METAL_MIN_WIDTH) // 2 + half
+    shapes = []
+    for kind, vertical, height in METAL_PASSES:
+        if room.is_empty():
+            break
+        if kind == "rows":
+            placed = rows(room.sized(-half), inner, vertical, um(height))
+        else:
+            room = room.sized(-reach, -reach, 2).sized(reach, reach, 2)
+            placed = []
+            for box in corridors(room, vertical):
+                placed += pieces(box.enlarged(-half, -half))
+        shapes += placed
+        room -= db.Region(placed).sized(half)
+
+    # Thin out from the last pass back
+    area = sum(shape.area() for shape in shapes)
+    while shapes and area > ceiling:
+        area -= shapes.pop().area()
+    return shapes
+
+
+# ---------------------------------------------------------------------------
+# Tile worker
+# ---------------------------------------------------------------------------
+
 def gather(layout, top, number, frame):
     region = db.Region()
     for index in layout.layer_indexes():
@@ -173,8 +300,21 @@ def gather(layout, top, number, frame):
     return region
 
 
-def fill_tile(box):
-    layout, top, keepout, die = STATE["layout"], STATE["top"], STATE["keepout"], STATE["die"]
+def flat(boxes):
+    return array.array("q", [value for box in boxes for value in (box.left, box.bottom, box.right, box.top)])
+
+
+def measure_tile(box):
+    layout, top = STATE["layout"], STATE["top"]
+    tile = db.Box(*box)
+    tile_region = db.Region(tile)
+    return box, {layer.name: (gather(layout, top, layer.number, tile) & tile_region).area()
+                 for layer in METALS + TOP_METALS + [ACTIV, GATPOLY]}
+
+
+def fill_tile(job):
+    box, names = job
+    layout, top, keepout = STATE["layout"], STATE["top"], STATE["keepout"]
     tile = db.Box(*box)
     tile_region = db.Region(tile)
     frame = tile.enlarged(um(10), um(10))
@@ -182,9 +322,18 @@ def fill_tile(box):
     macros = db.Region(top.begin_shapes_rec_touching(STATE["macro_layer"], frame))
     result = {}
 
-    for layer in METALS + TOP_METALS:
+    for layer in METALS:
+        if layer.name not in names:
+            continue
         drawn = gather(layout, top, layer.number, frame)
         before = (drawn & tile_region).area()
+        ceiling = tile.area() * TILE_CEILING // 100 - before
+        result[layer.name] = fill_metal(tile, drawn, macros, keepout, ceiling)
+
+    for layer in TOP_METALS:
+        if layer.name not in names:
+            continue
+        drawn = gather(layout, top, layer.number, frame)
         half = um(layer.fill_spacing / 2)
         room = db.Region(tile.enlarged(-half, -half))
         room -= drawn.sized(um(layer.spacing))
@@ -195,25 +344,21 @@ def fill_tile(box):
             footprint = db.Box(0, 0, um(width), um(height))
             spacing = um(spacing)
             passes.append(((width, height), footprint, um(width) + spacing, um(height) + spacing, spacing))
-        boxes, _ = run_patterns(room, passes)
-        result[layer.name] = (before, boxes)
+        result[layer.name], _ = run_patterns(room, passes)
 
-    half = um(FEOL_SPACING_X / 2)
-    room = db.Region(tile.enlarged(-half, -half))
-    room -= cells.sized(um(FEOL_CELL_SPACING))
-    room -= keepout
-    passes = []
-    for width, height, bar in FEOL_PATTERNS:
-        footprint = db.Box(0, 0, um(width + 2 * FEOL_OVERHANG), um(height))
-        passes.append(((width, height, bar), footprint, um(width + 2 * FEOL_OVERHANG + FEOL_SPACING_X),
-                       um(height + FEOL_SPACING_Y), um(FEOL_SPACING_X)))
-    activ_boxes, poly_boxes = run_patterns(room, passes)
-    for layer, boxes in ((ACTIV, activ_boxes), (GATPOLY, poly_boxes)):
-        before = (gather(layout, top, layer.number, frame) & tile_region).area()
-        result[layer.name] = (before, boxes)
+    if "Activ" in names:
+        half = um(FEOL_SPACING_X / 2)
+        room = db.Region(tile.enlarged(-half, -half))
+        room -= cells.sized(um(FEOL_CELL_SPACING))
+        room -= keepout
+        passes = []
+        for width, height, bar in FEOL_PATTERNS:
+            footprint = db.Box(0, 0, um(width + 2 * FEOL_OVERHANG), um(height))
+            passes.append(((width, height, bar), footprint, um(width + 2 * FEOL_OVERHANG + FEOL_SPACING_X),
+                           um(height + FEOL_SPACING_Y), um(FEOL_SPACING_X)))
+        result["Activ"], result["GatPoly"] = run_patterns(room, passes)
 
-    return box, {name: (before, [(b.left, b.bottom, b.right, b.top) for b in boxes])
-                 for name, (before, boxes) in result.items()}
+    return box, {name: flat(boxes) for name, boxes in result.items()}
 
 
 # ---------------------------------------------------------------------------
@@ -231,6 +376,11 @@ def check(layer, global_density, windows):
     if layer.window_max is not None and max(windows) > layer.window_max:
         problems.append(f"window {max(windows):.1f}% > {layer.window_max}%")
     return problems
+
+
+def boxes_area(values):
+    return sum((values[index + 2] - values[index]) * (values[index + 3] - values[index + 1])
+               for index in range(0, len(values), 4))
 
 
 def main():
@@ -272,20 +422,14 @@ def main():
     tiles = [(die.left + x1, die.bottom + y1, die.left + x2, die.bottom + y2) for x1, y1, x2, y2 in tiles]
 
     # Workers share the layout by fork
-    before = {layer.name: {} for layer in METALS + TOP_METALS + [ACTIV, GATPOLY]}
-    after = {name: {} for name in before}
-    fills = {name: [] for name in before}
+    layers = METALS + TOP_METALS + [ACTIV, GATPOLY]
+    before = {layer.name: {} for layer in layers}
     with multiprocessing.get_context("fork").Pool(args.threads) as pool:
-        for box, result in pool.imap_unordered(fill_tile, tiles, chunksize=4):
-            key = db.Box(*box)
-            for name, (area, boxes) in result.items():
-                before[name][key] = area
-                after[name][key] = area + sum((b[2] - b[0]) * (b[3] - b[1]) for b in boxes)
-                fills[name].append(boxes)
-    print(f"fill_gds: {len(tiles)} tiles in {time.time() - start:.0f} s")
+        for box, areas in pool.imap_unordered(measure_tile, tiles, chunksize=8):
+            for name, area in areas.items():
+                before[name][db.Box(*box)] = area
 
     # Fill only the layers that miss a minimum
-    layers = METALS + TOP_METALS + [ACTIV, GATPOLY]
     needed = set()
     for layer in layers:
         density = 100.0 * sum(before[layer.name].values()) / die.area()
@@ -294,28 +438,39 @@ def main():
             needed.add(layer.name)
     if needed & {"Activ", "GatPoly"}:
         needed |= {"Activ", "GatPoly"}
+    print(f"fill_gds: {len(tiles)} tiles measured in {time.time() - start:.0f} s, "
+          f"filling {' '.join(layer.name for layer in layers if layer.name in needed)}")
+
+    after = {name: dict(areas) for name, areas in before.items()}
+    fills = {layer.name: [] for layer in layers}
+    with multiprocessing.get_context("fork").Pool(args.threads) as pool:
+        jobs = [(box, needed) for box in tiles]
+        for box, result in pool.imap_unordered(fill_tile, jobs, chunksize=2):
+            key = db.Box(*box)
+            for name, values in result.items():
+                after[name][key] += boxes_area(values)
+                fills[name].append(values)
+    print(f"fill_gds: {len(tiles)} tiles filled in {time.time() - start:.0f} s")
 
     failed = []
     print(f"\n{'layer':10s} {'fill':>8s}  {'global':>15s}  {'window min':>15s}  {'window max':>15s}  result")
     for layer in layers:
-        final = after if layer.name in needed else before
         density_before = 100.0 * sum(before[layer.name].values()) / die.area()
-        density_after = 100.0 * sum(final[layer.name].values()) / die.area()
+        density_after = 100.0 * sum(after[layer.name].values()) / die.area()
         windows_before = window_densities(die, before[layer.name])
-        windows_after = window_densities(die, final[layer.name])
+        windows_after = window_densities(die, after[layer.name])
         problems = check(layer, density_after, windows_after)
-        count = sum(len(boxes) for boxes in fills[layer.name]) if layer.name in needed else 0
+        count = sum(len(values) // 4 for values in fills[layer.name])
         print(f"{layer.name:10s} {count:8d}  {density_before:6.1f} -> {density_after:5.1f}  "
               f"{min(windows_before):6.1f} -> {min(windows_after):5.1f}  "
               f"{max(windows_before):6.1f} -> {max(windows_after):5.1f}  "
               f"{'; '.join(problems) if problems else 'pass'}")
         if problems:
             failed.append(layer.name)
-        if layer.name in needed:
-            target = top.shapes(layout.layer(layer.number, FILL_DATATYPE))
-            for boxes in fills[layer.name]:
-                for box in boxes:
-                    target.insert(db.Box(*box))
+        target = top.shapes(layout.layer(layer.number, FILL_DATATYPE))
+        for values in fills[layer.name]:
+            for index in range(0, len(values), 4):
+                target.insert(db.Box(*values[index:index + 4]))
 
     layout.delete_layer(cell_layer)
     layout.delete_layer(macro_layer)
