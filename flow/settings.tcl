@@ -55,15 +55,11 @@ set TIELO_CELL      {sg13g2_tielo L_LO}
 # clock and repair buffers in, filler and gap decap out) at a utilization of
 # the free core, the core less the SRAMs and the keep-out, and the core is
 # 1.3 times as tall as wide. Where the rows of stream buffers would not fit
-# that width, the core widens and the aspect moves toward square. Run AD1's
-# cells take 3.087 mm2. At 62% of its free core (a die of 7.89 mm2) the
-# density fill left Metal2 at 33.0% over the die against the kit's minimum
-# of 35%: the SRAMs take a third of such a die and the routed logic leaves
-# too little room for fill, where run AB, with 29.5% of its die under SRAMs
-# and its cells at 57%, reached 35.6%. The utilization is set to 52%, which
-# puts 29.7% of the die under SRAMs.
-set CELL_AREA       3087200.0
-set TARGET_UTILIZATION 0.52
+# that width, the core widens and the aspect moves toward square. The final
+# cells came to 3.066 mm2 at 52% (run AI) and 3.187 mm2 at 62% (run G1), so
+# the outline is sized for 3.13 mm2 at 62%.
+set CELL_AREA       3130000.0
+set TARGET_UTILIZATION 0.62
 set CORE_ASPECT     1.3
 set SRAM_AREA       2599592.4
 set PLACE_SITE      CoreSite
@@ -148,12 +144,11 @@ set PLACE_DENSITY       0.66
 # -0.171 ns (run Q3).
 set PLACE_OVERFLOW      0.05
 set MAX_REGION_DENSITY  0.70
-# A cluster of 12 cells and their ties every 180 um gives about 1.5% of
-# the instances, and puts every register within 130 um of a spare flop
-# away from the SRAMs.
+# A cluster of 12 cells and their ties every 185 um gives about 1.5% of
+# the instances at 62%, where 205 um gave 1.22% (run G1).
 set SPARE_CELLS         {sg13g2_sdfrbpq_1 sg13g2_nand2_2 sg13g2_nand2_2 sg13g2_nor2_2 sg13g2_nor2_2 sg13g2_inv_2
                          sg13g2_inv_2 sg13g2_mux2_1 sg13g2_buf_2 sg13g2_a21oi_1 sg13g2_o21ai_1 sg13g2_and2_1}
-set SPARE_PITCH         205.0
+set SPARE_PITCH         185.0
 set SPARE_TIE_FANOUT    8
 set TIE_SPAN            30.0
 set DECAP_CELL          sg13g2_decap_8
