@@ -109,6 +109,12 @@ statement's 62% stays open under ``outline_utilization`` in
 narrower shapes or tighter packing on Metal2, which would let the outline
 shrink again, was not tried.
 
+A later measurement (``runs/fill_metal2.rst``) showed that the SRAMs are
+not the cause. Their layouts carry 38.0% (512x64) and 36.5% (256x32) Metal2 over their
+boxes, so they raise the global figure, and the fill used only about half
+of the room in which a legal fill shape could stand. The fill at the
+kit's limits reaches 39.1% at 62%.
+
 6 Not checked
 =============
 

@@ -101,3 +101,11 @@ closure_place Q4,detailed route,0.215,0.000,0.100,0,0,2.970,175386
 closure_place Q5,global route,0.360,0.000,0.062,0,,2.941,171787
 closure_place Q5,detailed route,0.230,0.000,0.100,0,0,2.943,171959
 release_ai AI,detailed route,0.230,0.000,0.100,0,0,2.943,171959
+closure_62 G1,global route,0.275,0.000,0.064,4,,3.020,177694
+closure_62 G1,detailed route,0.256,0.000,0.104,0,0,3.056,182310
+closure_62 G2,global route,0.351,0.000,0.064,4,,2.961,172489
+closure_62 G2,detailed route,0.281,0.000,0.120,0,0,2.994,176971
+closure_62 G3,global route,0.318,0.000,0.058,2,,2.972,174348
+closure_62 G3,detailed route,0.159,0.000,0.125,0,0,3.006,178823
+closure_62 G4,global route,0.217,0.000,0.048,2,,2.972,173950
+closure_62 G5,global route,0.254,0.000,0.054,5,,2.972,172734
