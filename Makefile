@@ -19,7 +19,7 @@ LAYOUT_TCL   := flow/config.mk flow/settings.tcl flow/load.tcl flow/report.tcl c
                 constraints/lahr_rad_shift.sdc \
                 $(TOOL_LAYOUT_FILES)
 
-.PHONY: all synth units floorplan place cts grt route eco final views check-views check-sram-drc gatesim-scan gatesim-xprop check-layout check-utilization check-clock drc-extra check-power equiv early check-floorplan flow-check picture \
+.PHONY: all synth units floorplan place cts grt route eco final views check-views check-sram-drc gatesim-scan gatesim-xprop check-layout check-utilization check-clock check-power equiv early check-floorplan flow-check picture \
         design-bench ci signoff checklist lock FORCE
 
 all: final
@@ -280,9 +280,7 @@ ifneq ($(SIGNOFF_TRIAL),)
 SIGNOFF_OUT      = build/signoff/$(DESIGN)_trial
 endif
 
-# $(1) item, $(2) key in signoff/pending, $(3) command. A run of some groups
-# alone ends SIGNOFF PARTIAL, which is a pass only for the item drc-extra.
-COMMA := ,
+# $(1) item, $(2) key in signoff/pending, $(3) command
 SIGNOFF_ITEM = log=$(SIGNOFF_RESULTS)/$(1).log; \
     if [ $(1) != build ] && ! grep -q '^build  *pass' $(SIGNOFF_SUMMARY); then \
         result="fail     not run, the build failed"; \
@@ -290,7 +288,7 @@ SIGNOFF_ITEM = log=$(SIGNOFF_RESULTS)/$(1).log; \
         case "$$(tail -1 $$log)" in \
             "SIGNOFF PASS"*) result="pass     $$(tail -1 $$log)";; \
             "SIGNOFF OPEN"*) result="open     $$(tail -1 $$log), rows of signoff/pending";; \
-            "SIGNOFF PARTIAL"*) result="$(if $(filter drc-extra,$(1)),pass     $$(tail -1 $$log),trial    $$(tail -1 $$log)$(COMMA) groups $(SIGNOFF_TRIAL))";; \
+            "SIGNOFF PARTIAL"*) result="trial    $$(tail -1 $$log), groups $(SIGNOFF_TRIAL)";; \
             *) result="pass";; \
         esac; \
     elif [ $(2) != - ] && grep -q "^$(2) " signoff/pending; then \
@@ -316,7 +314,6 @@ signoff:
 	@$(call SIGNOFF_ITEM,check-sram-drc,sram_drc,$(MAKE) check-sram-drc)
 	@$(call SIGNOFF_ITEM,sign-off,-,$(SIGNOFF_RUN))
 	@$(call SIGNOFF_ITEM,check-power,-,$(MAKE) check-power SIGNOFF_OUT=$(SIGNOFF_OUT))
-	@$(call SIGNOFF_ITEM,drc-extra,-,$(MAKE) drc-extra)
 	@passed=$$(grep -c '^[^ ]*  *pass' $(SIGNOFF_SUMMARY) || true); \
 	 total=$$(wc -l < $(SIGNOFF_SUMMARY)); \
 	 if [ -n "$(SIGNOFF_TRIAL)" ]; then \
@@ -326,12 +323,6 @@ signoff:
 	 else \
 	     echo "make signoff: NOT SIGNED OFF, $$passed of $$total items pass" | tee -a $(SIGNOFF_SUMMARY); exit 1; \
 	 fi
-
-# The kit's extra DRC rules on the final GDS, in a drc run of their own
-DRC_EXTRA_OUT := build/signoff/$(DESIGN)_drc_extra
-
-drc-extra: $(BUILD)/final/done
-	$(SIGNOFF) run signoff/$(DESIGN)_drc.toml -j $(SIGNOFF_CORES) --only drc --out $(DRC_EXTRA_OUT)
 
 # The checklist is written from the outputs of the last make signoff, under
 # the run name given as RUN.

@@ -11,7 +11,7 @@ import subprocess
 import sys
 
 ITEMS = ["build", "check-floorplan", "flow-check", "check-layout", "check-utilization", "check-clock", "gatesim-scan",
-         "gatesim-xprop", "equiv", "check-views", "sign-off", "check-power", "drc-extra"]
+         "gatesim-xprop", "equiv", "check-views", "sign-off", "check-power"]
 CORNER_NAMES = {"slow": "slow", "typ": "typical", "fast": "fast"}
 
 
@@ -65,8 +65,6 @@ class Run:
         self.figures = self.report["figures"]
         self.checks = self.report["checks"]
         self.not_run = set(self.report["not_run"])
-
-        self.extra_report = os.path.join(signoff, "lahr_rad_drc_extra", "report.json")
 
         path = os.path.join(signoff, "lahr_rad_summary.txt")
         if not os.path.isfile(path):
@@ -338,27 +336,11 @@ def physical(run, rows):
         return "density rules in the deck, %d violations" % int(run.figure("drc_violations")), [run.check("drc")["status"]]
     table.append(rows.signoff("Metal and active fill density", "every layer", ["drc"], fill))
 
-    def extra():
-        path = run.extra_report
-        if not os.path.isfile(path):
-            raise Missing("no report of the drc run with the extra rules %s" % path)
-        try:
-            report = json.load(open(path))
-        except ValueError as error:
-            raise Missing("%s: %s" % (path, error))
-        drc = report.get("checks", {}).get("drc")
-        found = [item for item in (drc or {}).get("items", []) if item["name"] == "deck"]
-        if not found or "drc_violations" not in report.get("figures", {}):
-            raise Missing("%s: no drc deck item or violation count" % path)
-        rules = search(r"ran (\d+) \S+ rules", found[0]["text"], "drc deck with the extra rules").group(1)
-        figure = "%d in %s rules" % (int(report["figures"]["drc_violations"]), count(int(rules)))
-        return figure, drc["status"] == "pass"
-    table.append(rows.own("DRC, main deck and the kit's extra rules", "0, no waiver", "drc-extra", extra))
-
     # DRC left out, from sign-off's notes
     notes = [] if "drc" in run.not_run else run.notes("drc")
     for item, phrase, unchecked, checked in (
-            ("DRC inside the SRAMs", "black boxes, not checked inside", "not checked (black boxes)", "with the SRAM layouts"),):
+            ("DRC inside the SRAMs", "black boxes, not checked inside", "not checked (black boxes)", "with the SRAM layouts"),
+            ("DRC, the kit's extra rules", "extra rules were not run", "not run", "in the deck")):
         found = [note for note in notes if phrase in note]
         if found:
             rows.unchecked.append("%s: sign-off's note reads \"%s\"." % (item, found[0]))

@@ -102,9 +102,8 @@ reason = "every writable field lies in byte 0 of its register, so the upper writ
 [power]
 mode = "func"
 
-# ---------------------------------------------------------------------------
-# Decks
-# ---------------------------------------------------------------------------
-
-# The kit's extra DRC rules run in a configuration of their own
-# (lahr_rad_drc.toml), after the whole run.
+# The kit's extra DRC rules run within the whole run. Their drc check takes
+# nearly three hours, and the whole run on six cores peaked at 44.6 GB of
+# the machine's 48 (run AJ).
+[decks]
+extra_rules = true
