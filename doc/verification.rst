@@ -91,14 +91,21 @@ The weaknesses below are known and not yet closed.
 * The extended training sequence in the specification was typed from ETSI
   EN 300 392-2, clause 9, without a copy of the standard at hand to check
   it.
-* The kit's extra DRC rules are left out of the sign-off configuration
-  (``[decks] extra_rules = false``) and have not been run to the end on any
-  layout of the block. The sign-off's drc check alone with them switched
-  on ran on run AG's GDS for 48 minutes, and was stopped to run it on run
-  AH's GDS instead. That run was stopped after 33 minutes, because its
-  24 GB beside a sign-off run left too little memory
-  (``runs/release_ai.rst``).
+* The kit's extra DRC rules take nearly three hours in the sign-off's drc
+  check, and the whole run on six cores came within 4 GB of the machine's
+  48 GB with them (run AJ). On run AI's GDS they ran to the end in
+  2 hours 45 minutes and found only 389 fill-to-fill spacing markers
+  (M2Fil.b to M5Fil.b) from the old density fill, which the fill at the
+  kit's limits removes (``runs/fill_metal2.rst``).
 * The flow's own timing propagates constants through buffers, so it reads
   no slew on a buffered tie net, where the sign-off does. The placement
   stage now replaces such trees by tie cells (run Q5), but no flow check
   looks for a buffered constant that a later stage adds.
+* The flow's extraction differs from the sign-off's by up to 0.144 ns
+  pessimistic and 0.099 ns optimistic over run AI's 1,000 worst setup
+  ends. The ECO stage carries a setup margin of 0.10 ns for it
+  (``runs/timing_correlation.rst``), so a path repaired to that margin
+  can still come within a few picoseconds of zero at sign-off.
+* The density fill is added to the GDS alone, so neither the flow's
+  figures nor the sign-off's parasitics hold its coupling. The ECO stage
+  times the block once with a fill of the same shapes as a bound.

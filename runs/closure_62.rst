@@ -33,7 +33,8 @@ G5                pair gaps 30 um wide in place of 20 um
 
 Run G1 sized the outline for run AI's cells. Its final cells came out at
 3.187 mm2, 4% more, which put them at 64.3% of the free core, outside the
-band of 60% to 64% that ``make check-utilization`` holds. The growth came
+band of 60% to 64% that ``make check-utilization`` holds. That check
+failed on G1, as it does on run AI's layout at 51.6%. The growth came
 from hold repair: G1's global-route and routed stages inserted 3,417 and
 4,600 hold buffers, against 1,165 and 168 in run AI, and the buffer count
 rose by 8,799. The spare grid at a pitch of 205 um gave 139 clusters, which

@@ -178,8 +178,8 @@ which the old fill set per polygon of its room. The kit's deck runs only
 MFil.c and MFil.a2 of the fill rules, so the sign-off of run AI did not
 see them. The sign-off's drc with the kit's extra rules, run on run AI's
 GDS alone, reported the same counts (M2Fil.b 58, M3Fil.b 262, M4Fil.b 33,
-M5Fil.b 36, and no other marker in the extra rules that finished), which
-is also the one run in which the tile check was seen to fail.
+M5Fil.b 36) and no other marker, in 2 hours 45 minutes. That GDS is also
+the one on which the tile check was seen to fail.
 
 6 Not checked
 =============

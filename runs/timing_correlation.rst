@@ -201,7 +201,29 @@ within 0.016 ns of sign-off and the margin back to 0.05 ns, at the cost of
 a DEF and an open session for each of the stage's three extractions. It
 was not put into the flow.
 
-6 Not checked
+6 Release run AJ
+================
+
+The release run of the 62% outline (``runs/release_aj.rst``) is the first
+layout built with the change from the floorplan on. Its ECO stage and its
+sign-off read the figures below.
+
+=============================  ==========  ==========  ==========
+Figure (ns)                    ECO stage   Sign-off    Flow less
+                                                       sign-off
+=============================  ==========  ==========  ==========
+``func`` setup, slow           +0.159      +0.170      -0.011
+``func`` hold, fast            +0.129      +0.126      +0.003
+``shift`` setup, slow          +20.656     +20.739     -0.083
+``shift`` hold, fast           +0.126      +0.124      +0.002
+=============================  ==========  ==========  ==========
+
+The flow's last stage now predicts the sign-off's worst setup within
+0.011 ns, on the safe side, and its worst hold within 0.003 ns. The fill
+bound of the same stage reads +0.087 ns of setup, which the sign-off does
+not see.
+
+7 Not checked
 =============
 
 * No sign-off run was made on the changed ECO stage's layout. Its
