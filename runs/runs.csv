@@ -109,3 +109,4 @@ closure_62 G3,global route,0.318,0.000,0.058,2,,2.972,174348
 closure_62 G3,detailed route,0.159,0.000,0.125,0,0,3.006,178823
 closure_62 G4,global route,0.217,0.000,0.048,2,,2.972,173950
 closure_62 G5,global route,0.254,0.000,0.054,5,,2.972,172734
+release_aj AJ,detailed route,0.159,0.000,0.126,0,0,3.006,178823
