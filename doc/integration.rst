@@ -12,18 +12,19 @@ Lahr-RAD integration notes
 Lahr-RAD is one flat hard block, ``lahr_rad``, in IHP SG13G2.  It takes 16
 sample streams from the channelizer on its west edge, sends burst records to
 the layer-2 processor from its east edge, and has its registers, clocks,
-resets and test ports on its north edge.  Its die is 2,595.36 by
-3,371.76 um (8.75 mm2) and its core 2,575.20 by 3,349.08 um, with a keep-out
+resets and test ports on its north edge.  Its die is 2,459.04 by
+3,194.10 um (7.85 mm2) and its core 2,438.88 by 3,171.42 um, with a keep-out
 in the south-east corner for the chip's process monitor.  Its ports and
 registers are specified in the Lahr-RAD interface.
 
-The block is released as run AI, which ``make signoff`` built at commit
-92f948f, and every figure in these notes comes from run AI and the
-sign-off command's run within it.  The sign-off command ended with
+The block is released as run AJ, which ``make signoff`` built at commit
+776c64a from empty folders, and every figure in these notes comes from
+run AJ and the sign-off command's run within it.  The sign-off command ended with
 ``SIGNOFF OPEN``, with 27 checks passed and only the outline goal open, so
-the block is not signed off.  The die area stays
-open at 8.75 mm2 against the specification's 7 mm2, and the kit's SRAM
-layouts hold off-grid Metal1 pin shapes that the sign-off does not judge.
+the block is not signed off.  The die
+area stays open at 7.85 mm2 against the specification's 7 mm2, and the
+kit's SRAM layouts hold off-grid Metal1 pin shapes that the sign-off does
+not judge.
 
 2 Clocks
 ========
@@ -46,21 +47,21 @@ chip's test controller drives both clocks.
 
 The port budgets are counted from the mean clock arrival at the block's
 port registers, against which the chip balances its own registers on the
-block's interfaces.  Those arrivals in run AI, from the port skew items
-of its sign-off run in ``func`` (149 port registers of ``clk_core``, 75 of
+block's interfaces.  Those arrivals in run AJ, from the port skew items
+of its sign-off run in ``func`` (147 port registers of ``clk_core``, 75 of
 ``clk_reg``), are given below.
 
 =================  ======================  ======================
 Corner             ``clk_core`` (ns)       ``clk_reg`` (ns)
 =================  ======================  ======================
-slow, 1.08 V       3.549                   3.815
-typical, 1.20 V    2.219                   2.376
-fast, 1.32 V       1.465                   1.614
+slow, 1.08 V       3.146                   3.486
+typical, 1.20 V    1.974                   2.167
+fast, 1.32 V       1.320                   1.469
 =================  ======================  ======================
 
 Over all registers of each domain the mean insertion delays of the two
-trees differ by 0.066 ns (``make check-clock``, slow corner, parasitics
-estimated from placement).  The port registers of ``clk_reg`` sit 0.27 ns
+trees differ by 0.050 ns (``make check-clock``, slow corner, parasitics
+estimated from placement).  The port registers of ``clk_reg`` sit 0.34 ns
 later than those of ``clk_core`` at the slow corner.
 
 3 Resets
@@ -96,9 +97,9 @@ either reset ends waits for its ready and is then served normally.
 4 Pins
 ======
 
-The pins of run AI are listed below by edge, with their layers and the
+The pins of run AJ are listed below by edge, with their layers and the
 span of their centres.  This table and the chain table of section 5 are
-written by ``scripts/pin_table.py --run AI`` from run AI's DEF after the ECO
+written by ``scripts/pin_table.py --run AJ`` from run AJ's DEF after the ECO
 stage, which is the DEF of the final GDS, and from its scan chain report.
 Positions are in um from the die's south-west corner, along x on the north
 and south edges and along y on the west and east edges.  The pins of the
@@ -107,45 +108,45 @@ north edge are on Metal2 or Metal4, and the LEF gives the layer of each bit.
 =====  ===================  ==============  =========  ==================
 Edge   Pins                 Layer           Direction  Position (um)
 =====  ===================  ==============  =========  ==================
-north  VDD (3 taps)         TopMetal1       inout      215.41 to 1946.52
-north  scan_in[15:0]        Metal2, Metal4  input      515.04 to 2264.16
-north  scan_out[15:0]       Metal2, Metal4  output     564.96 to 2283.36
-north  VSS (3 taps)         TopMetal1       inout      648.84 to 2379.95
-north  clk_core             Metal4          input      1389.60
-north  scan_en              Metal2          input      1389.60
-north  s_axil_wdata[31:0]   Metal2, Metal4  input      1390.56 to 1503.84
-north  s_axil_wstrb[3:0]    Metal2, Metal4  input      1390.56 to 1438.56
-north  s_axil_rdata[31:0]   Metal2, Metal4  output     1397.28 to 1500.00
-north  s_axil_araddr[11:0]  Metal2, Metal4  input      1398.24 to 1505.76
-north  s_axil_rresp[1:0]    Metal2          output     1401.12 to 1431.84
-north  irq                  Metal2          output     1410.72
-north  s_axil_arvalid       Metal2          input      1412.64
-north  s_axil_arready       Metal2          output     1414.56
-north  s_axil_rready        Metal2          input      1419.36
-north  s_axil_rvalid        Metal2          output     1421.28
-north  clk_reg              Metal2          input      1438.56
-north  s_axil_bresp[1:0]    Metal2, Metal4  output     1458.72 to 1463.52
-north  s_axil_awaddr[11:0]  Metal2, Metal4  input      1460.64 to 1504.80
-north  s_axil_wvalid        Metal2          input      1463.52
-north  s_axil_bready        Metal2          input      1465.44
-north  s_axil_wready        Metal2          output     1466.40
-north  s_axil_bvalid        Metal2          output     1468.32
-north  s_axil_awvalid       Metal2          input      1471.20
-north  s_axil_awready       Metal2          output     1474.08
-north  rst_core_n           Metal2          input      1489.44
-north  test_mode            Metal2          input      1491.36
-north  rst_reg_n            Metal2          input      1495.20
-west   s_axis_tdata[31:0]   Metal3          input      2007.18 to 2121.42
-west   s_axis_tvalid        Metal3          input      2118.90
-west   s_axis_tready        Metal3          output     2120.58
-west   s_axis_tlast         Metal3          input      2122.26
-west   s_axis_tdest[3:0]    Metal3          input      2123.10 to 2125.62
-east   m_axis_tdata[63:0]   Metal3          output     1796.34 to 1871.94
-east   m_axis_tvalid        Metal3          output     1872.78
-east   m_axis_tready        Metal3          input      1873.62
-east   m_axis_tlast         Metal3          output     1876.14
-south  VSS (2 taps)         TopMetal1       inout      324.42 to 1622.10
-south  VDD (2 taps)         TopMetal1       inout      973.26 to 2270.94
+north  VDD (3 taps)         TopMetal1       inout      204.10 to 1844.28
+north  scan_in[15:0]        Metal2, Metal4  input      378.72 to 2127.84
+north  scan_out[15:0]       Metal2, Metal4  output     434.40 to 2163.36
+north  VSS (3 taps)         TopMetal1       inout      614.76 to 2254.94
+north  clk_core             Metal4          input      1253.28
+north  scan_en              Metal2          input      1253.28
+north  s_axil_wdata[31:0]   Metal2, Metal4  input      1254.24 to 1364.64
+north  s_axil_wstrb[3:0]    Metal2, Metal4  input      1254.24 to 1329.12
+north  s_axil_araddr[11:0]  Metal2, Metal4  input      1262.88 to 1372.32
+north  s_axil_arready       Metal4          output     1265.76
+north  s_axil_arvalid       Metal2          input      1265.76
+north  s_axil_rdata[31:0]   Metal2, Metal4  output     1267.68 to 1330.08
+north  s_axil_rready        Metal2          input      1270.56
+north  s_axil_rvalid        Metal2          output     1271.52
+north  s_axil_rresp[1:0]    Metal2          output     1286.88 to 1306.08
+north  clk_reg              Metal2          input      1317.60
+north  s_axil_wvalid        Metal2          input      1335.84
+north  s_axil_wready        Metal2          output     1336.80
+north  s_axil_awaddr[11:0]  Metal2, Metal4  input      1340.64 to 1365.60
+north  s_axil_bready        Metal4          input      1341.60
+north  s_axil_bresp[1:0]    Metal2          output     1341.60 to 1352.16
+north  s_axil_bvalid        Metal2          output     1343.52
+north  irq                  Metal2          output     1347.36
+north  s_axil_awvalid       Metal2          input      1348.32
+north  s_axil_awready       Metal2          output     1350.24
+north  rst_reg_n            Metal2          input      1360.80
+north  test_mode            Metal2          input      1366.56
+north  rst_core_n           Metal4          input      1372.32
+west   s_axis_tdata[31:0]   Metal3          input      1868.58 to 1947.54
+west   s_axis_tvalid        Metal3          input      1929.06
+west   s_axis_tready        Metal3          output     1930.74
+west   s_axis_tlast         Metal3          input      1931.58
+west   s_axis_tdest[3:0]    Metal3          input      1933.26 to 1936.62
+east   m_axis_tdata[63:0]   Metal3          output     1709.82 to 1785.42
+east   m_axis_tvalid        Metal3          output     1780.38
+east   m_axis_tready        Metal3          input      1786.26
+east   m_axis_tlast         Metal3          output     1788.78
+south  VSS (2 taps)         TopMetal1       inout      307.38 to 1536.90
+south  VDD (2 taps)         TopMetal1       inout      922.14 to 2151.66
 =====  ===================  ==============  =========  ==================
 
 The port budgets are 2.9 ns for the samples, 3.9 ns for the records and
@@ -166,28 +167,28 @@ exercise the functional clock gate enables.
 
 Every one of the 23,935 registers is on one of 16 scan chains, chain ``n``
 from ``scan_in[n]`` to ``scan_out[n]``, each within one clock domain.  The
-chains of run AI are listed below, with the x position of their pins on the
+chains of run AJ are listed below, with the x position of their pins on the
 north edge.
 
 =====  ========  =====  =========  =========  ==========
 Chain  Clock     Flops  Wire (um)  scan_in x  scan_out x
 =====  ========  =====  =========  =========  ==========
-0      clk_core  1,588  32,139     516.00     564.96
-1      clk_core  1,588  56,172     516.00     565.92
-2      clk_core  1,590  42,366     515.04     566.88
-3      clk_core  1,588  32,481     515.04     567.84
-4      clk_core  1,589  45,794     1058.40    1140.00
-5      clk_core  1,588  51,329     1058.40    1141.92
-6      clk_core  1,589  41,487     1057.44    1141.92
-7      clk_reg   105    6,660      1057.44    1142.88
-8      clk_core  1,589  41,053     1720.80    1740.00
-9      clk_core  1,588  39,516     1720.80    1740.96
-10     clk_core  1,589  52,593     1721.76    1740.00
-11     clk_core  1,590  52,898     1721.76    1741.92
-12     clk_core  1,588  70,793     2264.16    2280.48
-13     clk_core  1,589  86,448     2264.16    2281.44
-14     clk_core  1,588  47,847     2263.20    2282.40
-15     clk_core  1,589  51,858     2263.20    2283.36
+0      clk_core  1,589  54,255     379.68     434.40
+1      clk_core  1,588  34,016     379.68     436.32
+2      clk_core  1,590  37,165     378.72     437.28
+3      clk_core  1,588  36,061     378.72     438.24
+4      clk_core  1,589  47,075     922.08     964.32
+5      clk_core  1,587  41,526     922.08     966.24
+6      clk_core  1,589  51,044     921.12     967.20
+7      clk_reg   105    2,829      921.12     968.16
+8      clk_core  1,589  34,041     1584.48    1611.36
+9      clk_core  1,588  43,508     1584.48    1611.36
+10     clk_core  1,589  48,101     1585.44    1610.40
+11     clk_core  1,590  52,772     1585.44    1612.32
+12     clk_core  1,588  73,783     2127.84    2161.44
+13     clk_core  1,589  77,418     2127.84    2160.48
+14     clk_core  1,588  44,456     2126.88    2162.40
+15     clk_core  1,589  49,407     2126.88    2163.36
 =====  ========  =====  =========  =========  ==========
 
 Each ``scan_out`` bit is low while its domain is in reset.  The SRAMs'
@@ -202,37 +203,38 @@ taps, 30 um wide and 12 um deep, three on the north edge and two on the
 south edge west of the keep-out, and these are the block's only supply pins.
 Inside the block the grid is a mesh of Metal5 straps running east to west
 and TopMetal1 straps running north to south.  The current of each tap at
-the storm power (91.5 mW at the typical corner) in run AI is listed below.
-The table is written by ``scripts/pin_table.py --run AI --ir`` from the IR
-results of run AI's sign-off run.
+the storm power (93.6 mW at the typical corner) in run AJ is listed below.
+The table is written by ``scripts/pin_table.py --run AJ --ir`` from the IR
+results of run AJ's sign-off run.
 
 ===  =====  =======  ============
 Net  Edge   x (um)   Current (mA)
 ===  =====  =======  ============
-VDD  north  215.41   12.25
-VDD  north  1082.27  13.38
-VDD  north  1946.52  10.25
-VDD  south  973.26   24.77
-VDD  south  2270.94  15.53
-VDD  all             76.18
-VSS  north  648.84   18.24
-VSS  north  1513.09  13.37
-VSS  north  2379.95  12.97
-VSS  south  324.42   15.28
-VSS  south  1622.10  16.33
-VSS  all             76.19
+VDD  north  204.10   12.54
+VDD  north  1025.42  19.14
+VDD  north  1844.28  14.27
+VDD  south  922.14   19.03
+VDD  south  2151.66  12.97
+VDD  all             77.95
+VSS  north  614.76   14.92
+VSS  north  1433.62  13.64
+VSS  north  2254.94  13.27
+VSS  south  307.38   17.90
+VSS  south  1536.90  18.22
+VSS  all             77.95
 ===  =====  =======  ============
 
 The drops of the block and of the chip grid up to the taps add, so the
 chip's IR limit of 2% per rail is shared between the two.  The block holds
-1.6% and the chip grid has 0.4% up to the taps.  Run AI measured the block
-at 0.451% (VDD) and 0.317% (VSS) at the storm power with ideal supplies at
-the taps, and ``make check-power`` gives 0.563% and 0.396% at 1.25 times that
-power, with at most 40% of a DC current limit (a Metal1 rail of ``VDD``).
+1.6% and the chip grid has 0.4% up to the taps.  Run AJ measured the block
+at 0.661% (VDD) and 0.666% (VSS) at the storm power with ideal supplies
+at the taps, and ``make check-power`` gives 0.826% and 0.832% at 1.25
+times that power, with at most 43% of a DC current limit (a Metal1 rail of
+``VDD``).
 Note that the block's sign-off limit of 1.6% is applied at the storm power,
 which is 2% at 1.25 times the storm power.  The block stays inside a 1.6%
 share at 1.25 times the storm power only while its drop at the storm power
-is below 1.28%, which run AI meets.
+is below 1.28%, which run AJ meets.
 
 7 Keep-out and halos
 ====================
@@ -240,8 +242,8 @@ is below 1.28%, which run AI meets.
 The south-east corner of 300 by 300 um is kept free for the chip's process
 monitor.  The block places no cells there and draws no Metal1 to Metal5
 there, its grid included.  Inside the block every SRAM has a halo of 10 um
-that holds no cells.  The LEF abstract of run AI obstructs Metal1 to Metal5
-over the whole outline except that corner (x from 2,295.36 to 2,595.36 um,
+that holds no cells.  The LEF abstract of run AJ obstructs Metal1 to Metal5
+over the whole outline except that corner (x from 2,159.04 to 2,459.04 um,
 y from 0 to 300 um), so the chip can place the monitor there and route to
 it on those layers.  TopMetal1 is obstructed over the whole outline, the
 corner included, and TopMetal2 is free over the whole block.
@@ -250,7 +252,7 @@ corner included, and TopMetal2 is free over the whole block.
 ========================
 
 The block is handed over as the views listed below, all written from run
-AI's layout database after the ECO stage, whose DEF the final GDS was
+AJ's layout database after the ECO stage, whose DEF the final GDS was
 streamed from.
 
 =============================  ===================================================
@@ -278,10 +280,11 @@ View                           Content
 Both netlists hold the spares, decap and fillers.  Each SDC names the
 reference register of every port budget (``-reference_pin``), whose clock
 arrives nearest to its domain's mean arrival.  The three SPEF
-files carry the same nominal RC, because the kit's maximum and minimum
-extraction rules do not fit the extractor's wires, and sign-off also
-extracts nominal RC before it scales each corner.  They must therefore not
-be read as corner parasitics.
+files carry one nominal extraction, with its capacitance scaled for each
+corner as the sign-off scales it (1.12 at slow, 1.0 at typical, 0.88 at
+fast) and its resistance unscaled, because the kit's maximum and minimum
+extraction rules do not fit the extractor's wires.  The timing models are
+written from the same files.
 
 The Liberty models ``lahr_rad_slow``, ``lahr_rad_typical`` and
 ``lahr_rad_fast`` time every port against the clock pin of its domain.  Each
@@ -299,7 +302,9 @@ run.
 
 The view check (``make check-views``) holds the abstract to the final DEF
 and each model to the routed port paths of the same corner, written in a
-session of its own.  On run AI no arc of the 432 of each corner differs by
-more than 5% or 20 ps, and the worst differs by 0.8% (``m_axis_tdata[42]``,
-early clock-to-output at the slow corner, model 4.551 ns against 4.587 ns
-routed).
+session of its own.  On run AJ no arc of the 432 of each corner differs by
+more than 5% or 20 ps, and the worst differs by 1.0% (``s_axil_rdata[31]``,
+early clock-to-output at the slow corner, model 4.260 ns against 4.301 ns
+routed).  Each model is written in a session that loads its own corner
+alone, so that the fast model holds the fast corner's clock-to-output
+delays, not the slow corner's.

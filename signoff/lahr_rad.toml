@@ -103,7 +103,7 @@ reason = "every writable field lies in byte 0 of its register, so the upper writ
 mode = "func"
 
 # The kit's extra DRC rules run within the whole run. Their drc check takes
-# nearly three hours, and the whole run on six cores peaked at 44.6 GB of
+# nearly three hours, and the whole run on six cores peaked at 45.0 GB of
 # the machine's 48 (run AJ).
 [decks]
 extra_rules = true
