@@ -102,6 +102,10 @@ Closed:
 * The kit's extra DRC rules, which found 389 fill-to-fill spacing faults
   of the old fill on run AI's GDS, run inside the sign-off.
 * `make signoff` from empty folders, and `make checklist`.
+* CI of commit b5d29b6 in a fresh clone with an empty `HOME` and an empty
+  build folder: "ci: 13 passed, 0 failed, 0 open and listed" in 27 minutes.
+  The later commits change only records, the README and the sign-off
+  configuration's extra DRC rules, which CI does not run.
 
 Open:
 
