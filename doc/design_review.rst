@@ -78,8 +78,9 @@ The findings are listed below.
        random bursts are recorded.
      - serious
      - Half select per carrier, flipped only when both branches end on their
-       510th sample.  Otherwise the carrier drops samples to the next ``tlast``
-       of each branch and counts a skipped subslot, and counts saturate.
+       510th sample.  Otherwise the carrier drops samples until the latest
+       beat of each branch has carried ``tlast`` and counts a skipped subslot,
+       and counts saturate.
      - Bench runs ``ingest`` and ``core_reset``
    * - R5
      - ``rst_reg_n`` between an AXI4-Lite address handshake and its response

@@ -88,7 +88,8 @@ record in progress, and ``m_axis_tvalid`` then falls without a ``tlast`` after
 bits 63:60 and a sequence number in bits 59:44, which restarts at 0 after a
 core reset, so any receiver can drop a cut record and count lost ones.  The
 channelizer needs no reset partner, because the block drops each carrier's
-samples after a core reset until the next ``tlast`` on each branch.
+samples after a core reset until the latest beat of each branch has carried
+``tlast``.
 
 While only the core is in reset, register reads of core-side registers
 return ``SLVERR`` with data 0.  An access offered in the first cycle after

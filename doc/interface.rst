@@ -96,8 +96,9 @@ samples after an error (Lahr-RAD specification, section 5).  The port has no
 block ignores ``s_axis_tvalid`` and the beat then.  A beat that the
 channelizer keeps offering through a core reset is taken once
 ``s_axis_tready`` rises after the reset, and its carrier then drops samples
-until it has seen ``tlast`` on each branch.  Out of reset, ``s_axis_tready`` is low only when
-some stream's hold is full and that stream's next beat would complete a word.
+until the latest beat of each branch has carried ``tlast``.  Out of reset,
+``s_axis_tready`` is low only when some stream's hold is full and that
+stream's next beat would complete a word.
 It depends on state only, never on the beat offered.
 
 At the real rate a stream delivers one beat every 1,800 core cycles, and
@@ -122,10 +123,11 @@ record cut this way ends without ``tlast``, and the beats not yet taken are
 lost.  The first record after a core reset has sequence number 0.
 
 ``m_axis_tready`` may be low for any length of time, and it may wait for
-``m_axis_tvalid``.  The engines never wait for it.  A record that does not fit
-in the FIFO is dropped whole and counted in ``RECORDS_DROPPED``.  The FIFO
-holds 256 beats, which is 32 whole records, so one storm subslot's records all
-fit while ``m_axis_tready`` is held low.
+``m_axis_tvalid``.  The engines never wait for it.  The FIFO holds 256 beats,
+and its output stage up to 4 more.  A record is admitted when 8 of the 256
+are free, and is otherwise dropped whole and counted in ``RECORDS_DROPPED``.
+A storm subslot makes up to 40 records, of which an empty FIFO takes 32, so a
+receiver that holds ``m_axis_tready`` low through a storm loses the rest.
 
 The sequence number counts every record made since the core reset, dropped
 ones included, and wraps from 0xFFFF to 0, as does the subslot number in bits
