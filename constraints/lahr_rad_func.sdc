@@ -18,6 +18,16 @@ set_clock_uncertainty -hold  0.05   [get_clocks clk_core]
 set_clock_uncertainty -setup 0.463  [get_clocks clk_reg]
 set_clock_uncertainty -hold  0.05   [get_clocks clk_reg]
 
+# The chip divides clk_reg from clk_core, so the two clock pins may differ by
+# up to 0.15 ns either way (Lahr-RAD integration notes,
+# section 2). Transfers between
+# the domains carry that skew on top of each clock's own uncertainty, as an
+# inter-clock uncertainty, which replaces the capture clock's own value.
+set_clock_uncertainty -from clk_core -to clk_reg -setup 0.613
+set_clock_uncertainty -from clk_core -to clk_reg -hold  0.20
+set_clock_uncertainty -from clk_reg  -to clk_core -setup 0.3815
+set_clock_uncertainty -from clk_reg  -to clk_core -hold  0.20
+
 set_timing_derate -early 0.95
 set_timing_derate -late  1.05
 

@@ -13,6 +13,12 @@ create_clock -name clk_reg  -period 40.0 [get_ports clk_reg]
 set_clock_uncertainty -setup 1.2  [get_clocks {clk_core clk_reg}]
 set_clock_uncertainty -hold  0.05 [get_clocks {clk_core clk_reg}]
 
+# Skew of up to 0.15 ns between the two clock pins, either way, as in func
+set_clock_uncertainty -from clk_core -to clk_reg -setup 1.35
+set_clock_uncertainty -from clk_core -to clk_reg -hold  0.20
+set_clock_uncertainty -from clk_reg  -to clk_core -setup 1.35
+set_clock_uncertainty -from clk_reg  -to clk_core -hold  0.20
+
 set_timing_derate -early 0.95
 set_timing_derate -late  1.05
 

@@ -40,10 +40,18 @@ Port            Frequency   In shift    Source
 ==============  ==========  ==========  ===========================================
 
 ``clk_reg`` is divided from ``clk_core`` outside the block.  The chip must
-deliver it with its rising edges aligned at the port to every second
-``clk_core`` rising edge, because the block times the transfers between its
-two domains as synchronous paths with no synchroniser.  In ``shift`` the
-chip's test controller drives both clocks.
+deliver each rising edge of ``clk_reg`` at its pin within 0.15 ns, early or
+late, of every second rising edge of ``clk_core`` at its pin, at every
+corner, because the block times the transfers between its two domains as
+synchronous paths with no synchroniser.  A divider built from one flop
+delays ``clk_reg`` by its clock-to-output (0.12 to 0.13 ns for
+``sg13g2_dfrbp_1`` at the fast corner), so the chip balances the
+``clk_core`` branch against it.  The block's constraints add this skew to
+the uncertainty of every transfer between the domains, for setup and hold,
+in ``func`` and ``shift``.  The timing models hold port arcs only, so the
+chip's own timing does not see these transfers and must hold the skew
+itself.  In ``shift`` the chip's test controller drives both clocks, within
+the same 0.15 ns.
 
 The port budgets are counted from the mean clock arrival at the block's
 port registers, against which the chip balances its own registers on the
