@@ -48,9 +48,8 @@ TAKE_OFF
 # Synthesis keeps registers by name, and its inner stages guide the search.
 # The reference names the bits of unpacked arrays as synthesis does.
 # The synchronisers' stages, which no reset sets, may start at any value
-# after the reset. An x of the reference may match any value, because the
-# RTL reads past the end of the peak selector's six-entry stage arrays and
-# synthesis fills those reads freely.
+# after the reset. An x of the reference stays a free value, which the
+# netlist must match whatever it is.
 cp -r "$(readlink -f "$stages")" "$work/rtl/in/stages"
 take_off_scan_out "$synth_netlist" "$work/rtl/in/net.v"
 lib_args=()
@@ -66,7 +65,7 @@ verilog_design1_top: 'lahr_rad'
 verilog_design2_top: 'lahr_rad'
 liberty_files: $lib_list
 mode: replace
-golden_x: dont_care
+golden_x: free
 coarse_cells: true
 clock: ['clk_core', 'clk_reg']
 control_rule: off
