@@ -204,6 +204,28 @@ module lahr_estimator_solve (
     end
 
     // =======================================================================
+    // Timing sum size
+    // =======================================================================
+
+    // The timing squares take every sum shifted by the fewest places (0 to 3)
+    // that bring the largest of them within the 18-bit operand, so that
+    // small bursts keep every bit of their metrics. The sums stand still
+    // while the timing program runs.
+    logic [19:17] size_bits;
+    logic [1:0]   timing_shift;
+
+    always_comb begin
+        size_bits = 3'd0;
+        for (int branch = 0; branch < 2; branch++) begin
+            for (int slot = 0; slot < 3; slot++) begin
+                size_bits = size_bits | (sum_i[branch][slot][19:17] ^ {3{sum_i[branch][slot][20]}})
+                                      | (sum_q[branch][slot][19:17] ^ {3{sum_q[branch][slot][20]}});
+            end
+        end
+        timing_shift = size_bits[19] ? 2'd3 : size_bits[18] ? 2'd2 : size_bits[17] ? 2'd1 : 2'd0;
+    end
+
+    // =======================================================================
     // Multiplier
     // =======================================================================
 
@@ -276,8 +298,8 @@ module lahr_estimator_solve (
         operand_b <= 18'sd0;
 
         if (timing_run && step < 7'd12) begin
-            operand_a <= 20'(read_a >>> 6);
-            operand_b <= 18'(read_a >>> 6);
+            operand_a <= 20'(read_a >>> timing_shift);
+            operand_b <= 18'(read_a >>> timing_shift);
         end
 
         if (gain_run) begin
@@ -326,23 +348,24 @@ module lahr_estimator_solve (
     // =======================================================================
 
     logic [28:0]        energy [2];
-    logic signed [30:0] slope;
-    logic signed [31:0] curvature;
+    logic signed [37:0] slope;
+    logic signed [38:0] curvature;
     logic [1:0]         metric_slot;
     logic               energy_branch;
     logic [28:0]        energy_sum;
-    logic signed [31:0] square_value;
+    logic [28:0]        energy_square;
+    logic signed [38:0] square_value;
     logic               slope_negative;
 
     // The parabola through the three metrics peaks at 2 * slope / curvature
     // quarter samples, and rounding it takes two comparisons.
-    function automatic logic signed [2:0] peak(input logic negative, input logic signed [30:0] size_of_slope,
-                                               input logic signed [31:0] curvature_value);
-        logic [32:0] magnitude;
-        logic [32:0] curve;
+    function automatic logic signed [2:0] peak(input logic negative, input logic signed [37:0] size_of_slope,
+                                               input logic signed [38:0] curvature_value);
+        logic [39:0] magnitude;
+        logic [39:0] curve;
         logic [1:0]  size;
-        magnitude = 33'(size_of_slope) << 2;
-        curve     = 33'(curvature_value);
+        magnitude = 40'(size_of_slope) << 2;
+        curve     = 40'(curvature_value);
         if (curvature_value <= 0) begin
             size = size_of_slope == 0 ? 2'd0 : 2'd2;
         end else if (magnitude >= curve + (curve << 1)) begin
@@ -372,26 +395,28 @@ module lahr_estimator_solve (
 
     // The square issued at step n (slot n >> 2, branch n[1]) arrives at
     // step n + 3. slope = m2 - m0 and curvature = 2 m1 - m0 - m2 are summed
-    // directly.
+    // directly. The energy is kept at 2^-12 of the unshifted squares
+    // whatever the timing shift.
     assign metric_slot   = 2'((step - 7'd3) >> 2);
     assign energy_branch = step >= 7'd9;
-    assign energy_sum    = (step[0] ? 29'd0 : energy[energy_branch]) + 29'(product);
-    assign square_value  = 32'(product);
+    assign energy_square = 29'(product >> (4'd12 - {1'b0, timing_shift, 1'b0}));
+    assign energy_sum    = (step[0] ? 29'd0 : energy[energy_branch]) + energy_square;
+    assign square_value  = 39'(product);
 
     always_ff @(posedge engine_clk) begin
         if (timing_run) begin
             if (step == 7'd3) begin
-                slope     <= -31'(square_value);
+                slope     <= -38'(square_value);
                 curvature <= -square_value;
             end else if (step > 7'd3 && step <= 7'd14) begin
                 case (metric_slot)
                     2'd0: begin
-                        slope     <= slope - 31'(square_value);
+                        slope     <= slope - 38'(square_value);
                         curvature <= curvature - square_value;
                     end
                     2'd1: curvature <= curvature + (square_value <<< 1);
                     default: begin
-                        slope     <= slope + 31'(square_value);
+                        slope     <= slope + 38'(square_value);
                         curvature <= curvature - square_value;
                     end
                 endcase
@@ -400,8 +425,8 @@ module lahr_estimator_solve (
                 energy[energy_branch] <= energy_sum;
             end
             if (step == 7'd15) begin
-                slope_negative <= slope[30];
-                slope          <= slope[30] ? -slope : slope;
+                slope_negative <= slope[37];
+                slope          <= slope[37] ? -slope : slope;
             end
             if (step == TIMING_LAST) begin
                 fine_timing <= peak(slope_negative, slope, curvature);
