@@ -80,7 +80,9 @@
       "tests/cases/overlap.samples.hex",
       "tests/cases/overlap.expect.hex",
       "tests/cases/depth.samples.hex",
-      "tests/cases/depth.expect.hex"
+      "tests/cases/depth.expect.hex",
+      "tests/cases/timing.samples.hex",
+      "tests/cases/timing.expect.hex"
     ],
     "seconds": 40,
     "timescale": "1ns/1ps",
@@ -93,7 +95,7 @@
       "+test=tready_low",
       "+test=ingest",
       "+test=config",
-      "+test=amplitude",
+      "+test=amplitude +then=timing",
       "+test=boundary",
       "+test=overlap",
       "+test=depth"

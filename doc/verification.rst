@@ -17,6 +17,15 @@ netlists, takes coverage from it and injects mutants into the RTL. Its runs
 are listed in ``design.json``, and their figures in the sign-off report of
 the run that the README names.
 
+The amplitude run goes on with the timing case in the same simulation,
+because the sign-off command takes at most twelve runs. The timing case
+sends one clean burst per carrier in nine subslots, at 4 to 16 x 2^SHIFT
+with ``SHIFT`` 0 to 2 and then across the amplitude range with ``SHIFT`` 6, 8
+and 4. The case generator holds the first record's ``tau`` of each burst
+to the rounding of the parabolic peak of exact metrics of the stored
+samples (specification, section 8), allowing 1% of the parabolic value,
+and not to the model's copy of the estimator's arithmetic.
+
 2 Surviving mutants
 ===================
 

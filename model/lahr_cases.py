@@ -18,8 +18,9 @@ import numpy as np
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 
-from lahr_model import (DEFAULT_CONFIG, FREQ_UNITS, OFFSETS, SAMPLES, SYMBOLS, Burst, FloorState,
-                        bin_frequency, depth_check, process_subslot, quantise, random_dibits)
+from lahr_model import (DEFAULT_CONFIG, FREQ_UNITS, OFFSETS, SAMPLES, SYMBOLS, TRAIN_PHASE, Burst,
+                        FloorState, bin_frequency, depth_check, fine_step, process_subslot, quantise,
+                        random_dibits)
 
 BASE_SEED      = 20260
 NOISE_SIGMA    = 45.0        # LSB per branch, complex
@@ -99,15 +100,21 @@ class Carrier:
     """One carrier's content in a subslot.
 
     A carrier given a draw function is drawn again until the model predicts
-    its records with margin, which keeps such cases exact, and until accept,
-    if given, holds for the outcome.
+    its records with margin (only the first with first_only), which keeps
+    such cases exact, and until accept, if given, holds for the outcome.
     """
 
-    def __init__(self, bursts=(), sigma=NOISE_SIGMA, draw=None, accept=None):
+    def __init__(self, bursts=(), sigma=NOISE_SIGMA, draw=None, accept=None, first_only=False):
         self.bursts = list(bursts) if draw is None else draw()
         self.sigma = sigma
         self.draw = draw
         self.accept = accept
+        self.first_only = first_only
+
+    def settled(self, outcome):
+        if self.first_only:
+            return bool(outcome.records) and not outcome.records[0].loose
+        return not outcome.problem
 
     def samples(self, rng):
         branches = []
@@ -334,11 +341,65 @@ def check_depth_case(subslots, results):
     return notes
 
 
+# One clean burst on every carrier, both branches within 4 to 16 x 2^SHIFT
+# for SHIFT 0 to 2, where the fine timing has the fewest bits, then rounds
+# at SHIFT 6, 8 and 4 across the rest of the amplitude range.  A round's
+# amplitudes stay near the last round's, or above them, because the floor
+# carries over.  No burst is cancelled, so that every search and the floor
+# stay exact.  The first record's tau is held to the rounding of the
+# parabolic peak of exact metrics of the stored samples, computed here in
+# floating point and allowing TIMING_SHARE of the parabolic value.
+TIMING_ROUNDS  = [(0, 4, 16), (1, 4, 16), (2, 4, 16), (0, 4, 16), (1, 4, 16), (2, 4, 16),
+                  (6, 4, 10), (8, 4, 16), (4, 16, 84)]
+TIMING_SHARE   = 0.01
+TIMING_HERTZ   = 1000.0
+SAMPLE_RATE    = 72000.0
+
+
+def timing_burst(rng, shift, low, high):
+    amplitudes = rng.uniform(low, high, 2) * (1 << shift)
+    hertz = rng.uniform(-TIMING_HERTZ, TIMING_HERTZ)
+    burst = draw_burst(rng, int(rng.integers(32, 373)), float(amplitudes[0]), 0,
+                       branch_gain=(1.0, float(amplitudes[1] / amplitudes[0])))
+    burst.freq = 2 * math.pi * hertz / SAMPLE_RATE
+    return [burst]
+
+
+def case_timing(rng):
+    subslots = []
+    for shift, low, high in TIMING_ROUNDS:
+        draw = lambda shift=shift, low=low, high=high: timing_burst(rng, shift, low, high)
+        carriers = {c: Carrier(sigma=0.0, draw=draw, first_only=True) for c in range(CARRIERS)}
+        subslots.append(Subslot(carriers, config={"shift": shift, "max_cancel": 0}))
+    return subslots
+
+
+def exact_taus(samples, offset, bin_):
+    """tau range that the rounding of exact metrics allows, and the
+    parabolic value."""
+    rotation = (bin_ * (np.arange(15) // 5) - TRAIN_PHASE) % 8
+    weight = np.where(rotation % 2 == 1, math.sqrt(2), 1.0)
+    reference = weight * np.exp(1j * math.pi / 4 * rotation)
+    metrics = np.zeros(3)
+    for b in range(2):
+        for slot in range(3):
+            index = offset - 1 + slot + 176 + 4 * np.arange(15)
+            metrics[slot] += abs((samples[b][index] * reference).sum()) ** 2
+    m_minus, m_zero, m_plus = metrics
+    curvature = 2 * m_zero - m_minus - m_plus
+    if curvature <= 0:
+        value = 2.5 if m_plus > m_minus else -2.5 if m_minus > m_plus else 0.0
+    else:
+        value = 4 * (m_plus - m_minus) / (2 * curvature)
+    steps = [fine_step(value * (1 + share)) for share in (-TIMING_SHARE, 0.0, TIMING_SHARE)]
+    return 4 * offset + min(steps), 4 * offset + max(steps), value
+
+
 CASES = [("storm", case_storm), ("core_reset", case_core_reset), ("reg_reset", case_reg_reset),
          ("reset_min", case_reset_min), ("cancel", case_cancel), ("tready_low", case_tready_low),
          ("ingest", case_ingest), ("config", case_config),
          ("amplitude", case_amplitude), ("boundary", case_boundary), ("overlap", case_overlap),
-         ("depth", case_depth)]
+         ("depth", case_depth), ("timing", case_timing)]
 
 # ---------------------------------------------------------------------------
 # Model run
@@ -360,7 +421,7 @@ def run_case(subslots, rng):
                 outcome = process_subslot(samples, carrier.bursts, subslot.config, floor)
                 if carrier.draw is None:
                     break
-                if not outcome.problem and (carrier.accept is None or carrier.accept(outcome)):
+                if carrier.settled(outcome) and (carrier.accept is None or carrier.accept(outcome)):
                     break
                 carrier.bursts = carrier.draw()
             else:
@@ -386,7 +447,7 @@ def sample_word(value):
     return f"{(q << 16) | i:08x}"
 
 
-def record_words(carrier, subslot, record, carrier_content):
+def record_words(carrier, subslot, record, carrier_content, exact_range=None):
     """Framing, count, metric and floor come from the model's chain.  Timing
     comes from the transmitted burst, and so do gain, frequency and dibits
     where the record is clean."""
@@ -402,6 +463,8 @@ def record_words(carrier, subslot, record, carrier_content):
         tau_low, tau_high = burst.tau - tolerance, burst.tau + tolerance
     else:
         tau_low, tau_high = estimate.tau_low, estimate.tau_high
+    if exact_range is not None:
+        tau_low, tau_high = exact_range
     words = [carrier, subslot, record.index,
              int(record.not_cancelled) | int(record.loose) << 1 | int(not clean) << 2,
              record.count_low, record.count_high,
@@ -454,7 +517,17 @@ def write_case(name, number, directory):
             for b in range(2):
                 sample_lines += [sample_word(v) for v in samples[b]]
             for record in outcome.records:
-                table += record_words(c, index, record, subslot.carriers[c])
+                exact_range = None
+                if name == "timing" and record.index == 0:
+                    estimate = record.estimate
+                    tau_low, tau_high, value = exact_taus(samples, estimate.offset, estimate.bin)
+                    if not tau_low <= estimate.tau <= tau_high:
+                        raise SystemExit(f"timing case: subslot {index} carrier {c}: model tau "
+                                         f"{estimate.tau} outside {tau_low}..{tau_high} of exact metrics")
+                    exact_range = (tau_low, tau_high)
+                    notes.append(f"// subslot {index} carrier {c}: offset {estimate.offset}, "
+                                 f"parabolic value {value:.3f}, tau {tau_low}..{tau_high}")
+                table += record_words(c, index, record, subslot.carriers[c], exact_range)
             taus = [r.estimate.tau for r in outcome.records]
             truth = sorted(burst.tau for burst in subslot.carriers[c].bursts)
             notes.append(f"// subslot {index} carrier {c}: bursts at tau {truth}, records "

@@ -39,7 +39,6 @@ DEFAULT_CONFIG = {"shift": 6, "threshold": 0x80, "radius": 8, "max_cancel": 4}
 
 # Tolerances of the comparison
 METRIC_TOLERANCE   = 0.01     # correlator metric, specification section 7
-ARITH_TOLERANCE    = 0.002    # full-precision training sums
 FILTER_TOLERANCE   = 0.003    # decision filter outputs
 GAIN_TOLERANCE     = 0.02     # relative: phase of the filter, loss correction
 GAIN_SLACK         = 2        # LSB
@@ -420,6 +419,64 @@ def fine_offset(m_minus, m_zero, m_plus):
     return 4 * (m_plus - m_minus) / denominator
 
 
+def fine_step(fraction):
+    """fraction rounded half away from zero and limited to -2..2."""
+    size = min(math.floor(abs(fraction) + 0.5), 2)
+    return -size if fraction < 0 else size
+
+
+# The timing sums take a diagonal reference symbol, after the bin's turn,
+# as (1 + j) times a quarter turn, so it weighs sqrt(2) against an axis
+# symbol.
+TRAIN_PHASE = np.round(np.angle(TRAIN) / (math.pi / 4)).astype(int) % 8
+SQUARE_BITS = 17
+
+
+def timing_factors(bin_):
+    rotation = (bin_ * (np.arange(TRAIN_LENGTH) // 5) - TRAIN_PHASE) % 8
+    quarter = 1j ** (rotation // 2)
+    return np.where(rotation % 2 == 1, (1 + 1j) * quarter, quarter)
+
+
+def timing_sums(samples, offset, bin_):
+    """Weighted timing sums at offsets o - 1, o and o + 1, reads outside 0."""
+    offsets = np.arange(offset - 1, offset + 2)
+    index = offsets[:, None] + 176 + 4 * np.arange(TRAIN_LENGTH)[None, :]
+    inside = (index >= 0) & (index < SAMPLES)
+    values = np.where(inside, samples[np.clip(index, 0, SAMPLES - 1)], 0)
+    return (values * timing_factors(bin_)[None, :]).sum(axis=1)
+
+
+def timing_metrics(sums):
+    """m-, m0, m+ as the RTL squares them: every part of every sum shifted
+    right by the fewest places (0 to 3) that fit the largest in 18 bits."""
+    parts = [int(round(v)) for branch in sums for s in branch for v in (s.real, s.imag)]
+    size = 0
+    for part in parts:
+        size |= part if part >= 0 else -part - 1
+    shift = max(0, min(3, size.bit_length() - SQUARE_BITS))
+    metrics = []
+    for slot in range(3):
+        metrics.append(sum((int(round(branch[slot].real)) >> shift) ** 2
+                           + (int(round(branch[slot].imag)) >> shift) ** 2 for branch in sums))
+    return metrics
+
+
+def rtl_fine_step(m_minus, m_zero, m_plus):
+    """The RTL's rounding of 2 slope / curvature by two comparisons."""
+    slope = m_plus - m_minus
+    curvature = 2 * m_zero - m_minus - m_plus
+    if curvature <= 0:
+        size = 0 if slope == 0 else 2
+    elif 4 * abs(slope) >= 3 * curvature:
+        size = 2
+    elif 4 * abs(slope) >= curvature:
+        size = 1
+    else:
+        size = 0
+    return -size if slope < 0 else size
+
+
 def filter_outputs(samples, tau):
     """y(k), k = 0 .. 102: 17 taps at T/4 around the sample nearest each
     symbol instant (tau + 16k)/4, reads outside the half taken as 0."""
@@ -525,25 +582,21 @@ def filter_slack(slack, tau):
 
 def estimate(buffer, head, slack):
     offset, bin_, _ = head
-    rotation = ROTATION[bin_]
-    weights = np.array([1, rotation, rotation ** 2])
 
-    # timing from the metrics at o - 1, o and o + 1
-    sums = [segment_sums(buffer[b], offset - 1, offset + 1) for b in range(2)]
-    combined = [(sums[b] * weights[None, :]).sum(axis=1) for b in range(2)]
-    spread = [ARITH_TOLERANCE * np.abs(combined[b]) + slack[b].window(offset - 1, offset + 1)
-              for b in range(2)]
-    metrics = sum(np.abs(combined[b]) ** 2 for b in range(2))
-    fraction = fine_offset(*metrics)
+    # timing from the metrics at o - 1, o and o + 1, exactly as the RTL
+    # forms them from the stored samples, which the slack may move
+    combined = [timing_sums(buffer[b], offset, bin_) for b in range(2)]
+    f_nominal = rtl_fine_step(*timing_metrics(combined))
+    spread = [math.sqrt(2) * slack[b].window(offset - 1, offset + 1) for b in range(2)]
     low_metrics = sum(np.maximum(np.abs(combined[b]) - spread[b], 0) ** 2 for b in range(2))
     high_metrics = sum((np.abs(combined[b]) + spread[b]) ** 2 for b in range(2))
-    fractions = [fraction - 0.05, fraction + 0.05]
-    for corner in range(8):
-        chosen = [high_metrics[i] if corner >> i & 1 else low_metrics[i] for i in range(3)]
-        fractions.append(fine_offset(*chosen))
-    f_nominal = int(np.clip(np.floor(fraction + 0.5), -2, 2))
-    f_low = int(np.clip(np.floor(min(fractions) + 0.5), -2, 2))
-    f_high = int(np.clip(np.floor(max(fractions) + 0.5), -2, 2))
+    steps = [f_nominal]
+    if any(spread[b].max() > 0 for b in range(2)):
+        for corner in range(8):
+            chosen = [high_metrics[i] if corner >> i & 1 else low_metrics[i] for i in range(3)]
+            steps.append(fine_step(fine_offset(*chosen)))
+    f_low = min(steps)
+    f_high = max(steps)
     tau = 4 * offset + f_nominal
 
     # frequency, gain and decisions from 7-bit filter outputs, for every

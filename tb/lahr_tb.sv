@@ -176,11 +176,10 @@ module lahr_tb;
     // Run selection
     // =======================================================================
 
-    initial begin
-        if (!$value$plusargs("test=%s", test_name))
-            test_name = "storm";
-        $display("run %s, clk_core %0.3f ns", test_name, period_ns);
-        case (test_name)
+    task automatic run_named(input string name);
+        test_name = name;
+        $display("run %s, clk_core %0.3f ns", name, period_ns);
+        case (name)
             "storm":      run_storm();
             "core_reset": run_core_reset();
             "reg_reset":  run_reg_reset();
@@ -190,11 +189,23 @@ module lahr_tb;
             "ingest":     run_ingest();
             "config":     run_config();
             "amplitude":  run_amplitude();
+            "timing":     run_timing();
             "boundary":   run_boundary();
             "overlap":    run_overlap();
             "depth":      run_depth();
-            default:      fail($sformatf("unknown run %s", test_name));
+            default:      fail($sformatf("unknown run %s", name));
         endcase
+    endtask
+
+    // A second case may follow the first in the same simulation (+then=).
+    initial begin
+        string first;
+        string second;
+        if (!$value$plusargs("test=%s", first))
+            first = "storm";
+        run_named(first);
+        if ($value$plusargs("then=%s", second))
+            run_named(second);
         finish_run();
     end
 

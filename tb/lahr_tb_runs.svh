@@ -197,6 +197,26 @@
     endtask
 
     // =======================================================================
+    // timing: fine timing of small and mid-range bursts
+    // =======================================================================
+
+    task automatic run_timing();
+        int exact_before = records_exact;
+        start_run("timing");
+        for (int j = 0; j < case_subslots; j++) begin
+            write_config(subslot_config(j));
+            feed_subslot(j);
+            wait_idle();
+        end
+        write_config(subslot_config(0));
+        check_counts(0, case_subslots - 1);
+        check_counters();
+        if (records_exact - exact_before != 8 * case_subslots)
+            fail($sformatf("%0d timing records held to the model's fields, expected %0d",
+                           records_exact - exact_before, 8 * case_subslots));
+    endtask
+
+    // =======================================================================
     // tready_low: the record stream is held back through two storms
     // =======================================================================
 

@@ -7,7 +7,7 @@
     // =======================================================================
 
     localparam int SAMPLES       = 510;
-    localparam int SAMPLE_WORDS  = 32768;
+    localparam int SAMPLE_WORDS  = 131072;
     localparam int EXPECT_WORDS  = 8192;
     localparam int RECORD_WORDS  = 48;
     localparam int SUBSLOT_WORDS = 8;
