@@ -201,34 +201,39 @@ module lahr_corr_window #(
     function automatic logic [OPERAND_WIDTH-1:0] segment_operands(input logic [15*16-1:0] taps);
         logic signed [10:0] i [15];
         logic signed [10:0] q [15];
-        logic signed [10:0] e0_i, e0_q, f_i, f_q, g_i, g_q;
-        logic signed [10:0] h_i, h_q, e2_i, e2_q, p_i, p_q;
+        logic signed [10:0] e0_i, e0_q, f_i, f_q, a_i, a_q;
+        logic signed [10:0] d_i, d_q, e2_i, e2_q, p_i, p_q;
 
         for (int m = 0; m < 15; m++) begin
             i[m] = 11'(signed'(taps[16 * m +: 8]));
             q[m] = 11'(signed'(taps[16 * m + 8 +: 8]));
         end
 
+        // Segment 0, phases 0 3 0 3 4
         e0_i = i[0] + i[2] - i[4];
         e0_q = q[0] + q[2] - q[4];
         f_i  = i[1] + i[3];
         f_q  = q[1] + q[3];
-        g_i  = i[6] + i[8];
-        g_q  = q[6] + q[8];
-        h_i  = i[9] - i[5] - i[7];
-        h_q  = q[9] - q[5] - q[7];
-        e2_i = i[10] + i[12] - i[14];
-        e2_q = q[10] + q[12] - q[14];
-        p_i  = i[11] + i[13];
-        p_q  = q[11] + q[13];
+
+        // Segment 1, phases 5 2 1 0 3
+        a_i  = i[8] + q[6];
+        a_q  = q[8] - i[6];
+        d_i  = i[7] - i[5] + q[9];
+        d_q  = q[7] - q[5] - i[9];
+
+        // Segment 2, phases 0 3 4 5 2
+        e2_i = i[10] - i[12] + q[14];
+        e2_q = q[10] - q[12] - i[14];
+        p_i  = i[11] + q[13];
+        p_q  = q[11] - i[13];
 
         segment_operands = {
+            e2_q,       11'(-p_i - p_q),
             e2_i,       11'(p_q - p_i),
-            11'(-e2_q), 11'(p_i + p_q),
-            h_i,        11'(g_i - g_q),
-            11'(-h_q),  11'(-g_i - g_q),
-            g_i,        11'(h_i + h_q),
-            11'(-g_q),  11'(h_i - h_q),
+            d_q,        11'(a_i + a_q),
+            d_i,        11'(a_i - a_q),
+            a_q,        11'(d_q - d_i),
+            a_i,        11'(d_i + d_q),
             e0_q,       11'(-f_i - f_q),
             e0_i,       11'(f_q - f_i)
         };

@@ -67,14 +67,12 @@ module lahr_estimator (
     // Phase of the training reference t(q) in units of pi/4.
     function automatic logic [2:0] training_phase(input logic [3:0] q);
         case (q)
-            4'd1, 4'd3, 4'd5, 4'd7: training_phase = 3'd3;
-            4'd4:                   training_phase = 3'd4;
-            4'd6, 4'd8, 4'd10,
-            4'd12:                  training_phase = 3'd6;
-            4'd9:                   training_phase = 3'd7;
-            4'd11, 4'd13:           training_phase = 3'd1;
-            4'd14:                  training_phase = 3'd2;
-            default:                training_phase = 3'd0;
+            4'd1, 4'd3, 4'd9, 4'd11: training_phase = 3'd3;
+            4'd4, 4'd12:             training_phase = 3'd4;
+            4'd5, 4'd13:             training_phase = 3'd5;
+            4'd6, 4'd14:             training_phase = 3'd2;
+            4'd7:                    training_phase = 3'd1;
+            default:                 training_phase = 3'd0;
         endcase
     endfunction
 
