@@ -80,7 +80,9 @@
       "tests/cases/overlap.samples.hex",
       "tests/cases/overlap.expect.hex",
       "tests/cases/depth.samples.hex",
-      "tests/cases/depth.expect.hex"
+      "tests/cases/depth.expect.hex",
+      "tests/cases/training.samples.hex",
+      "tests/cases/training.expect.hex"
     ],
     "seconds": 40,
     "timescale": "1ns/1ps",
@@ -96,7 +98,7 @@
       "+test=amplitude",
       "+test=boundary",
       "+test=overlap",
-      "+test=depth"
+      "+test=depth,training"
     ]
   },
   "spec": "doc/spec.rst",

@@ -24,8 +24,8 @@ The sign-off command's mutant check draws 30 mutants over all modules and 20
 in control logic. The mutants that survive are listed below with the reason
 that no port shows them. With each of them but the ingest's round robin,
 every port output was the same in every cycle of the 11 bench runs of
-commit ca9643d as without the mutant. The depth run, added since, was not
-compared cycle by cycle. These statements rest on simulation, not on
+commit ca9643d as without the mutant. The depth and training runs, added
+since, were not compared cycle by cycle. These statements rest on simulation, not on
 proofs.
 
 The survivors of the draw over all modules are given in the table below.
@@ -84,13 +84,22 @@ The weaknesses below are known and not yet closed.
 * The cancellation depth at a burst's own offset and bin is not visible at
   the ports, because the peak selector drops candidates there. The bench's
   depth run holds the rescan's head to 15 dB below the first record on the
-  RTL (21.4 to 33.4 dB), and the case generator checks the depth at the
-  burst's own offset and bin in the model only (24.9 to 35.5 dB).
+  RTL (20.3 to 33.9 dB), and the case generator checks the depth at the
+  burst's own offset and bin in the model only (25.8 to 37.7 dB).
 * The specification leaves open the estimator's 7-bit scaling rule and the
   sign of the bin derotation.
-* The extended training sequence in the specification was typed from ETSI
-  EN 300 392-2, clause 9, without a copy of the standard at hand to check
-  it.
+* The amplitude run fails on carrier 4's first record of case subslot 3,
+  where two bursts beyond full scale and 0.5 to 1.5 dB apart collide. The
+  record's ``tau`` is 197 against the stronger burst's 195, and the model
+  gives 196 to 197. The case generator holds the first record of a
+  collision to 1 T/16 of its burst, as it does for a burst alone, although
+  the specification (section 8) promises that only for a burst alone.
+* The overlap run fails on carrier 1's first record of subslot 0, a burst
+  alone at 800 LSB and 25 dB over the noise. Its branch 1 frequency is 805
+  against the burst's 819, and the model gives 806, outside the bench's
+  slack of 12 units. In 150 model draws of such a burst, 4 estimates miss
+  the burst's frequency by more than 12 units, so the slack is tighter than
+  the estimator's accuracy in noise at this level.
 * The kit's extra DRC rules take nearly three hours in the sign-off's drc
   check, and the whole run on six cores came within 4 GB of the machine's
   48 GB with them (run AJ). On run AI's GDS they ran to the end in

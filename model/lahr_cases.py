@@ -18,8 +18,9 @@ import numpy as np
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 
-from lahr_model import (DEFAULT_CONFIG, FREQ_UNITS, OFFSETS, SAMPLES, SYMBOLS, Burst, FloorState,
-                        bin_frequency, depth_check, process_subslot, quantise, random_dibits)
+from lahr_model import (DEFAULT_CONFIG, FREQ_UNITS, OFFSETS, SAMPLES, SYMBOLS, TRAIN_FIRST, Burst,
+                        FloorState, Slack, bin_frequency, depth_check, estimate, process_subslot, quantise,
+                        random_dibits, regenerate)
 
 BASE_SEED      = 20260
 NOISE_SIGMA    = 45.0        # LSB per branch, complex
@@ -70,12 +71,13 @@ def collision(rng, count, step_low=8.0, step_high=11.0, strongest=STRONG):
     """count overlapping bursts at spread offsets, each weaker than the last.
 
     Offsets differ by at least 10 and avoid the training sequence's own
-    repeat at 20 and 40 offsets, where one burst's side peak sits.
+    repeat at 32 offsets (7 of its symbols recur 8 symbols on), where one
+    burst's side peak sits.
     """
     while True:
         offsets = sorted(int(o) for o in rng.choice(np.arange(2, 94), count, replace=False))
         gaps = [abs(a - b) for a in offsets for b in offsets if a < b]
-        if min(gaps) >= 10 and all(abs(g - 20) > 3 and abs(g - 40) > 3 for g in gaps):
+        if min(gaps) >= 10 and all(abs(g - 32) > 3 for g in gaps):
             break
     rng.shuffle(offsets)
     amplitude = strongest
@@ -100,14 +102,17 @@ class Carrier:
 
     A carrier given a draw function is drawn again until the model predicts
     its records with margin, which keeps such cases exact, and until accept,
-    if given, holds for the outcome.
+    if given, holds for the outcome.  A held carrier must make a first
+    record, which the bench holds to the burst even where the model cannot
+    say which offset heads the first search.
     """
 
-    def __init__(self, bursts=(), sigma=NOISE_SIGMA, draw=None, accept=None):
+    def __init__(self, bursts=(), sigma=NOISE_SIGMA, draw=None, accept=None, held=False):
         self.bursts = list(bursts) if draw is None else draw()
         self.sigma = sigma
         self.draw = draw
         self.accept = accept
+        self.held = held
 
     def samples(self, rng):
         branches = []
@@ -334,11 +339,98 @@ def check_depth_case(subslots, results):
     return notes
 
 
+# A clean burst on every carrier, three times, with the registers at their
+# reset values. The training bits are typed here from ETSI EN 300 392-2,
+# clause 9, apart from the model's, and every first record is held to the
+# burst as drawn, so that a copy of the sequence shared by the model and the
+# RTL cannot pass.
+STANDARD_TRAINING = "100111010000111010011101000011"
+TRAINING_ROUNDS   = 3
+TRAINING_TAU      = (32, 372)          # T/16, offsets 8 to 93
+TRAINING_LEVEL    = (2000.0, 5376.0)   # LSB per branch
+TRAINING_HZ       = 800.0
+SAMPLE_RATE       = 72000.0
+
+
+def standard_burst(rng):
+    tau = int(rng.integers(TRAINING_TAU[0], TRAINING_TAU[1] + 1))
+    levels = rng.uniform(*TRAINING_LEVEL, 2)
+    burst = draw_burst(rng, tau, float(levels[0]), 0, branch_gain=(1.0, float(levels[1] / levels[0])))
+    burst.freq = 2 * math.pi * float(rng.uniform(-TRAINING_HZ, TRAINING_HZ)) / SAMPLE_RATE
+    bits = [int(bit) for bit in STANDARD_TRAINING]
+    for i in range(len(bits) // 2):
+        burst.dibits[TRAIN_FIRST + i] = (bits[2 * i], bits[2 * i + 1])
+    return burst
+
+
+def case_training(rng):
+    return [Subslot({c: Carrier([standard_burst(rng)], sigma=0.0, held=True) for c in range(CARRIERS)})
+            for _ in range(TRAINING_ROUNDS)]
+
+
+def drawn_depth(burst, estimate_):
+    """Energy of the burst as drawn against what the estimate's
+    regeneration leaves of it, over both branches."""
+    waves, _ = regenerate(estimate_)
+    drawn = [burst.waveform(b) for b in range(2)]
+    energy = sum(np.sum(np.abs(drawn[b]) ** 2) for b in range(2))
+    left = sum(np.sum(np.abs(drawn[b] - waves[b]) ** 2) for b in range(2))
+    return 10 * math.log10(energy / max(left, 1e-9))
+
+
+def possible_heads(search_):
+    """Offsets and bins that could head a search whose head the tolerances
+    leave open, taken where the best bin's interval reaches the head's."""
+    offset, bin_, _ = search_.head
+    low = search_.metric_low[offset, bin_]
+    heads = []
+    for other in range(max(0, offset - 1), min(OFFSETS, offset + 2)):
+        for k in range(8):
+            if other == offset and k == bin_ or search_.metric_high[other, k] >= low:
+                heads.append((other, k, search_.metric[other, k]))
+    return heads
+
+
+def check_training_case(subslots, results):
+    notes = []
+    misses = []
+    for index, (subslot, per_carrier) in enumerate(zip(subslots, results)):
+        for c, (samples, outcome) in sorted(per_carrier.items()):
+            burst = subslot.carriers[c].bursts[0]
+            where = f"subslot {index} carrier {c}, burst at tau {burst.tau}"
+            if not outcome.records:
+                misses.append(f"{where}: no record")
+                continue
+            first = outcome.records[0]
+            estimates = [first.estimate]
+            if first.loose:
+                estimates = [estimate(samples, head, [Slack(), Slack()])
+                             for head in possible_heads(outcome.searches[0])]
+            nominal, bound = depth_at_burst(outcome) if len(outcome.searches) > 1 else (0.0, 0.0)
+            depth = f"depth at its offset and bin {nominal:.1f} dB ({bound:.1f} dB at the bounds)"
+            if first.loose:
+                depth, bound = "depth at its offset and bin not predicted", DEPTH_DB
+            for estimate_ in estimates:
+                errors = sum(1 for k in range(1, SYMBOLS)
+                             if not estimate_.mask[k] or tuple(estimate_.dibits[k]) != tuple(burst.dibits[k]))
+                energy = drawn_depth(burst, estimate_)
+                note = (f"// {where}: head {estimate_.offset} bin {estimate_.bin}, record tau {estimate_.tau}, "
+                        f"{errors} dibit errors, cancelled by {energy:.1f} dB, {depth}")
+                notes.append(note)
+                if (estimate_.tau_low < burst.tau - TAU_TOLERANCE or estimate_.tau_high > burst.tau + TAU_TOLERANCE
+                        or errors or energy < DEPTH_DB or bound < DEPTH_DB):
+                    misses.append(note[3:])
+    if misses:
+        raise SystemExit("training case, %d of %d bursts miss:\n" % (len(misses), CARRIERS * len(subslots))
+                         + "\n".join(misses))
+    return notes
+
+
 CASES = [("storm", case_storm), ("core_reset", case_core_reset), ("reg_reset", case_reg_reset),
          ("reset_min", case_reset_min), ("cancel", case_cancel), ("tready_low", case_tready_low),
          ("ingest", case_ingest), ("config", case_config),
          ("amplitude", case_amplitude), ("boundary", case_boundary), ("overlap", case_overlap),
-         ("depth", case_depth)]
+         ("depth", case_depth), ("training", case_training)]
 
 # ---------------------------------------------------------------------------
 # Model run
@@ -402,8 +494,9 @@ def record_words(carrier, subslot, record, carrier_content):
         tau_low, tau_high = burst.tau - tolerance, burst.tau + tolerance
     else:
         tau_low, tau_high = estimate.tau_low, estimate.tau_high
+    held = carrier_content.held and record.index == 0 and clean
     words = [carrier, subslot, record.index,
-             int(record.not_cancelled) | int(record.loose) << 1 | int(not clean) << 2,
+             int(record.not_cancelled) | int(record.loose) << 1 | int(not clean) << 2 | int(held) << 3,
              record.count_low, record.count_high,
              tau_low, tau_high, estimate.bin, 0,
              math.floor(record.metric_low), math.ceil(record.metric_high),
@@ -440,7 +533,8 @@ def write_case(name, number, directory):
     sample_lines = []
     header = []
     table = []
-    notes = check_depth_case(subslots, results) if name == "depth" else []
+    checks = {"depth": check_depth_case, "training": check_training_case}
+    notes = checks[name](subslots, results) if name in checks else []
     offset = 0
     for index, (subslot, per_carrier) in enumerate(zip(subslots, results)):
         mask = 0
@@ -449,7 +543,8 @@ def write_case(name, number, directory):
         first_record = len(table) // RECORD_WORDS
         for c, (samples, outcome) in sorted(per_carrier.items()):
             mask |= 1 << c
-            low |= min(outcome.count_low, 15) << (4 * c)
+            least = 1 if subslot.carriers[c].held else 0
+            low |= min(max(outcome.count_low, least), 15) << (4 * c)
             high |= min(outcome.count_high, 15) << (4 * c)
             for b in range(2):
                 sample_lines += [sample_word(v) for v in samples[b]]

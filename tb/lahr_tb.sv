@@ -176,25 +176,38 @@ module lahr_tb;
     // Run selection
     // =======================================================================
 
+    // A list of runs separated by commas goes through them in order, each
+    // from its own reset, so that related cases can share one entry of the
+    // sign-off's run list, which is limited to twelve.
     initial begin
-        if (!$value$plusargs("test=%s", test_name))
-            test_name = "storm";
-        $display("run %s, clk_core %0.3f ns", test_name, period_ns);
-        case (test_name)
-            "storm":      run_storm();
-            "core_reset": run_core_reset();
-            "reg_reset":  run_reg_reset();
-            "reset_min":  run_reset_min();
-            "cancel":     run_cancel();
-            "tready_low": run_tready_low();
-            "ingest":     run_ingest();
-            "config":     run_config();
-            "amplitude":  run_amplitude();
-            "boundary":   run_boundary();
-            "overlap":    run_overlap();
-            "depth":      run_depth();
-            default:      fail($sformatf("unknown run %s", test_name));
-        endcase
+        string runs;
+        int first;
+        if (!$value$plusargs("test=%s", runs))
+            runs = "storm";
+        first = 0;
+        for (int position = 0; position <= runs.len(); position++) begin
+            if (position == runs.len() || runs[position] == ",") begin
+                test_name = runs.substr(first, position - 1);
+                first = position + 1;
+                $display("run %s, clk_core %0.3f ns", test_name, period_ns);
+                case (test_name)
+                    "storm":      run_storm();
+                    "core_reset": run_core_reset();
+                    "reg_reset":  run_reg_reset();
+                    "reset_min":  run_reset_min();
+                    "cancel":     run_cancel();
+                    "tready_low": run_tready_low();
+                    "ingest":     run_ingest();
+                    "config":     run_config();
+                    "amplitude":  run_amplitude();
+                    "boundary":   run_boundary();
+                    "overlap":    run_overlap();
+                    "depth":      run_depth();
+                    "training":   run_training();
+                    default:      fail($sformatf("unknown run %s", test_name));
+                endcase
+            end
+        end
         finish_run();
     end
 

@@ -288,6 +288,22 @@
     endtask
 
     // =======================================================================
+    // training: a clean burst on every carrier, three times
+    // =======================================================================
+
+    // The registers stay at their reset values. Every carrier's first record
+    // is held to its burst's timing, gain, frequency and dibits.
+    task automatic run_training();
+        start_run("training");
+        for (int j = 0; j < case_subslots; j++) begin
+            feed_subslot(j);
+            wait_idle();
+        end
+        check_counts(0, case_subslots - 1);
+        check_counters();
+    endtask
+
+    // =======================================================================
     // boundary: a weak burst's depth, peaks just beyond RADIUS, back-pressure
     // =======================================================================
 

@@ -338,32 +338,37 @@
         int base = record_base(record);
         bit loose = expect_memory[base + 3][1];
         bit clean = !expect_memory[base + 3][2];
+        bit held  = expect_memory[base + 3][3];
         logic [255:0] expected_dibits;
         logic [255:0] mask;
         int gain [4];
         int freq [2];
 
+        // A held record is checked against its burst even where the model
+        // leaves the head of the search open.
         if (loose) begin
             records_loose++;
             $display("[%0d] %s: loose, tau %0d bin %0d metric %0d floor %0d (model tau %0d)", cycle,
                      where, tau, bin, metric, floor, signed_field(expect_memory[base + 40], 32));
-            return;
+            if (!held)
+                return;
+        end else begin
+            records_exact++;
+            if (!in_range(count, int'(expect_memory[base + 4]), int'(expect_memory[base + 5])))
+                fail($sformatf("%s: count %0d, model %0d..%0d", where, count, expect_memory[base + 4],
+                               expect_memory[base + 5]));
+            if (bin != int'(expect_memory[base + 8]))
+                fail($sformatf("%s: bin %0d, model %0d", where, bin, expect_memory[base + 8]));
+            if (!in_range(metric, int'(expect_memory[base + 10]), int'(expect_memory[base + 11])))
+                fail($sformatf("%s: metric %0d, model %0d..%0d", where, metric, expect_memory[base + 10],
+                               expect_memory[base + 11]));
+            if (!in_range(floor, int'(expect_memory[base + 12]), int'(expect_memory[base + 13])))
+                fail($sformatf("%s: floor %0d, model %0d..%0d", where, floor, expect_memory[base + 12],
+                               expect_memory[base + 13]));
         end
-        records_exact++;
-        if (!in_range(count, int'(expect_memory[base + 4]), int'(expect_memory[base + 5])))
-            fail($sformatf("%s: count %0d, model %0d..%0d", where, count, expect_memory[base + 4],
-                           expect_memory[base + 5]));
         if (!in_range(tau, signed_field(expect_memory[base + 6], 32), signed_field(expect_memory[base + 7], 32)))
             fail($sformatf("%s: tau %0d, expected %0d..%0d", where, tau,
                            signed_field(expect_memory[base + 6], 32), signed_field(expect_memory[base + 7], 32)));
-        if (bin != int'(expect_memory[base + 8]))
-            fail($sformatf("%s: bin %0d, model %0d", where, bin, expect_memory[base + 8]));
-        if (!in_range(metric, int'(expect_memory[base + 10]), int'(expect_memory[base + 11])))
-            fail($sformatf("%s: metric %0d, model %0d..%0d", where, metric, expect_memory[base + 10],
-                           expect_memory[base + 11]));
-        if (!in_range(floor, int'(expect_memory[base + 12]), int'(expect_memory[base + 13])))
-            fail($sformatf("%s: floor %0d, model %0d..%0d", where, floor, expect_memory[base + 12],
-                           expect_memory[base + 13]));
         if (!clean)
             return;
 
