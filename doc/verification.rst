@@ -69,16 +69,16 @@ The weaknesses below are known and not yet closed.
 * The bench holds the fields of a record to the transmitted burst only where
   the burst is alone and clear of the noise.
 * Cancellation in a collision is weak. In the storm each carrier makes
-  five records, the most that ``MAX_CANCEL`` allows, and in the
-  model only the first record of a carrier is a transmitted burst. The
-  estimator takes the strongest burst's frequency and gain from its 15
-  training symbols alone, and a colliding burst 8 to 11 dB weaker disturbs
-  them (frequency errors up to 80 units, gain errors up to 22%). The
-  strongest burst is then cancelled by 29 to 36 dB at its own offset and bin
-  on six of eight carriers, but by only -2 to 16 dB over its whole pass, and
-  the second burst's decisions are wrong in 27 to 47 of its 102 dibits. The
-  later searches list peaks of these residues (the fifth records lie 19 to
-  43 dB over the floor). The specification states this (sections 10 and 13),
+  five records, the most that ``MAX_CANCEL`` allows, and only the first
+  record of a carrier is held to its transmitted burst. The estimator
+  takes the strongest burst's frequency and gain from its 15 training
+  symbols alone, and a colliding burst 8 to 11 dB weaker disturbs them
+  (frequency errors up to 73 units, gain errors up to 13%). The strongest
+  burst is then cancelled by 31.8 to 39.7 dB at its own offset and bin, but
+  by only 4.3 to 11.0 dB over its whole pass, and the second burst's
+  decisions are wrong in 26 to 52 of its 102 dibits. The later searches
+  list peaks of these residues (the fifth records lie 24 to 36 dB over the
+  floor). The specification states this (sections 10 and 13),
   and a receiver must treat a record as a candidate until layer 2 accepts
   the decoded burst. A fix changes the estimator and has not been made.
 * The cancellation depth at a burst's own offset and bin is not visible at
