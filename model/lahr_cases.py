@@ -379,8 +379,9 @@ def drawn_depth(burst, estimate_):
 
 
 def possible_heads(search_):
-    """Offsets and bins that could head a search whose head the tolerances
-    leave open, taken where the best bin's interval reaches the head's."""
+    """Offsets within one of the head, with their bins, whose metric
+    interval reaches the head's lower bound, for a search whose head the
+    tolerances leave open."""
     offset, bin_, _ = search_.head
     low = search_.metric_low[offset, bin_]
     heads = []
@@ -394,12 +395,14 @@ def possible_heads(search_):
 def check_training_case(subslots, results):
     notes = []
     misses = []
+    missed = set()
     for index, (subslot, per_carrier) in enumerate(zip(subslots, results)):
         for c, (samples, outcome) in sorted(per_carrier.items()):
             burst = subslot.carriers[c].bursts[0]
             where = f"subslot {index} carrier {c}, burst at tau {burst.tau}"
             if not outcome.records:
                 misses.append(f"{where}: no record")
+                missed.add(where)
                 continue
             first = outcome.records[0]
             estimates = [first.estimate]
@@ -420,8 +423,9 @@ def check_training_case(subslots, results):
                 if (estimate_.tau_low < burst.tau - TAU_TOLERANCE or estimate_.tau_high > burst.tau + TAU_TOLERANCE
                         or errors or energy < DEPTH_DB or bound < DEPTH_DB):
                     misses.append(note[3:])
+                    missed.add(where)
     if misses:
-        raise SystemExit("training case, %d of %d bursts miss:\n" % (len(misses), CARRIERS * len(subslots))
+        raise SystemExit("training case, %d of %d bursts miss:\n" % (len(missed), CARRIERS * len(subslots))
                          + "\n".join(misses))
     return notes
 
