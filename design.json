@@ -82,7 +82,9 @@
       "tests/cases/depth.samples.hex",
       "tests/cases/depth.expect.hex",
       "tests/cases/timing.samples.hex",
-      "tests/cases/timing.expect.hex"
+      "tests/cases/timing.expect.hex",
+      "tests/cases/training.samples.hex",
+      "tests/cases/training.expect.hex"
     ],
     "seconds": 40,
     "timescale": "1ns/1ps",
@@ -95,10 +97,10 @@
       "+test=tready_low",
       "+test=ingest",
       "+test=config",
-      "+test=amplitude +then=timing",
+      "+test=amplitude,timing",
       "+test=boundary",
       "+test=overlap",
-      "+test=depth"
+      "+test=depth,training"
     ]
   },
   "spec": "doc/spec.rst",

@@ -33,8 +33,8 @@ The sign-off command's mutant check draws 30 mutants over all modules and 20
 in control logic. The mutants that survive are listed below with the reason
 that no port shows them. With each of them but the ingest's round robin,
 every port output was the same in every cycle of the 11 bench runs of
-commit ca9643d as without the mutant. The depth run, added since, was not
-compared cycle by cycle. These statements rest on simulation, not on
+commit ca9643d as without the mutant. The depth and training runs, added
+since, were not compared cycle by cycle. These statements rest on simulation, not on
 proofs.
 
 The survivors of the draw over all modules are given in the table below.
@@ -78,28 +78,37 @@ The weaknesses below are known and not yet closed.
 * The bench holds the fields of a record to the transmitted burst only where
   the burst is alone and clear of the noise.
 * Cancellation in a collision is weak. In the storm each carrier makes
-  five records, the most that ``MAX_CANCEL`` allows, and in the
-  model only the first record of a carrier is a transmitted burst. The
-  estimator takes the strongest burst's frequency and gain from its 15
-  training symbols alone, and a colliding burst 8 to 11 dB weaker disturbs
-  them (frequency errors up to 80 units, gain errors up to 22%). The
-  strongest burst is then cancelled by 29 to 36 dB at its own offset and bin
-  on six of eight carriers, but by only -2 to 16 dB over its whole pass, and
-  the second burst's decisions are wrong in 27 to 47 of its 102 dibits. The
-  later searches list peaks of these residues (the fifth records lie 19 to
-  43 dB over the floor). The specification states this (sections 10 and 13),
+  five records, the most that ``MAX_CANCEL`` allows, and only the first
+  record of a carrier is held to its transmitted burst. The estimator
+  takes the strongest burst's frequency and gain from its 15 training
+  symbols alone, and a colliding burst 8 to 11 dB weaker disturbs them
+  (frequency errors up to 73 units, gain errors up to 13%). The strongest
+  burst is then cancelled by 31.8 to 39.7 dB at its own offset and bin, but
+  by only 4.3 to 11.0 dB over its whole pass, and the second burst's
+  decisions are wrong in 26 to 52 of its 102 dibits. The later searches
+  list peaks of these residues (the fifth records lie 24 to 36 dB over the
+  floor). The specification states this (sections 10 and 13),
   and a receiver must treat a record as a candidate until layer 2 accepts
   the decoded burst. A fix changes the estimator and has not been made.
 * The cancellation depth at a burst's own offset and bin is not visible at
   the ports, because the peak selector drops candidates there. The bench's
   depth run holds the rescan's head to 15 dB below the first record on the
-  RTL (21.4 to 33.4 dB), and the case generator checks the depth at the
-  burst's own offset and bin in the model only (24.9 to 35.5 dB).
+  RTL (20.3 to 33.9 dB), and the case generator checks the depth at the
+  burst's own offset and bin in the model only (25.8 to 37.7 dB).
 * The specification leaves open the estimator's 7-bit scaling rule and the
   sign of the bin derotation.
-* The extended training sequence in the specification was typed from ETSI
-  EN 300 392-2, clause 9, without a copy of the standard at hand to check
-  it.
+* The amplitude run fails on carrier 4's first record of case subslot 3,
+  where two bursts beyond full scale and 0.5 to 1.5 dB apart collide. The
+  record's ``tau`` is 197 against the stronger burst's 195, and the model
+  gives 196 to 197. The case generator holds the first record of a
+  collision to 1 T/16 of its burst, as it does for a burst alone, although
+  the specification (section 8) promises that only for a burst alone.
+* The overlap run fails on carrier 1's first record of subslot 0, a burst
+  alone at 800 LSB and 25 dB over the noise. Its branch 1 frequency is 805
+  against the burst's 819, and the model gives 806, outside the bench's
+  slack of 12 units. In 150 model draws of such a burst, 4 estimates miss
+  the burst's frequency by more than 12 units, so the slack is tighter than
+  the estimator's accuracy in noise at this level.
 * The kit's extra DRC rules take nearly three hours in the sign-off's drc
   check, and the whole run on six cores came within 4 GB of the machine's
   48 GB with them (run AJ). On run AI's GDS they ran to the end in
