@@ -75,8 +75,20 @@ The weaknesses below are known and not yet closed.
   while carriers 7 and 6 are still busy with their first subslot when the
   second arrives. It checks that they are busy, but not by how much, and
   the other six carriers finish first.
-* The bench holds the fields of a record to the transmitted burst only where
-  the burst is alone and clear of the noise.
+* The bench holds a first record's timing to the transmitted burst only
+  within the window's range for the ``SHIFT`` in use, and its gain,
+  frequency and dibits only for a burst alone at least 30 dB over the
+  noise, which is where the specification promises them (sections 8 and 9).
+  Other records are held to the model's bounds. Outside that promise the
+  estimate can miss the burst by more than the bench would allow. In the
+  amplitude run, carrier 4's first record of case subslot 3, where two
+  bursts beyond full scale and 0.5 to 1.5 dB apart collide at ``SHIFT`` 6,
+  has ``tau`` 197 against the stronger burst's 195 (model 196 to 197). In
+  the overlap run, carrier 1's first record of subslot 0, a burst alone at
+  800 LSB and 25 dB over the noise, has a branch 1 frequency of 805 against
+  the burst's 819 (model 806), where 12 units keep a cancelled burst 15 dB
+  down. In 150 model draws of such a burst, 4 estimates miss its frequency
+  by more than 12 units.
 * Cancellation in a collision is weak. In the storm each carrier makes
   five records, the most that ``MAX_CANCEL`` allows, and only the first
   record of a carrier is held to its transmitted burst. The estimator
@@ -97,18 +109,6 @@ The weaknesses below are known and not yet closed.
   burst's own offset and bin in the model only (25.8 to 37.7 dB).
 * The specification leaves open the estimator's 7-bit scaling rule and the
   sign of the bin derotation.
-* The amplitude run fails on carrier 4's first record of case subslot 3,
-  where two bursts beyond full scale and 0.5 to 1.5 dB apart collide. The
-  record's ``tau`` is 197 against the stronger burst's 195, and the model
-  gives 196 to 197. The case generator holds the first record of a
-  collision to 1 T/16 of its burst, as it does for a burst alone, although
-  the specification (section 8) promises that only for a burst alone.
-* The overlap run fails on carrier 1's first record of subslot 0, a burst
-  alone at 800 LSB and 25 dB over the noise. Its branch 1 frequency is 805
-  against the burst's 819, and the model gives 806, outside the bench's
-  slack of 12 units. In 150 model draws of such a burst, 4 estimates miss
-  the burst's frequency by more than 12 units, so the slack is tighter than
-  the estimator's accuracy in noise at this level.
 * The kit's extra DRC rules take nearly three hours in the sign-off's drc
   check, and the whole run on six cores came within 4 GB of the machine's
   48 GB with them (run AJ). On run AI's GDS they ran to the end in

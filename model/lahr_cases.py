@@ -36,15 +36,19 @@ FORMAT         = 0x4C520001
 RESET_CORE     = 1
 RESET_REG      = 2
 
-# Accuracy of a record against its transmitted burst.  The timing of the
-# first record is held to 1 T/16 when its burst is at least AMPLITUDE_LOW and
-# 20 dB over the noise on each branch, and otherwise only names the burst.
-# Such a record is clean when its burst is alone on the carrier, and then its
-# gain, frequency and dibits are checked too.  The gain and frequency slack
-# together keep a cancelled burst's residue 15 dB down.  A gain error of 10%
-# leaves -20 dB, and 12 units of frequency turn the phase by 0.25 rad at the
-# pass edges, which leaves about -17 dB over the pass.
-CLEAN_RATIO    = 10.0
+# Accuracy of a record against its transmitted burst, where the
+# specification promises it.  The timing of the first record is held to
+# 1 T/16 when its burst is at least AMPLITUDE_LOW, 20 dB over the noise on
+# each branch and within the window's range for the SHIFT in use
+# (specification, section 9), and otherwise only names the burst.  Such a
+# record is clean when its burst is alone on the carrier and at least 30 dB
+# over the noise, the specification's condition for the cancellation depth,
+# and then its gain, frequency and dibits are checked too.  The gain and
+# frequency slack together keep a cancelled burst's residue 15 dB down.  A
+# gain error of 10% leaves -20 dB, and 12 units of frequency turn the phase
+# by 0.25 rad at the pass edges, which leaves about -17 dB over the pass.
+STRONG_RATIO   = 10.0
+CLEAN_RATIO    = 10.0 ** 1.5
 TAU_TOLERANCE  = 1           # T/16
 TAU_RESIDUE    = 4           # T/16, a weak burst or one under a cancelled one
 AMPLITUDE_LOW  = 500.0       # LSB
@@ -541,7 +545,7 @@ def sample_word(value):
     return f"{(q << 16) | i:08x}"
 
 
-def record_words(carrier, subslot, record, carrier_content, exact_range=None):
+def record_words(carrier, subslot, record, carrier_content, shift, exact_range=None):
     """Framing, count, metric and floor come from the model's chain.  Timing
     comes from the transmitted burst, and so do gain, frequency and dibits
     where the record is clean."""
@@ -549,9 +553,12 @@ def record_words(carrier, subslot, record, carrier_content, exact_range=None):
     bursts = carrier_content.bursts
     burst = bursts[record.burst] if record.burst >= 0 else None
     sigma = max(carrier_content.sigma) if isinstance(carrier_content.sigma, tuple) else carrier_content.sigma
+    weakest = burst.amplitude * min(burst.branch_gain) if burst is not None else 0.0
+    strongest = burst.amplitude * max(burst.branch_gain) if burst is not None else 0.0
     strong = (burst is not None and record.index == 0
-              and burst.amplitude * min(burst.branch_gain) >= max(AMPLITUDE_LOW, CLEAN_RATIO * sigma))
-    clean = strong and len(bursts) == 1
+              and weakest >= max(AMPLITUDE_LOW, STRONG_RATIO * sigma)
+              and strongest <= WINDOW_HIGH << shift)
+    clean = strong and len(bursts) == 1 and weakest >= CLEAN_RATIO * sigma
     if burst is not None:
         tolerance = TAU_TOLERANCE if strong else TAU_RESIDUE
         tau_low, tau_high = burst.tau - tolerance, burst.tau + tolerance
@@ -624,7 +631,7 @@ def write_case(name, number, directory):
                     exact_range = (tau_low, tau_high)
                     notes.append(f"// subslot {index} carrier {c}: offset {estimate.offset}, "
                                  f"parabolic value {value:.3f}, tau {tau_low}..{tau_high}")
-                table += record_words(c, index, record, subslot.carriers[c], exact_range)
+                table += record_words(c, index, record, subslot.carriers[c], subslot.config["shift"], exact_range)
             taus = [r.estimate.tau for r in outcome.records]
             truth = sorted(burst.tau for burst in subslot.carriers[c].bursts)
             notes.append(f"// subslot {index} carrier {c}: bursts at tau {truth}, records "
