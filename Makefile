@@ -19,7 +19,7 @@ LAYOUT_TCL   := flow/config.mk flow/settings.tcl flow/load.tcl flow/report.tcl c
                 constraints/lahr_rad_shift.sdc \
                 $(TOOL_LAYOUT_FILES)
 
-.PHONY: all synth units floorplan place cts grt route eco final views check-views check-sram-drc gatesim-scan gatesim-xprop check-layout check-utilization check-clock check-power equiv early check-floorplan flow-check picture \
+.PHONY: all synth units floorplan place cts grt route eco final views check-views check-sram-drc gatesim-scan gatesim-xprop check-layout check-utilization check-clock check-power report-transfers equiv early check-floorplan flow-check picture \
         design-bench ci signoff checklist lock FORCE
 
 all: final
@@ -240,6 +240,13 @@ check-clock: $(BUILD)/eco/done
 # DRC check takes as a black box
 check-sram-drc:
 	$(PYTHON_EXE) scripts/check_sram_drc.py --kit $(PDK_ROOT)/ihp-sg13g2 --macros $(SRAM_MACROS) --out $(BUILD)/sram_drc
+
+# Worst setup and hold of the transfers between the clock domains at each
+# corner, on the routed netlist and the views' parasitics
+report-transfers: $(BUILD)/views/done
+	for corner in $(VIEW_CORNERS); do \
+	    TRANSFER_CORNER=$$corner VIEWS=$(BUILD)/views sta -no_init -exit scripts/report_transfers.tcl 2>&1 | grep -E "^(slow|typical|fast) "; \
+	done | tee $(BUILD)/views/transfers.txt
 
 # IR drop at 1.25 times the storm power and current density, from the last
 # whole sign-off run
