@@ -24,7 +24,18 @@ with ``SHIFT`` 0 to 2 and then across the amplitude range with ``SHIFT`` 6, 8
 and 4. The case generator holds the first record's ``tau`` of each burst
 to the rounding of the parabolic peak of exact metrics of the stored
 samples (specification, section 8), allowing 1% of the parabolic value,
-and not to the model's copy of the estimator's arithmetic.
+and not to the model's copy of the estimator's arithmetic. The rounds at
+``SHIFT`` 6, 8 and 4 cover 4 to 10, 4 to 16 and 16 to 84 times 2^SHIFT,
+because the floor carries over from one round to the next, so the case
+does not reach every ``SHIFT``'s whole range in section 9's table.
+
+The depth run goes on with the training case, which sends a clean burst
+on every carrier in three subslots, built from the extended training
+sequence of ETSI EN 300 392-2, clause 9, whose bits the case generator
+types apart from the model's. The bench holds each first record to its
+burst as drawn (``tau`` within 1 T/16, no dibit error), and the case
+generator holds the model's estimate to 15 dB of cancellation of the drawn
+waveform.
 
 2 Surviving mutants
 ===================
@@ -33,9 +44,10 @@ The sign-off command's mutant check draws 30 mutants over all modules and 20
 in control logic. The mutants that survive are listed below with the reason
 that no port shows them. With each of them but the ingest's round robin,
 every port output was the same in every cycle of the 11 bench runs of
-commit ca9643d as without the mutant. The depth and training runs, added
-since, were not compared cycle by cycle. These statements rest on simulation, not on
-proofs.
+commit ca9643d as without the mutant. The depth, timing and training
+runs, added since, were not compared cycle by cycle, and the regenerator's
+command update (below) was not compared at all. These statements rest on
+simulation, not on proofs.
 
 The survivors of the draw over all modules are given in the table below.
 
@@ -62,6 +74,14 @@ held low                                    take the row bus, which the interfac
 Regenerator slot 0 done flag set held low   the buffer port's done pulse always comes after
                                             the slot's last sample has left its pipeline,
                                             so the slot returns to idle in the same cycle
+Regenerator slot 0 command update enable    not analysed. It lets the slot's command
+held high (path advance)                    registers change while the path is stalled,
+                                            and no port showed a difference in the
+                                            bench's runs. It first survived in run AK, whose
+                                            cases were regenerated, and it was not among
+                                            run AJ's survivors. A test that stalls the
+                                            path at a command change is still to be
+                                            written
 Correlator window half select loaded on     differs only in the cycle after a search
 the inverted start condition                starts, before any read
 ==========================================  ==============================================
