@@ -102,3 +102,15 @@ the own proof covers them. Only the rtl check was run on the new layout.
 Its timing, layout and deck checks, the GDS and the whole sign-off run were
 not, and the layout of run J carries the old names, so the rtl check on it
 still fails until the next whole run.
+
+5 Later setting
+===============
+
+The peak selector's stage arrays were later padded to eight entries, so no
+read passes the end of an array, and the reason for taking an x of the
+reference as any value was gone while the setting stayed. Under it a
+netlist could match any x of the reference. The proof now leaves an x of
+the reference free, which the netlist must match whatever its value. On
+the synthesized netlist of commit fb2888f it ended EQUIVALENT (exit 0) in
+107 s, and in run AK (``runs/release_ak.rst``) ``make equiv`` ended
+EQUIVALENT for both steps, the proof against the RTL in 80 s.
