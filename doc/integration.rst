@@ -17,11 +17,12 @@ resets and test ports on its north edge.  Its die is 2,459.04 by
 in the south-east corner for the chip's process monitor.  Its ports and
 registers are specified in the Lahr-RAD interface.
 
-The block is released as run AJ, which ``make signoff`` built at commit
-776c64a from empty folders, and every figure in these notes comes from
-run AJ and the sign-off command's run within it.  The sign-off command ended with
-``SIGNOFF OPEN``, with 27 checks passed and only the outline goal open, so
-the block is not signed off.  The die
+The block is released as run AK, which ``make signoff`` built at commit
+7f33ab4 from empty folders, and every figure in these notes comes from
+run AK and the sign-off command's run within it, except where run AJ is
+named.  The sign-off command's run had passed every check but its drc
+check, whose extra rules were still running, when these notes were
+written, so the block is not signed off.  The die
 area stays open at 7.85 mm2 against the specification's 7 mm2, and the
 kit's SRAM layouts hold off-grid Metal1 pin shapes that the sign-off does
 not judge.
@@ -55,22 +56,22 @@ the same 0.15 ns.
 
 The port budgets are counted from the mean clock arrival at the block's
 port registers, against which the chip balances its own registers on the
-block's interfaces.  Those arrivals in run AJ, from the port skew items
-of its sign-off run in ``func`` (147 port registers of ``clk_core``, 75 of
-``clk_reg``), are given below.
+block's interfaces.  The constraints take as reference the register of
+each domain whose clock arrival is nearest that mean.  Its arrivals in run
+AK, from the timing of the sign-off run in ``func``, are given below.
 
 =================  ======================  ======================
 Corner             ``clk_core`` (ns)       ``clk_reg`` (ns)
 =================  ======================  ======================
-slow, 1.08 V       3.146                   3.486
-typical, 1.20 V    1.974                   2.167
-fast, 1.32 V       1.320                   1.469
+slow, 1.08 V       3.318                   3.856
+typical, 1.20 V    2.104                   2.392
+fast, 1.32 V       1.427                   1.620
 =================  ======================  ======================
 
 Over all registers of each domain the mean insertion delays of the two
-trees differ by 0.050 ns (``make check-clock``, slow corner, parasitics
-estimated from placement).  The port registers of ``clk_reg`` sit 0.34 ns
-later than those of ``clk_core`` at the slow corner.
+trees differ by 0.131 ns (``make check-clock``, slow corner, parasitics
+estimated from placement).  The reference register of ``clk_reg`` sits
+0.54 ns later than that of ``clk_core`` at the slow corner.
 
 3 Resets
 ========
@@ -106,9 +107,9 @@ either reset ends waits for its ready and is then served normally.
 4 Pins
 ======
 
-The pins of run AJ are listed below by edge, with their layers and the
+The pins of run AK are listed below by edge, with their layers and the
 span of their centres.  This table and the chain table of section 5 are
-written by ``scripts/pin_table.py --run AJ`` from run AJ's DEF after the ECO
+written by ``scripts/pin_table.py --run AK`` from run AK's DEF after the ECO
 stage, which is the DEF of the final GDS, and from its scan chain report.
 Positions are in um from the die's south-west corner, along x on the north
 and south edges and along y on the west and east edges.  The pins of the
@@ -119,41 +120,41 @@ Edge   Pins                 Layer           Direction  Position (um)
 =====  ===================  ==============  =========  ==================
 north  VDD (3 taps)         TopMetal1       inout      204.10 to 1844.28
 north  scan_in[15:0]        Metal2, Metal4  input      378.72 to 2127.84
-north  scan_out[15:0]       Metal2, Metal4  output     434.40 to 2163.36
+north  scan_out[15:0]       Metal2          output     438.24 to 2167.20
 north  VSS (3 taps)         TopMetal1       inout      614.76 to 2254.94
-north  clk_core             Metal4          input      1253.28
-north  scan_en              Metal2          input      1253.28
-north  s_axil_wdata[31:0]   Metal2, Metal4  input      1254.24 to 1364.64
-north  s_axil_wstrb[3:0]    Metal2, Metal4  input      1254.24 to 1329.12
-north  s_axil_araddr[11:0]  Metal2, Metal4  input      1262.88 to 1372.32
-north  s_axil_arready       Metal4          output     1265.76
-north  s_axil_arvalid       Metal2          input      1265.76
-north  s_axil_rdata[31:0]   Metal2, Metal4  output     1267.68 to 1330.08
-north  s_axil_rready        Metal2          input      1270.56
-north  s_axil_rvalid        Metal2          output     1271.52
-north  s_axil_rresp[1:0]    Metal2          output     1286.88 to 1306.08
-north  clk_reg              Metal2          input      1317.60
-north  s_axil_wvalid        Metal2          input      1335.84
-north  s_axil_wready        Metal2          output     1336.80
-north  s_axil_awaddr[11:0]  Metal2, Metal4  input      1340.64 to 1365.60
-north  s_axil_bready        Metal4          input      1341.60
-north  s_axil_bresp[1:0]    Metal2          output     1341.60 to 1352.16
-north  s_axil_bvalid        Metal2          output     1343.52
-north  irq                  Metal2          output     1347.36
-north  s_axil_awvalid       Metal2          input      1348.32
-north  s_axil_awready       Metal2          output     1350.24
-north  rst_reg_n            Metal2          input      1360.80
-north  test_mode            Metal2          input      1366.56
-north  rst_core_n           Metal4          input      1372.32
-west   s_axis_tdata[31:0]   Metal3          input      1868.58 to 1947.54
-west   s_axis_tvalid        Metal3          input      1929.06
-west   s_axis_tready        Metal3          output     1930.74
-west   s_axis_tlast         Metal3          input      1931.58
-west   s_axis_tdest[3:0]    Metal3          input      1933.26 to 1936.62
-east   m_axis_tdata[63:0]   Metal3          output     1709.82 to 1785.42
-east   m_axis_tvalid        Metal3          output     1780.38
-east   m_axis_tready        Metal3          input      1786.26
-east   m_axis_tlast         Metal3          output     1788.78
+north  clk_core             Metal2          input      1253.28
+north  scan_en              Metal4          input      1253.28
+north  s_axil_wdata[31:0]   Metal2, Metal4  input      1254.24 to 1370.40
+north  s_axil_wstrb[3:0]    Metal2, Metal4  input      1254.24 to 1289.76
+north  s_axil_araddr[11:0]  Metal2, Metal4  input      1258.08 to 1372.32
+north  s_axil_arvalid       Metal4          input      1260.00
+north  s_axil_rready        Metal2          input      1260.00
+north  s_axil_arready       Metal4          output     1262.88
+north  s_axil_rvalid        Metal2          output     1262.88
+north  s_axil_rdata[31:0]   Metal2, Metal4  output     1263.84 to 1359.84
+north  s_axil_rresp[1:0]    Metal2, Metal4  output     1279.20 to 1357.92
+north  s_axil_wvalid        Metal4          input      1289.76
+north  s_axil_wready        Metal2          output     1291.68
+north  s_axil_bready        Metal2          input      1296.48
+north  s_axil_bvalid        Metal2          output     1297.44
+north  s_axil_bresp[1:0]    Metal2          output     1298.40 to 1308.96
+north  clk_reg              Metal2          input      1300.32
+north  s_axil_awvalid       Metal4          input      1302.24
+north  s_axil_awready       Metal2          output     1303.20
+north  s_axil_awaddr[11:0]  Metal2, Metal4  input      1310.88 to 1371.36
+north  irq                  Metal2          output     1332.00
+north  rst_core_n           Metal2          input      1336.80
+north  test_mode            Metal2          input      1340.64
+north  rst_reg_n            Metal2          input      1345.44
+west   s_axis_tdata[31:0]   Metal3          input      1599.78 to 1788.78
+west   s_axis_tlast         Metal3          input      1769.46
+west   s_axis_tdest[3:0]    Metal3          input      1834.98 to 1853.46
+west   s_axis_tvalid        Metal3          input      1855.14
+west   s_axis_tready        Metal3          output     1857.66
+east   m_axis_tdata[63:0]   Metal3          output     1705.62 to 1784.58
+east   m_axis_tvalid        Metal3          output     1771.14
+east   m_axis_tready        Metal3          input      1772.82
+east   m_axis_tlast         Metal3          output     1775.34
 south  VSS (2 taps)         TopMetal1       inout      307.38 to 1536.90
 south  VDD (2 taps)         TopMetal1       inout      922.14 to 2151.66
 =====  ===================  ==============  =========  ==================
@@ -174,30 +175,30 @@ shifts the chains, enables every clock gate through its test input and
 holds the SRAMs disabled.  Capture cycles run with ``scan_en`` low and
 exercise the functional clock gate enables.
 
-Every one of the 23,935 registers is on one of 16 scan chains, chain ``n``
+Every one of the 23,949 registers is on one of 16 scan chains, chain ``n``
 from ``scan_in[n]`` to ``scan_out[n]``, each within one clock domain.  The
-chains of run AJ are listed below, with the x position of their pins on the
+chains of run AK are listed below, with the x position of their pins on the
 north edge.
 
 =====  ========  =====  =========  =========  ==========
 Chain  Clock     Flops  Wire (um)  scan_in x  scan_out x
 =====  ========  =====  =========  =========  ==========
-0      clk_core  1,589  54,255     379.68     434.40
-1      clk_core  1,588  34,016     379.68     436.32
-2      clk_core  1,590  37,165     378.72     437.28
-3      clk_core  1,588  36,061     378.72     438.24
-4      clk_core  1,589  47,075     922.08     964.32
-5      clk_core  1,587  41,526     922.08     966.24
-6      clk_core  1,589  51,044     921.12     967.20
-7      clk_reg   105    2,829      921.12     968.16
-8      clk_core  1,589  34,041     1584.48    1611.36
-9      clk_core  1,588  43,508     1584.48    1611.36
-10     clk_core  1,589  48,101     1585.44    1610.40
-11     clk_core  1,590  52,772     1585.44    1612.32
-12     clk_core  1,588  73,783     2127.84    2161.44
-13     clk_core  1,589  77,418     2127.84    2160.48
-14     clk_core  1,588  44,456     2126.88    2162.40
-15     clk_core  1,589  49,407     2126.88    2163.36
+0      clk_core  1,590  48,681     379.68     438.24
+1      clk_core  1,589  34,283     379.68     441.12
+2      clk_core  1,591  41,737     378.72     444.96
+3      clk_core  1,589  39,371     378.72     443.04
+4      clk_core  1,589  50,940     922.08     986.40
+5      clk_core  1,590  40,653     922.08     985.44
+6      clk_core  1,589  47,772     921.12     991.20
+7      clk_reg   105    3,165      921.12     988.32
+8      clk_core  1,589  34,271     1584.48    1608.48
+9      clk_core  1,590  46,027     1584.48    1607.52
+10     clk_core  1,589  48,131     1585.44    1605.60
+11     clk_core  1,591  52,543     1585.44    1606.56
+12     clk_core  1,589  81,474     2127.84    2163.36
+13     clk_core  1,590  79,921     2127.84    2164.32
+14     clk_core  1,589  45,130     2126.88    2166.24
+15     clk_core  1,590  53,203     2126.88    2167.20
 =====  ========  =====  =========  =========  ==========
 
 Each ``scan_out`` bit is low while its domain is in reset.  The SRAMs'
@@ -212,38 +213,38 @@ taps, 30 um wide and 12 um deep, three on the north edge and two on the
 south edge west of the keep-out, and these are the block's only supply pins.
 Inside the block the grid is a mesh of Metal5 straps running east to west
 and TopMetal1 straps running north to south.  The current of each tap at
-the storm power (93.6 mW at the typical corner) in run AJ is listed below.
-The table is written by ``scripts/pin_table.py --run AJ --ir`` from the IR
-results of run AJ's sign-off run.
+the storm power (92.7 mW at the typical corner) in run AK is listed below.
+The table is written by ``scripts/pin_table.py --run AK --ir`` from the IR
+results of run AK's sign-off run.
 
 ===  =====  =======  ============
 Net  Edge   x (um)   Current (mA)
 ===  =====  =======  ============
-VDD  north  204.10   12.54
-VDD  north  1025.42  19.14
-VDD  north  1844.28  14.27
-VDD  south  922.14   19.03
-VDD  south  2151.66  12.97
-VDD  all             77.95
-VSS  north  614.76   14.92
-VSS  north  1433.62  13.64
-VSS  north  2254.94  13.27
-VSS  south  307.38   17.90
-VSS  south  1536.90  18.22
-VSS  all             77.95
+VDD  north  204.10   12.22
+VDD  north  1025.42  18.79
+VDD  north  1844.28  14.15
+VDD  south  922.14   18.87
+VDD  south  2151.66  13.16
+VDD  all             77.19
+VSS  north  614.76   14.87
+VSS  north  1433.62  13.22
+VSS  north  2254.94  13.75
+VSS  south  307.38   17.68
+VSS  south  1536.90  17.68
+VSS  all             77.20
 ===  =====  =======  ============
 
 The drops of the block and of the chip grid up to the taps add, so the
 chip's IR limit of 2% per rail is shared between the two.  The block holds
-1.6% and the chip grid has 0.4% up to the taps.  Run AJ measured the block
-at 0.661% (VDD) and 0.666% (VSS) at the storm power with ideal supplies
-at the taps, and ``make check-power`` gives 0.826% and 0.832% at 1.25
-times that power, with at most 43% of a DC current limit (a Metal1 rail of
-``VDD``).
+1.6% and the chip grid has 0.4% up to the taps.  Run AK measured the block
+at 0.71% (VDD) and 0.69% (VSS) at the storm power with ideal supplies at
+the taps.  ``make check-power``, which follows the sign-off run, had not
+run, and in run AJ it gave 0.826% and 0.832% at 1.25 times the storm
+power, with at most 43% of a DC current limit.
 Note that the block's sign-off limit of 1.6% is applied at the storm power,
 which is 2% at 1.25 times the storm power.  The block stays inside a 1.6%
 share at 1.25 times the storm power only while its drop at the storm power
-is below 1.28%, which run AJ meets.
+is below 1.28%, which run AK meets.
 
 7 Keep-out and halos
 ====================
@@ -251,7 +252,7 @@ is below 1.28%, which run AJ meets.
 The south-east corner of 300 by 300 um is kept free for the chip's process
 monitor.  The block places no cells there and draws no Metal1 to Metal5
 there, its grid included.  Inside the block every SRAM has a halo of 10 um
-that holds no cells.  The LEF abstract of run AJ obstructs Metal1 to Metal5
+that holds no cells.  The LEF abstract of run AK obstructs Metal1 to Metal5
 over the whole outline except that corner (x from 2,159.04 to 2,459.04 um,
 y from 0 to 300 um), so the chip can place the monitor there and route to
 it on those layers.  TopMetal1 is obstructed over the whole outline, the
@@ -261,7 +262,7 @@ corner included, and TopMetal2 is free over the whole block.
 ========================
 
 The block is handed over as the views listed below, all written from run
-AJ's layout database after the ECO stage, whose DEF the final GDS was
+AK's layout database after the ECO stage, whose DEF the final GDS was
 streamed from.
 
 =============================  ===================================================
@@ -311,9 +312,8 @@ run.
 
 The view check (``make check-views``) holds the abstract to the final DEF
 and each model to the routed port paths of the same corner, written in a
-session of its own.  On run AJ no arc of the 432 of each corner differs by
-more than 5% or 20 ps, and the worst differs by 1.0% (``s_axil_rdata[31]``,
-early clock-to-output at the slow corner, model 4.260 ns against 4.301 ns
-routed).  Each model is written in a session that loads its own corner
+session of its own.  On run AK no arc of the 432 of each corner differs by
+more than 5% or 20 ps, and the worst differs by 1.2% (``s_axis_tdest[1]``,
+setup at the fast corner, model -0.380 ns against -0.385 ns routed).  Each model is written in a session that loads its own corner
 alone, so that the fast model holds the fast corner's clock-to-output
 delays, not the slow corner's.

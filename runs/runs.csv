@@ -110,3 +110,7 @@ closure_62 G3,detailed route,0.159,0.000,0.125,0,0,3.006,178823
 closure_62 G4,global route,0.217,0.000,0.048,2,,2.972,173950
 closure_62 G5,global route,0.254,0.000,0.054,5,,2.972,172734
 release_aj AJ,detailed route,0.159,0.000,0.126,0,0,3.006,178823
+release_ak SK1,global route,0.254,0.000,0.083,2,,2.961,173271
+release_ak SK1,detailed route,0.148,0.000,0.104,0,0,2.995,177815
+release_ak AK,global route,0.411,0.000,0.088,1,,2.977,174714
+release_ak AK,detailed route,0.176,0.000,0.069,0,0,2.979,174954

@@ -13,66 +13,73 @@ underneath. Each burst leaves as an 8-beat record on a 64-bit AXI4-Stream port.
 It is one flat hard block, `lahr_rad`, in IHP SG13G2 at 129.6 MHz, with 20
 single-port SRAMs.
 
-![Routed layout, run AJ](doc/layout.png)
+![Routed layout, run AK](doc/layout.png)
 
-Release 1.2 is commit 776c64a. Its `make signoff` (run AJ,
-`runs/release_aj.rst`) ran in a fresh clone with an empty `HOME` and an
-empty build folder. It built the layout from the sources, the filled GDS,
-the netlists, the LEF abstract, the timing models, SPEF and SDC, ran the
-project's own checks, the sign-off command's whole run with the kit's extra
-DRC rules and the power check, and ended "make signoff: NOT SIGNED OFF,
-11 of 14 items pass". Every project check and the power check passed, the
-SRAM DRC check and the sign-off stay open, and the last item, which
-repeated the extra DRC rules that the sign-off run had already passed, was
-stopped by hand (`runs/release_aj.rst`, section 2). The sign-off command's
-verdict was SIGNOFF OPEN, with 27 checks passed, the kit's extra DRC rules
-among them, and only the outline goal open (`lahr_rad:goals:die_area_um2`
-in `signoff/pending`). **The block is not signed off**: the outline misses its 7 mm2 goal, and the SRAM layouts hold
-off-grid pin shapes that the sign-off does not judge. The items that stay
-open stand in `signoff/pending` with their figures and causes. The commits
-after 776c64a hold the records of run AJ and set the extra DRC rules in the
-sign-off configuration itself, in place of the last item of `make signoff`.
-They change no input of the layout, and their `make signoff` has not run.
+Release 1.3 is commit 7f33ab4. It corrects the block's training reference
+to the extended training sequence of ETSI EN 300 392-2, computes the
+estimator's fine timing from full-precision metrics, constrains a skew of
+up to 0.15 ns either way between the two clock pins, and proves the
+netlist against the RTL with an x of the reference left free
+(`runs/release_ak.rst`). Its `make signoff` (run AK) ran in a fresh clone
+with an empty `HOME` and an empty build folder. It built the layout from
+the sources, the filled GDS, the netlists, the LEF abstract, the timing
+models, SPEF and SDC, ran the project's own checks and started the
+sign-off command's whole run with the kit's extra DRC rules, which the
+power check follows. Every project check passed, the SRAM DRC check stays
+open as before, and the sign-off command's whole run, started at 06:42,
+had passed all of its checks but one when this README was written: its
+drc check, with the kit's extra DRC rules, was still running on the last
+of them (`runs/release_ak.rst`, section 3). Run AK therefore has no
+sign-off verdict and no power check here. **The block is not signed
+off**: the sign-off has no verdict for run AK, the outline misses its
+7 mm2 goal, and the SRAM layouts hold off-grid pin shapes that the
+sign-off does not judge. The items that stay open stand in
+`signoff/pending` with their figures and causes. The commits after
+7f33ab4 hold the records of run AK and change no input of the layout.
 
 ## Targets and measured results
 
-Every figure below comes from run AJ at commit 776c64a. The completed
-checklist is `doc/checklist.rst`, generated from run AJ.
+Every figure below comes from run AK at commit 7f33ab4, read from the
+checks of its sign-off run that had ended (`runs/release_ak.rst`, section
+3), except where run AJ is named. The completed checklist,
+`doc/checklist.rst`, is still that of run AJ, since `make checklist`
+needs a finished `make signoff`.
 
 | Target | Limit | Measured | Source | State |
 |---|---|---|---|---|
-| Storm record latency | 14,400 cycles | 12,760 cycles | sign-off bench | met |
-| Bench runs | all pass | 12 of 12 on the RTL | sign-off bench | met |
+| Storm record latency | 14,400 cycles | 12,763 cycles | sign-off bench | met |
+| Bench runs | all pass | 12 of 12 runs (14 cases) on the RTL | sign-off bench | met |
 | Gate simulation | all pass | 24 of 24 (12 runs, two netlists) | sign-off gatesim | met |
-| Coverage | 90% of lines and branches | 99.5% lines, 99.1% branches | sign-off coverage | met |
-| Mutants | 85% of 30, 70% of 20 in control | 93% and 85% in control | sign-off mutants | met |
-| Setup, `func` and `shift`, slow to fast | 0 ns | +0.170 ns (`func`, slow); `shift` +20.7 ns | sign-off slack | met |
-| Hold, all modes and corners | 0 ns | +0.124 ns | sign-off slack | met |
-| Flow's last setup figure against sign-off | within its 0.10 ns margin | +0.159 ns against +0.170 ns | ECO stage, sign-off slack | met |
+| Coverage | 90% of lines and branches | 35 of 35 items passed | sign-off coverage | met |
+| Mutants | 85% of 30, 70% of 20 in control | 93% and 80% in control | sign-off mutants | met |
+| Setup, `func` and `shift`, slow to fast | 0 ns | +0.267 ns (`func`, slow); `shift` +20.9 ns | sign-off slack | met |
+| Hold, all modes and corners | 0 ns | +0.063 ns (fast, `func` and `shift`) | sign-off slack | met |
+| Transfers between the domains, with 0.15 ns of clock-pin skew | 0 ns | setup +1.064 ns (slow), hold +0.069 ns (fast), `clk_core` to `clk_reg` | `make report-transfers` | met |
+| Flow's last setup figure against sign-off | within its 0.10 ns margin | +0.176 ns against +0.267 ns | ECO stage, sign-off slack | met |
 | Routed netlist equal to synthesized | proved | proved | sign-off equiv | met |
 | One driver a net | clean | clean | sign-off structure | met |
 | Slew, capacitance, fanout | library limits | clean at both modes and all corners | sign-off electrical | met |
 | Synthesized netlist equal to RTL, routed to synthesized | proved | equivalent | own proof (`make equiv`) | met |
-| Routed netlist against RTL | proved | passed; 1,558 of 77,074 compare points rest on 20,000 random cycles | sign-off rtl | met |
+| Routed netlist against RTL | proved | passed; 1,570 of 77,116 compare points rest on 20,000 random cycles | sign-off rtl | met |
 | Router DRC, antennas | 0 | 0, 0 | sign-off routing, antenna | met |
-| DRC (main and extra rules, density) | 0 | 0 in 862 rules with density; SRAMs as black boxes | sign-off drc | met |
-| Metal2 density after fill | 35% | 39.9% of the die (fill step's report) | `make final` | met |
+| DRC (main and extra rules, density) | 0 | not ended in run AK when recorded; 0 in 862 rules in run AJ | sign-off drc | open |
+| Metal2 density after fill | 35% | 39.8% of the die (fill step's report) | `make final` | met |
 | DRC inside the SRAM layouts | clean | 8 off-grid Metal1 pin shapes in each SRAM (own check); sign-off checks them as black boxes | `make check-sram-drc` | open |
 | LVS | clean | clean (SRAMs at their edges) | sign-off lvs | met |
-| Storm power | measured | 93.6 mW (typical corner) | sign-off power | met |
-| Static IR per rail at storm power | 1.6% | 0.661% VDD, 0.666% VSS | sign-off ir | met |
-| IR and current density at 1.25 times storm power | 2%, 70% of the DC limit | 0.826% VDD, 0.832% VSS; worst 43% of a DC limit (a Metal1 rail) | `make check-power` | met |
-| SRAM clocks early | 0.3 to 0.5 ns | 0.362 to 0.459 ns, mean 0.424 ns | `make check-clock` | met |
-| Clock skew per domain | under 0.35 ns | 0.151 ns `clk_core`, 0.009 ns `clk_reg` | `make check-clock` | met |
-| Decap | 4% of cell area, every 100 um square | 37.3% with gap decap; no square without | `make check-layout` | met |
-| Spares | about 1.5%, every flop within 200 um | 1.49%, farthest flop 154 um | `make check-layout` | met |
+| Storm power | measured | 92.7 mW (typical corner) | sign-off power | met |
+| Static IR per rail at storm power | 1.6% | 0.71% VDD, 0.69% VSS | sign-off ir | met |
+| IR and current density at 1.25 times storm power | 2%, 70% of the DC limit | not run in run AK (it follows the sign-off); 0.826% VDD, 0.832% VSS, 43% in run AJ | `make check-power` | open |
+| SRAM clocks early | 0.3 to 0.5 ns | 0.376 to 0.462 ns, mean 0.429 ns | `make check-clock` | met |
+| Clock skew per domain | under 0.35 ns | 0.123 ns `clk_core`, 0.005 ns `clk_reg` | `make check-clock` | met |
+| Decap | 4% of cell area, every 100 um square | 38.8% with gap decap; no square without | `make check-layout` | met |
+| Spares | about 1.5%, every flop within 200 um | 1.52%, farthest flop 160 um | `make check-layout` | met |
 | Scan shift, four-state run | pass | pass | `make gatesim-scan`, `gatesim-xprop` | met |
-| Abstract and timing models against the layout | within 5% or 20 ps | 0 of 432 arcs off at each corner, worst 1.0% | `make check-views` | met |
-| Placed slack, `clk_core` in `func` | -0.39 ns | +0.080 ns | flow | met |
-| Global-route overflow | 0 | 2 edges, one track each; detailed routing clean | flow | open |
-| Utilization of the free core | 62% within two points | 62.1% | `make check-utilization` | met |
+| Abstract and timing models against the layout | within 5% or 20 ps | 0 of 432 arcs off at each corner, worst 1.2% | `make check-views` | met |
+| Placed slack, `clk_core` in `func` | -0.39 ns | +0.060 ns | flow | met |
+| Global-route overflow | 0 | 1 edge, one track; detailed routing clean | flow | open |
+| Utilization of the free core | 62% within two points | 61.4% | `make check-utilization` | met |
 | Outline | under 7 mm2 | 7.854 mm2 | sign-off goals | open |
-| Standard cells | about 105,000 | 145,218 synthesized, 178,823 routed | sign-off size | restated in the specification |
+| Standard cells | about 105,000 | 146,007 synthesized, 174,954 routed | sign-off size | restated in the specification |
 
 ## Closed and open
 
@@ -97,31 +104,55 @@ Closed:
   run AI came from the parasitics alone (corner scaling, via resistance
   and the extractor). The flow now scales each corner as the sign-off does
   and carries a measured setup margin of 0.10 ns, and its last figure was
-  within 0.011 ns of the sign-off's in run AJ
+  within 0.011 ns of the sign-off's in run AJ and 0.091 ns below it in
+  run AK
   (`runs/timing_correlation.rst`).
 * The kit's extra DRC rules, which found 389 fill-to-fill spacing faults
   of the old fill on run AI's GDS, run inside the sign-off.
+* The training reference is the extended training sequence of ETSI
+  EN 300 392-2, clause 9, in the specification, the correlator window, the
+  estimator, the model and the cases. The bench's training case holds 24
+  clean bursts built from the standard's bits to the bursts as drawn.
+* The estimator's fine timing comes from full-precision metrics. The
+  bench's timing case holds 72 first records at `SHIFT` 0 to 8 to the
+  rounding of exact metrics of the stored samples.
+* A skew of up to 0.15 ns either way between the `clk_core` and `clk_reg`
+  pins is constrained on every transfer between the domains in both modes,
+  repaired by the flow and timed by the sign-off (integration notes,
+  section 2; `make report-transfers`).
+* The proof of the synthesized netlist against the RTL leaves an x of the
+  reference free (`runs/equivalence_rtl.rst`, section 5).
 * `make signoff` from empty folders, and `make checklist`.
-* CI of commit b5d29b6 in a fresh clone with an empty `HOME` and an empty
-  build folder: "ci: 13 passed, 0 failed, 0 open and listed" in 27 minutes.
-  The later commits change only records, the README and the sign-off
-  configuration's extra DRC rules, which CI does not run.
+* CI of commit 7f33ab4 in a fresh clone with an empty `HOME` and an empty
+  build folder: "ci: 13 passed, 0 failed, 0 open and listed" in 37 minutes,
+  beside the build of run AK. The later commits change only records, the
+  README and the pending list's texts.
 
 Open:
 
+* Run AK's sign-off run had not ended when these records were written:
+  its drc check with the kit's extra rules was still running, so run AK
+  has no sign-off verdict, no power check and no checklist of its own.
 * The outline is 7.854 mm2 against 7 mm2. At 62% the 7 mm2 die holds
   2.606 mm2 of cells, and the final cells take 3.006 mm2 (3.139 mm2 with
   decap) after three recorded attempts to reduce them.
-* Global routing leaves two gcell edges over their adjusted capacity by
-  one track, which detailed routing clears. Deeper channel mouths and
-  wider pair gaps moved them and did not remove them (`runs/closure_62.rst`).
+* Global routing leaves one gcell edge over its adjusted capacity by one
+  track, which detailed routing clears. Deeper channel mouths and wider
+  pair gaps moved such edges and did not remove them
+  (`runs/closure_62.rst`).
 * The sign-off DRC treats the kit's SRAMs as black boxes (so again in run
-  AJ), and their own layouts hold 8 off-grid Metal1 pin shapes each
+  AK), and their own layouts hold 8 off-grid Metal1 pin shapes each
   (`runs/sram_drc.rst`).
 * Cancellation in a collision is weak: in the storm only the first record
   of a carrier is a transmitted burst in the model, because the estimator
   takes the strongest burst's frequency and gain from its training symbols
   alone (`doc/verification.rst`, section 3).
+* The bench holds a record to its drawn burst only where the
+  specification promises it. Outside that promise two records of the
+  cases miss the burst by more than the bench's earlier rule allowed, in
+  agreement with the model: a collision beyond full scale at `SHIFT` 6 by
+  2 T/16, and a burst at 25 dB over the noise by 14 frequency units
+  (`doc/verification.rst`, section 3).
 
 The locked planned size of 210,000 cells is twice the statement of work's
 105,000 cells, so the sign-off size check does not hold the design to the
@@ -147,11 +178,12 @@ that `signoff/pending` lists is reported open, and any other miss fails.
 `make signoff` everything from the sources, then the project's own checks,
 the sign-off command's whole run with the kit's extra DRC rules (six
 cores, up to about 45 GB) and the power check, ending with one verdict
-line; run AJ took 4 hours from empty folders, of which the sign-off run took 3 hours 20 minutes. `make checklist RUN=NAME` then writes
+line; run AJ took 4 hours from empty folders, of which the sign-off run took 3 hours 20 minutes, and run AK's sign-off run took more than 3 hours 45 minutes. `make checklist RUN=NAME` then writes
 `doc/checklist.rst` from that run.
 
 The project needs the installed `signoff` command (the sign-off), the IHP
 SG13G2 PDK in `$PDK_ROOT`, OpenROAD for pictures and the clock tree check,
+OpenSTA (`sta`) for the report of the transfers between the clock domains,
 KLayout's Python module in `$PYTHON_EXE` for the GDS and the SRAM DRC check,
 and the synthesis, layout, simulation and equivalence tools named in
 `tools/README.rst`, which also says which tool runs each step. Results go to
