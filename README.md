@@ -134,8 +134,8 @@ Open:
   its drc check with the kit's extra rules was still running, so run AK
   has no sign-off verdict, no power check and no checklist of its own.
 * The outline is 7.854 mm2 against 7 mm2. At 62% the 7 mm2 die holds
-  2.606 mm2 of cells, and the final cells take 3.006 mm2 (3.139 mm2 with
-  decap) after three recorded attempts to reduce them.
+  2.606 mm2 of cells, and the final cells take 2.979 mm2 (3.103 mm2 with
+  decap) in run AK after three recorded attempts to reduce them.
 * Global routing leaves one gcell edge over its adjusted capacity by one
   track, which detailed routing clears. Deeper channel mouths and wider
   pair gaps moved such edges and did not remove them
