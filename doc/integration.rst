@@ -19,10 +19,9 @@ registers are specified in the Lahr-RAD interface.
 
 The block is released as run AK, which ``make signoff`` built at commit
 7f33ab4 from empty folders, and every figure in these notes comes from
-run AK and the sign-off command's run within it, except where run AJ is
-named.  The sign-off command's run had passed every check but its drc
-check, whose extra rules were still running, when these notes were
-written, so the block is not signed off.  The die
+run AK and the sign-off command's run within it.  The sign-off command
+ended with ``SIGNOFF OPEN``, with 27 checks passed and only the outline
+goal open, so the block is not signed off.  The die
 area stays open at 7.85 mm2 against the specification's 7 mm2, and the
 kit's SRAM layouts hold off-grid Metal1 pin shapes that the sign-off does
 not judge.
@@ -237,10 +236,10 @@ VSS  all             77.20
 The drops of the block and of the chip grid up to the taps add, so the
 chip's IR limit of 2% per rail is shared between the two.  The block holds
 1.6% and the chip grid has 0.4% up to the taps.  Run AK measured the block
-at 0.71% (VDD) and 0.69% (VSS) at the storm power with ideal supplies at
-the taps.  ``make check-power``, which follows the sign-off run, had not
-run, and in run AJ it gave 0.826% and 0.832% at 1.25 times the storm
-power, with at most 43% of a DC current limit.
+at 0.708% (VDD) and 0.69% (VSS) at the storm power with ideal supplies at
+the taps, and ``make check-power`` gives 0.885% and 0.857% at 1.25 times
+that power, with at most 36% of a DC current limit (a Metal1 rail of
+``VDD``).
 Note that the block's sign-off limit of 1.6% is applied at the storm power,
 which is 2% at 1.25 times the storm power.  The block stays inside a 1.6%
 share at 1.25 times the storm power only while its drop at the storm power

@@ -81,8 +81,9 @@ Transfer (run SK1)           Setup, slow (ns)  Hold, fast (ns)
 Run AK is ``make signoff`` of commit 7f33ab4 in a fresh clone, with an
 empty ``HOME`` and an empty build folder, on 15 cores and 48 GB. It started
 at 05:58, and a CI run of the same commit in a clone of its own ran beside
-its build for 37 minutes. The build and the project's own checks ended at
-06:42, when the sign-off run started. The project's items ended as below
+its build for 37 minutes. The build and the project's own checks took
+44 minutes, 18 of them in the SRAM DRC check, and the run ended at 10:56,
+after 4 hours 58 minutes. The items ended as below
 (``build/signoff/lahr_rad_summary.txt``)::
 
     build            pass
@@ -96,32 +97,31 @@ its build for 37 minutes. The build and the project's own checks ended at
     equiv            pass
     check-views      pass
     check-sram-drc   open     listed as sram_drc in signoff/pending
+    sign-off         open     SIGNOFF OPEN lahr_rad (not signed off): 27 passed; open: goals; not applicable: lock, frozen, rebuilt, levels, faults, record, rows of signoff/pending
+    check-power      pass
+    make signoff: NOT SIGNED OFF, 11 of 13 items pass
 
-Every check of the sign-off run that had ended by 10:28 passed, 29 of them
-with three not applicable (lock in the clone's folder, frozen, rebuilt).
-The longest were::
+The sign-off lines of the checks that took longest were::
 
-    PASS  bench        16 of 16 items passed, 352 s
-    PASS  slack        42 of 42 items passed, 2147 s
-    PASS  power        4 of 4 items passed, 4626 s
-    PASS  lvs          11 of 11 items passed, 4765 s
-            note: black boxes, not checked inside: RM_IHPSG13_1P_256x32_c2_bm_bist,
-              RM_IHPSG13_1P_512x64_c2_bm_bist (the kit's)
     PASS  gatesim      24 of 24 items passed, 5156 s
     PASS  rtl          7 of 7 items passed, 6708 s
             note: not a full proof: 1570 of 77116 compare points rest on 20000 random cycles
     PASS  ir           2 of 2 items passed, 7500 s
     PASS  routing      6 of 6 items passed, 10292 s
     PASS  mutants      2 of 2 items passed, 10881 s
+    PASS  drc          3 of 3 items passed, 15248 s
+            note: black boxes, not checked inside: RM_IHPSG13_1P_256x32_c2_bm_bist,
+              RM_IHPSG13_1P_512x64_c2_bm_bist (the kit's)
+    OPEN  goals        1 of 2 items passed, 0 s
+            fail die_area_um2: 7.8544e+06 (at most 7e+06)
 
-At 10:28 the drc check was still running. Its main, wells, density and
-five of the six parts of the kit's extra rules had ended (the longest in
-5,338 s), and the last part of the extra rules had run for 67 minutes.
-No verdict line, no ``report.json`` and no power check of run AK were
-therefore at hand when this record was written, and the figures of the
-sign-off given here were read from its checks' own outputs (the slack
-check's timing tables, the power check's instance powers, the ir check's
-logs and the mutant table).
+The drc check ran the main rules, the density rules and the kit's extra
+rules in six parts, and every part ended with no marker. Its last part of
+the extra rules ran from 09:21 to about 10:51, so the drc check took
+15,248 s against 11,926 s in run AJ. ``make check-power`` read the
+sign-off's IR results at 1.25 times the storm power: 0.885% (VDD) and
+0.857% (VSS) against 2%, with the worst current density at 36% of its DC
+limit on a Metal1 rail of ``VDD``.
 
 The SRAM DRC item stays open as before: the sign-off's drc check again
 notes the kit's SRAMs as black boxes. ``signoff help decks`` of version
@@ -171,7 +171,9 @@ ECO stage setup and hold                +0.159, +0.129 ns     +0.176, +0.069 ns
 Storm record latency                    12,760 cycles         12,763 cycles
 Mutants, all and control                93%, 85%              93%, 80%
 Storm power, typical                    93.6 mW               92.7 mW
-Static IR at storm power                0.661%, 0.666%        0.71%, 0.69%
+Static IR at storm power                0.661%, 0.666%        0.708%, 0.69%
+IR at 1.25 times, ``check-power``       0.826%, 0.832%        0.885%, 0.857%
+DRC, extra rules                        0 markers             0 markers
 Synthesized cells                       145,218               146,007
 Placed cells                            178,823               174,954
 Cell area                               3.006 mm2             2.979 mm2
@@ -185,8 +187,8 @@ such a transfer. Setup at sign-off came out 0.091 ns better than the ECO
 stage read, inside the flow's margin. The synthesized netlist grew by 789
 cells (the estimator's wider timing sums, less the correlator window's
 simpler combinations), and the routed layout has 3,869 fewer cells than run
-AJ's. The sign-off's figures here come from its slack, power, ir, rtl and
-mutants checks of run AK. The regenerator's command update mutant is a new
+AJ's. Coverage reached 99.6% of lines and 98.9% of branches. The
+regenerator's command update mutant is a new
 survivor of the control draw (``doc/verification.rst``, section 2).
 
 6 Memory and time

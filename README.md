@@ -23,34 +23,30 @@ netlist against the RTL with an x of the reference left free
 (`runs/release_ak.rst`). Its `make signoff` (run AK) ran in a fresh clone
 with an empty `HOME` and an empty build folder. It built the layout from
 the sources, the filled GDS, the netlists, the LEF abstract, the timing
-models, SPEF and SDC, ran the project's own checks and started the
-sign-off command's whole run with the kit's extra DRC rules, which the
-power check follows. Every project check passed, the SRAM DRC check stays
-open as before, and the sign-off command's whole run, started at 06:42,
-had passed all of its checks but one when this README was written: its
-drc check, with the kit's extra DRC rules, was still running on the last
-of them (`runs/release_ak.rst`, section 3). Run AK therefore has no
-sign-off verdict and no power check here. **The block is not signed
-off**: the sign-off has no verdict for run AK, the outline misses its
-7 mm2 goal, and the SRAM layouts hold off-grid pin shapes that the
-sign-off does not judge. The items that stay open stand in
+models, SPEF and SDC, ran the project's own checks, the sign-off command's
+whole run with the kit's extra DRC rules and the power check, and ended
+"make signoff: NOT SIGNED OFF, 11 of 13 items pass" after 4 hours 58
+minutes. Every project check and the power check passed, and the SRAM DRC
+check and the sign-off stay open. The sign-off command's verdict was
+SIGNOFF OPEN, with 27 checks passed, the kit's extra DRC rules among them,
+and only the outline goal open (`lahr_rad:goals:die_area_um2` in
+`signoff/pending`). **The block is not signed off**: the outline misses its
+7 mm2 goal, and the SRAM layouts hold off-grid pin shapes that the sign-off
+does not judge. The items that stay open stand in
 `signoff/pending` with their figures and causes. The commits after
 7f33ab4 hold the records of run AK and change no input of the layout.
 
 ## Targets and measured results
 
-Every figure below comes from run AK at commit 7f33ab4, read from the
-checks of its sign-off run that had ended (`runs/release_ak.rst`, section
-3), except where run AJ is named. The completed checklist,
-`doc/checklist.rst`, is still that of run AJ, since `make checklist`
-needs a finished `make signoff`.
+Every figure below comes from run AK at commit 7f33ab4. The completed
+checklist is `doc/checklist.rst`, generated from run AK.
 
 | Target | Limit | Measured | Source | State |
 |---|---|---|---|---|
 | Storm record latency | 14,400 cycles | 12,763 cycles | sign-off bench | met |
 | Bench runs | all pass | 12 of 12 runs (14 cases) on the RTL | sign-off bench | met |
 | Gate simulation | all pass | 24 of 24 (12 runs, two netlists) | sign-off gatesim | met |
-| Coverage | 90% of lines and branches | 35 of 35 items passed | sign-off coverage | met |
+| Coverage | 90% of lines and branches | 99.6% lines, 98.9% branches | sign-off coverage | met |
 | Mutants | 85% of 30, 70% of 20 in control | 93% and 80% in control | sign-off mutants | met |
 | Setup, `func` and `shift`, slow to fast | 0 ns | +0.267 ns (`func`, slow); `shift` +20.9 ns | sign-off slack | met |
 | Hold, all modes and corners | 0 ns | +0.063 ns (fast, `func` and `shift`) | sign-off slack | met |
@@ -62,13 +58,13 @@ needs a finished `make signoff`.
 | Synthesized netlist equal to RTL, routed to synthesized | proved | equivalent | own proof (`make equiv`) | met |
 | Routed netlist against RTL | proved | passed; 1,570 of 77,116 compare points rest on 20,000 random cycles | sign-off rtl | met |
 | Router DRC, antennas | 0 | 0, 0 | sign-off routing, antenna | met |
-| DRC (main and extra rules, density) | 0 | not ended in run AK when recorded; 0 in 862 rules in run AJ | sign-off drc | open |
+| DRC (main and extra rules, density) | 0 | 0, with the extra rules and density; SRAMs as black boxes | sign-off drc | met |
 | Metal2 density after fill | 35% | 39.8% of the die (fill step's report) | `make final` | met |
 | DRC inside the SRAM layouts | clean | 8 off-grid Metal1 pin shapes in each SRAM (own check); sign-off checks them as black boxes | `make check-sram-drc` | open |
 | LVS | clean | clean (SRAMs at their edges) | sign-off lvs | met |
 | Storm power | measured | 92.7 mW (typical corner) | sign-off power | met |
-| Static IR per rail at storm power | 1.6% | 0.71% VDD, 0.69% VSS | sign-off ir | met |
-| IR and current density at 1.25 times storm power | 2%, 70% of the DC limit | not run in run AK (it follows the sign-off); 0.826% VDD, 0.832% VSS, 43% in run AJ | `make check-power` | open |
+| Static IR per rail at storm power | 1.6% | 0.708% VDD, 0.69% VSS | sign-off ir | met |
+| IR and current density at 1.25 times storm power | 2%, 70% of the DC limit | 0.885% VDD, 0.857% VSS; worst 36% of a DC limit (a Metal1 rail) | `make check-power` | met |
 | SRAM clocks early | 0.3 to 0.5 ns | 0.376 to 0.462 ns, mean 0.429 ns | `make check-clock` | met |
 | Clock skew per domain | under 0.35 ns | 0.123 ns `clk_core`, 0.005 ns `clk_reg` | `make check-clock` | met |
 | Decap | 4% of cell area, every 100 um square | 38.8% with gap decap; no square without | `make check-layout` | met |
@@ -130,9 +126,6 @@ Closed:
 
 Open:
 
-* Run AK's sign-off run had not ended when these records were written:
-  its drc check with the kit's extra rules was still running, so run AK
-  has no sign-off verdict, no power check and no checklist of its own.
 * The outline is 7.854 mm2 against 7 mm2. At 62% the 7 mm2 die holds
   2.606 mm2 of cells, and the final cells take 2.979 mm2 (3.103 mm2 with
   decap) in run AK after three recorded attempts to reduce them.
@@ -178,7 +171,7 @@ that `signoff/pending` lists is reported open, and any other miss fails.
 `make signoff` everything from the sources, then the project's own checks,
 the sign-off command's whole run with the kit's extra DRC rules (six
 cores, up to about 45 GB) and the power check, ending with one verdict
-line; run AJ took 4 hours from empty folders, of which the sign-off run took 3 hours 20 minutes, and run AK's sign-off run took more than 3 hours 45 minutes. `make checklist RUN=NAME` then writes
+line; run AK took 4 hours 58 minutes from empty folders, of which the sign-off run took 4 hours 14 minutes. `make checklist RUN=NAME` then writes
 `doc/checklist.rst` from that run.
 
 The project needs the installed `signoff` command (the sign-off), the IHP
