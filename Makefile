@@ -20,7 +20,7 @@ LAYOUT_TCL   := flow/config.mk flow/settings.tcl flow/load.tcl flow/report.tcl c
                 $(TOOL_LAYOUT_FILES)
 
 .PHONY: all synth units floorplan place cts grt route eco final views check-views check-sram-drc gatesim-scan gatesim-xprop check-layout check-utilization check-clock check-power report-transfers equiv early check-floorplan flow-check picture \
-        design-bench ci signoff checklist lock FORCE
+        prove-regen prove-regen-stalled design-bench ci signoff checklist lock FORCE
 
 all: final
 
@@ -253,6 +253,41 @@ report-transfers: $(BUILD)/views/done
 SIGNOFF_OUT ?= build/signoff/$(DESIGN)
 check-power:
 	python3 scripts/check_power.py --ir $(SIGNOFF_OUT)/ir --def $(BUILD)/final/$(DESIGN).def --report $(SIGNOFF_OUT)/report.json
+
+# ---------------------------------------------------------------------------
+# Formal proofs
+# ---------------------------------------------------------------------------
+
+FORMAL     := $(BUILD)/formal
+PROOF_TIME := 10m
+
+# $(1) regenerator source, $(2) work folder. Basecase and induction run side
+# by side on two threads.
+PROVE_REGEN = mkdir -p $(dir $(2)); \
+    status=0; \
+    REGEN_RTL=$(1) timeout $(PROOF_TIME) sby -f -j 2 tests/formal/lahr_regen.sby -d $(2) > $(2).log 2>&1 || status=$$?; \
+    if [ $$status -eq 0 ] && grep -q 'DONE (PASS' $(2).log; then \
+        echo "$@: PASS, $$(grep -o 'successful proof by k-induction' $(2).log) ($(1))"; \
+    else \
+        grep -h 'failed assertion' $(2).log | sed 's/^.*summary: *//' || true; \
+        verdict=$$(grep -o 'DONE (.*)' $(2).log || echo "no verdict, exit $$status"); \
+        [ $$status -ne 124 ] || verdict="timed out after $(PROOF_TIME)"; \
+        echo "$@: FAIL, $$verdict ($(1), log $(2).log)"; \
+        exit 1; \
+    fi
+
+# Every slot holds its offset step equal to (state == SETUP) while stalled,
+# so its update enable can be dropped for that register.
+prove-regen:
+	@$(call PROVE_REGEN,rtl/lahr_regen.sv,$(FORMAL)/regen)
+
+# The same proof on a copy in which SETUP and the first cycle of RUN can
+# stall. It must fail.
+prove-regen-stalled:
+	@mkdir -p $(FORMAL)/stalled
+	@sed 's/(!valid\[DEPTH-1\] || sub_ready\[s\])/sub_ready[s]/' rtl/lahr_regen.sv > $(FORMAL)/stalled/lahr_regen.sv
+	@if cmp -s rtl/lahr_regen.sv $(FORMAL)/stalled/lahr_regen.sv; then echo "$@: FAIL, the copy is unchanged"; exit 1; fi
+	@$(call PROVE_REGEN,$(FORMAL)/stalled/lahr_regen.sv,$(FORMAL)/stalled/proof)
 
 # ---------------------------------------------------------------------------
 # Sign-off

@@ -160,12 +160,14 @@ The test command is
     make ci
 
 which runs `.ci/run`: the sign-off command's lock, design, bench, coverage
-and mutants checks, the flow through the ECO stage, the layout figures
-against `signoff/pending`, the equivalence check, early sign-off on the
-placed design, the floorplan and scan check, the scan shift and four-state
-simulations of the routed netlist, the utilization, decap and spare check,
-the utilization at the outline target and the clock tree check. A miss
-that `signoff/pending` lists is reported open, and any other miss fails.
+and mutants checks, the proof that the regenerator's surviving command
+mutant is equivalent (`make prove-regen`), the flow through the ECO stage,
+the layout figures against `signoff/pending`, the equivalence check, early
+sign-off on the placed design, the floorplan and scan check, the scan shift
+and four-state simulations of the routed netlist, the utilization, decap
+and spare check, the utilization at the outline target and the clock tree
+check. A miss that `signoff/pending` lists is reported open, and any other
+miss fails.
 
 `make final` builds the filled GDS, `make views` the hand-off views, and
 `make signoff` everything from the sources, then the project's own checks,
@@ -177,6 +179,7 @@ line; run AK took 4 hours 58 minutes from empty folders, of which the sign-off r
 The project needs the installed `signoff` command (the sign-off), the IHP
 SG13G2 PDK in `$PDK_ROOT`, OpenROAD for pictures and the clock tree check,
 OpenSTA (`sta`) for the report of the transfers between the clock domains,
+SymbiYosys (`sby`) with Yosys and Yices for the formal proof,
 KLayout's Python module in `$PYTHON_EXE` for the GDS and the SRAM DRC check,
 and the synthesis, layout, simulation and equivalence tools named in
 `tools/README.rst`, which also says which tool runs each step. Results go to
@@ -191,6 +194,7 @@ the content of its inputs changes.
 | `tb/` | top-level testbench, gate-level testbenches in `tb/gate/`, cell models |
 | `model/` | reference model, case generator, pulse table generator |
 | `tests/cases/` | generated bench cases |
+| `tests/formal/` | formal proof of the regenerator's command update |
 | `constraints/` | SDC for `func` and `shift` |
 | `flow/` | floorplan, grid, placement, scan, spares, decap, clock tree, routing, ECO and views scripts |
 | `tools/` | tool-specific make include, synthesis script, hooks and notes |
