@@ -349,36 +349,57 @@ def check_depth_case(subslots, results):
     return notes
 
 
-# One clean burst on every carrier, both branches within 4 to 16 x 2^SHIFT
-# for SHIFT 0 to 2, where the fine timing has the fewest bits, then rounds
-# at SHIFT 6, 8 and 4 across the rest of the amplitude range.  A round's
-# amplitudes stay near the last round's, or above them, because the floor
-# carries over.  No burst is cancelled, so that every search and the floor
-# stay exact.  The first record's tau is held to the rounding of the
-# parabolic peak of exact metrics of the stored samples, computed here in
-# floating point and allowing TIMING_SHARE of the parabolic value.
-TIMING_ROUNDS  = [(0, 4, 16), (1, 4, 16), (2, 4, 16), (0, 4, 16), (1, 4, 16), (2, 4, 16),
-                  (6, 4, 10), (8, 4, 16), (4, 16, 84)]
+# One clean burst on every carrier, in two rounds for each SHIFT from 0 to
+# 8, and no cancellation, so that every search stays exact.  Each SHIFT's
+# range (specification, section 9) is cut into 16 strata of equal ratio, the
+# lower eight for its first round and the upper eight for its second, and
+# both branches are drawn log-uniform within the carrier's stratum.  The
+# strata turn by one carrier at each SHIFT.  The lowest stratum puts one
+# branch at the low end of the range and the highest one at the high end.
+# Every round starts with a core reset, because a floor carried over from
+# the top of one range would keep the bottom of the next, 26 dB down, from
+# being listed.  Each search is then measured against its own mean.  The
+# first record's tau is held to the rounding of the parabolic peak of exact
+# metrics of the stored samples, computed here in floating point and
+# allowing TIMING_SHARE of the parabolic value.
+TIMING_ROUNDS  = 2           # per SHIFT
+SAMPLE_LOW     = 8.0         # LSB, lowest amplitude at SHIFT 0 and 1
 TIMING_SHARE   = 0.01
 TIMING_HERTZ   = 1000.0
 SAMPLE_RATE    = 72000.0
 
 
-def timing_burst(rng, shift, low, high):
-    amplitudes = rng.uniform(low, high, 2) * (1 << shift)
+def amplitude_range(shift):
+    return max(SAMPLE_LOW, float(WINDOW_LOW << shift)), float(WINDOW_HIGH << shift)
+
+
+def timing_burst(rng, shift, stratum, strata):
+    low, high = amplitude_range(shift)
+    step = math.log(high / low) / strata
+    bottom = math.log(low) + stratum * step
+    levels = np.exp(rng.uniform(bottom, bottom + step, 2))
+    if stratum == 0:
+        levels[np.argmin(levels)] = low
+    if stratum == strata - 1:
+        levels[np.argmax(levels)] = high
     hertz = rng.uniform(-TIMING_HERTZ, TIMING_HERTZ)
-    burst = draw_burst(rng, int(rng.integers(32, 373)), float(amplitudes[0]), 0,
-                       branch_gain=(1.0, float(amplitudes[1] / amplitudes[0])))
+    burst = draw_burst(rng, int(rng.integers(32, 373)), float(levels[0]), 0,
+                       branch_gain=(1.0, float(levels[1] / levels[0])))
     burst.freq = 2 * math.pi * hertz / SAMPLE_RATE
     return [burst]
 
 
 def case_timing(rng):
+    strata = TIMING_ROUNDS * CARRIERS
     subslots = []
-    for shift, low, high in TIMING_ROUNDS:
-        draw = lambda shift=shift, low=low, high=high: timing_burst(rng, shift, low, high)
-        carriers = {c: Carrier(sigma=0.0, draw=draw, first_only=True) for c in range(CARRIERS)}
-        subslots.append(Subslot(carriers, config={"shift": shift, "max_cancel": 0}))
+    for shift in range(9):
+        for round_ in range(TIMING_ROUNDS):
+            carriers = {}
+            for c in range(CARRIERS):
+                stratum = round_ * CARRIERS + (c + shift) % CARRIERS
+                draw = lambda shift=shift, stratum=stratum: timing_burst(rng, shift, stratum, strata)
+                carriers[c] = Carrier(sigma=0.0, draw=draw, first_only=True)
+            subslots.append(Subslot(carriers, config={"shift": shift, "max_cancel": 0}, reset=RESET_CORE))
     return subslots
 
 

@@ -197,20 +197,25 @@
     endtask
 
     // =======================================================================
-    // timing: fine timing of small and mid-range bursts
+    // timing: fine timing over every SHIFT's amplitude range
     // =======================================================================
 
+    // A round that the case marks for a core reset starts with one. The
+    // counters restart with it, so they are checked after every round.
     task automatic run_timing();
         int exact_before = records_exact;
         start_run("timing");
         for (int j = 0; j < case_subslots; j++) begin
+            if (subslot_word(j, 0)[8]) begin
+                core_reset();
+                sync_streams();
+            end
             write_config(subslot_config(j));
             feed_subslot(j);
             wait_idle();
+            check_counts(j, j);
+            check_counters();
         end
-        write_config(subslot_config(0));
-        check_counts(0, case_subslots - 1);
-        check_counters();
         if (records_exact - exact_before != 8 * case_subslots)
             fail($sformatf("%0d timing records held to the model's fields, expected %0d",
                            records_exact - exact_before, 8 * case_subslots));

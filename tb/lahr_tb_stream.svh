@@ -7,11 +7,11 @@
     // =======================================================================
 
     localparam int SAMPLES       = 510;
-    localparam int SAMPLE_WORDS  = 131072;
+    localparam int SAMPLE_WORDS  = 262144;
     localparam int EXPECT_WORDS  = 8192;
     localparam int RECORD_WORDS  = 48;
     localparam int SUBSLOT_WORDS = 8;
-    localparam int MAX_SUBSLOTS  = 16;
+    localparam int MAX_SUBSLOTS  = 32;
 
     logic [31:0] sample_memory [SAMPLE_WORDS];
     logic [31:0] expect_memory [EXPECT_WORDS];
