@@ -19,15 +19,18 @@ the run that the README names.
 
 The amplitude run goes on with the timing case in the same simulation,
 because the sign-off command takes at most twelve runs. The timing case
-sends one clean burst per carrier in nine subslots, at 4 to 16 x 2^SHIFT
-with ``SHIFT`` 0 to 2 and then across the amplitude range with ``SHIFT`` 6, 8
-and 4. The case generator holds the first record's ``tau`` of each burst
-to the rounding of the parabolic peak of exact metrics of the stored
-samples (specification, section 8), allowing 1% of the parabolic value,
-and not to the model's copy of the estimator's arithmetic. The rounds at
-``SHIFT`` 6, 8 and 4 cover 4 to 10, 4 to 16 and 16 to 84 times 2^SHIFT,
-because the floor carries over from one round to the next, so the case
-does not reach every ``SHIFT``'s whole range in section 9's table.
+sends one clean burst per carrier in two subslots for each ``SHIFT`` from
+0 to 8, 144 bursts in all, with no cancellation. Each ``SHIFT``'s amplitude
+range (specification, section 9) is cut into 16 strata of equal ratio, and
+both branches of a burst are drawn log-uniform within one stratum. Every
+carrier meets every stratum, and the lowest and highest strata put one
+branch on the ends of the range. Each subslot starts with a core reset, so
+that every search is measured against its own mean and not against a
+floor left by a stronger subslot. The case generator holds the first
+record's ``tau`` of each burst to the rounding of the parabolic peak of
+exact metrics of the stored samples (specification, section 8), allowing
+1% of the parabolic value, and not to the model's copy of the estimator's
+arithmetic.
 
 The depth run goes on with the training case, which sends a clean burst
 on every carrier in three subslots, built from the extended training
@@ -45,9 +48,9 @@ in control logic. The mutants that survive are listed below with the reason
 that no port shows them. With each of them but the ingest's round robin,
 every port output was the same in every cycle of the 11 bench runs of
 commit ca9643d as without the mutant. The depth, timing and training
-runs, added since, were not compared cycle by cycle, and the regenerator's
-command update (below) was not compared at all. These statements rest on
-simulation, not on proofs.
+runs, added since, were not compared cycle by cycle. These statements rest
+on simulation, not on proofs, except for the regenerator's command update
+(below), which is proved equivalent.
 
 The survivors of the draw over all modules are given in the table below.
 
@@ -74,14 +77,15 @@ held low                                    take the row bus, which the interfac
 Regenerator slot 0 done flag set held low   the buffer port's done pulse always comes after
                                             the slot's last sample has left its pipeline,
                                             so the slot returns to idle in the same cycle
-Regenerator slot 0 command update enable    not analysed. It lets the slot's command
-held high (path advance)                    registers change while the path is stalled,
-                                            and no port showed a difference in the
-                                            bench's runs. It first survived in run AK, whose
-                                            cases were regenerated, and it was not among
-                                            run AJ's survivors. A test that stalls the
-                                            path at a command change is still to be
-                                            written
+Regenerator slot 0 command update enable    equivalent, proved. A stalled slot always
+held high for ``command_offset_step``       holds ``command_offset_step`` equal to
+                                            ``state == SETUP``, because the slot advances
+                                            in PREP, in SETUP and in the first cycle of
+                                            RUN. ``make prove-regen`` proves this for
+                                            both slots by k-induction from reset with
+                                            every input free, and fails on a copy in
+                                            which SETUP can stall
+                                            (``runs/regen_command_proof.rst``)
 Correlator window half select loaded on     differs only in the cycle after a search
 the inverted start condition                starts, before any read
 ==========================================  ==============================================
