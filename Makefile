@@ -20,7 +20,7 @@ LAYOUT_TCL   := flow/config.mk flow/settings.tcl flow/load.tcl flow/report.tcl c
                 $(TOOL_LAYOUT_FILES)
 
 .PHONY: all synth units floorplan place cts grt route eco final views check-views check-sram-drc gatesim-scan gatesim-xprop check-layout check-utilization check-clock check-power report-transfers equiv early check-floorplan flow-check picture \
-        prove-regen prove-regen-stalled design-bench ci signoff checklist lock FORCE
+        prove-regen prove-regen-stalled promise design-bench ci signoff checklist lock FORCE
 
 all: final
 
@@ -365,6 +365,18 @@ signoff:
 	 else \
 	     echo "make signoff: NOT SIGNED OFF, $$passed of $$total items pass" | tee -a $(SIGNOFF_SUMMARY); exit 1; \
 	 fi
+
+# Draws of single bursts through the reference model for the estimator's and
+# the cancellation's promises (specification, sections 7 to 9), one line of
+# model/lahr_promise_runs.txt a run. The whole list takes about 40 minutes
+# with 12 processes.
+PROMISE_JOBS ?= 12
+
+promise:
+	mkdir -p $(BUILD)/promise
+	grep -v '^#' model/lahr_promise_runs.txt | while read -r arguments; do \
+	    PROMISE_JOBS=$(PROMISE_JOBS) python3 model/lahr_promise.py $$arguments || exit 1; \
+	done | tee $(BUILD)/promise/promise.txt
 
 # The checklist is written from the outputs of the last make signoff, under
 # the run name given as RUN.
