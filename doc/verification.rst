@@ -103,6 +103,8 @@ The weaknesses below are known and not yet closed.
   within the window's range for the ``SHIFT`` in use, and its gain,
   frequency and dibits only for a burst alone at least 30 dB over the
   noise, which is where the specification promises them (sections 8 and 9).
+  The cases draw timing in whole T/16 steps, so the specification's
+  1.25 T/16 from 500 to 1,000 Hz allows the same estimates as 1 T/16.
   Other records are held to the model's bounds. Outside that promise the
   estimate can miss the burst by more than the bench would allow. In the
   amplitude run, carrier 4's first record of case subslot 3, where two
@@ -126,6 +128,16 @@ The weaknesses below are known and not yet closed.
   floor). The specification states this (sections 10 and 13),
   and a receiver must treat a record as a candidate until layer 2 accepts
   the decoded burst. A fix changes the estimator and has not been made.
+* The method limits the single-burst promise (specification, sections 7
+  to 9). From 500 to 1,000 Hz the fine timing can be up to 1.25 T/16 off
+  and the cancellation only 14 dB, because the three metrics of the
+  estimator's step 2 are not symmetric about the burst where it lies
+  between two bins. Where the data beside a burst continue the training
+  sequence's repeated seven symbols, the head can lie 32 samples away
+  (about once in 7,000 random bursts within 1,000 Hz in the model), and the
+  record is then not the burst's. No bench case holds such a burst. A fix
+  changes the correlator or the estimator and has not been made
+  (``runs/promise_model.rst``).
 * The cancellation depth at a burst's own offset and bin is not visible at
   the ports, because the peak selector drops candidates there. The bench's
   depth run holds the rescan's head to 15 dB below the first record on the

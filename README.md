@@ -34,20 +34,28 @@ and only the outline goal open (`lahr_rad:goals:die_area_um2` in
 7 mm2 goal, and the SRAM layouts hold off-grid pin shapes that the sign-off
 does not judge. The items that stay open stand in
 `signoff/pending` with their figures and causes. The commits after
-7f33ab4 hold the records of run AK and change no input of the layout.
+7f33ab4 change no input of the layout. They hold the records of run AK,
+a timing case over every `SHIFT`'s whole range, a proof that the
+regenerator's surviving command mutant is equivalent, and the
+specification's single-burst promise as the estimator's method meets it
+(sections 7 to 9). Run FN1 ran the sign-off command's bench, coverage,
+mutant and gate simulation checks alone (`--only`) at commit e426b70 on
+run AK's netlists, and all four passed.
 
 ## Targets and measured results
 
-Every figure below comes from run AK at commit 7f33ab4. The completed
-checklist is `doc/checklist.rst`, generated from run AK.
+Every figure below comes from run AK at commit 7f33ab4, except the rows
+of the bench, gate simulation, coverage and mutants, which come from run
+FN1 at commit e426b70. The completed checklist is `doc/checklist.rst`,
+generated from run AK.
 
 | Target | Limit | Measured | Source | State |
 |---|---|---|---|---|
 | Storm record latency | 14,400 cycles | 12,763 cycles | sign-off bench | met |
-| Bench runs | all pass | 12 of 12 runs (14 cases) on the RTL | sign-off bench | met |
-| Gate simulation | all pass | 24 of 24 (12 runs, two netlists) | sign-off gatesim | met |
-| Coverage | 90% of lines and branches | 99.6% lines, 98.9% branches | sign-off coverage | met |
-| Mutants | 85% of 30, 70% of 20 in control | 93% and 80% in control | sign-off mutants | met |
+| Bench runs | all pass | 12 of 12 runs (14 cases) on the RTL | sign-off bench, run FN1 | met |
+| Gate simulation | all pass | 24 of 24 (12 runs, two netlists) | sign-off gatesim, run FN1 | met |
+| Coverage | 90% of lines and branches | 99.6% lines, 98.9% branches | sign-off coverage, run FN1 | met |
+| Mutants | 85% of 30, 70% of 20 in control | 93% and 80% in control | sign-off mutants, run FN1 | met |
 | Setup, `func` and `shift`, slow to fast | 0 ns | +0.267 ns (`func`, slow); `shift` +20.9 ns | sign-off slack | met |
 | Hold, all modes and corners | 0 ns | +0.063 ns (fast, `func` and `shift`) | sign-off slack | met |
 | Transfers between the domains, with 0.15 ns of clock-pin skew | 0 ns | setup +1.064 ns (slow), hold +0.069 ns (fast), `clk_core` to `clk_reg` | `make report-transfers` | met |
@@ -110,8 +118,16 @@ Closed:
   estimator, the model and the cases. The bench's training case holds 24
   clean bursts built from the standard's bits to the bursts as drawn.
 * The estimator's fine timing comes from full-precision metrics. The
-  bench's timing case holds 72 first records at `SHIFT` 0 to 8 to the
-  rounding of exact metrics of the stored samples.
+  bench's timing case holds 144 first records over every `SHIFT`'s whole
+  range (0 to 8) to the rounding of exact metrics of the stored samples.
+* The regenerator's surviving command mutant (survivor 105 of runs AK and
+  FN1) is proved equivalent by k-induction (`make prove-regen`,
+  `runs/regen_command_proof.rst`).
+* The specification's single-burst promise states what the estimator's
+  method meets: `tau` within 1 T/16 and 15 dB of cancellation within
+  500 Hz, 1.25 T/16 and 14 dB from 500 to 1,000 Hz, for a burst whose head
+  lies at the burst. The figures come from 1,651,000 draws of the
+  reference model (run PM1, `runs/promise_model.rst`).
 * A skew of up to 0.15 ns either way between the `clk_core` and `clk_reg`
   pins is constrained on every transfer between the domains in both modes,
   repaired by the flow and timed by the sign-off (integration notes,
@@ -140,6 +156,12 @@ Open:
   of a carrier is a transmitted burst in the model, because the estimator
   takes the strongest burst's frequency and gain from its training symbols
   alone (`doc/verification.rst`, section 3).
+* The estimator's method limits the single-burst promise above 500 Hz,
+  and where the data beside a burst continue the training sequence's
+  repeated seven symbols the head can lie 32 samples away, about once in
+  7,000 random bursts within 1,000 Hz in the model, and the record is then
+  not the burst's (specification, section 7; `doc/verification.rst`,
+  section 3). A fix changes the correlator or the estimator.
 * The bench holds a record to its drawn burst only where the
   specification promises it. Outside that promise two records of the
   cases miss the burst by more than the bench's earlier rule allowed, in
@@ -174,7 +196,9 @@ miss fails.
 the sign-off command's whole run with the kit's extra DRC rules (six
 cores, up to about 45 GB) and the power check, ending with one verdict
 line; run AK took 4 hours 58 minutes from empty folders, of which the sign-off run took 4 hours 14 minutes. `make checklist RUN=NAME` then writes
-`doc/checklist.rst` from that run.
+`doc/checklist.rst` from that run. `make promise` draws single bursts
+through the reference model for the specification's single-burst promise
+(about 40 minutes with 12 processes).
 
 The project needs the installed `signoff` command (the sign-off), the IHP
 SG13G2 PDK in `$PDK_ROOT`, OpenROAD for pictures and the clock tree check,
@@ -192,7 +216,7 @@ the content of its inputs changes.
 |---|---|
 | `rtl/` | SystemVerilog RTL, one module per file |
 | `tb/` | top-level testbench, gate-level testbenches in `tb/gate/`, cell models |
-| `model/` | reference model, case generator, pulse table generator |
+| `model/` | reference model, case generator, pulse table generator, single-burst draws |
 | `tests/cases/` | generated bench cases |
 | `tests/formal/` | formal proof of the regenerator's command update |
 | `constraints/` | SDC for `func` and `shift` |
