@@ -68,8 +68,8 @@ The findings are listed below.
      - serious
      - The scheduler keeps each cancelled burst's offset and bin for the
        subslot and the peak selector drops candidates near them.  Timing is
-       refined to T/16, and a cancellation depth of at least 15 dB is
-       specified.
+       refined to T/16, and a cancellation depth of at least 15 dB
+       (14 dB from 500 to 1,000 Hz) is specified.
      - Bench run ``cancel``
    * - R4
      - A core reset released at sample 400, a missing ``tlast``, or a reset

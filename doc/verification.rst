@@ -104,7 +104,11 @@ The weaknesses below are known and not yet closed.
   frequency and dibits only for a burst alone at least 30 dB over the
   noise, which is where the specification promises them (sections 8 and 9).
   The cases draw timing in whole T/16 steps, so the specification's
-  1.25 T/16 from 500 to 1,000 Hz allows the same estimates as 1 T/16.
+  1.25 T/16 from 500 to 1,000 Hz allows the same estimates as 1 T/16. The
+  gain and frequency slack of a clean record keep its cancelled burst
+  15 dB down at every frequency, which is tighter than the 14 dB that
+  section 8 promises from 500 to 1,000 Hz, and every clean record of the
+  cases meets it.
   Other records are held to the model's bounds. Outside that promise the
   estimate can miss the burst by more than the bench would allow. In the
   amplitude run, carrier 4's first record of case subslot 3, where two
