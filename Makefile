@@ -20,7 +20,8 @@ LAYOUT_TCL   := flow/config.mk flow/settings.tcl flow/load.tcl flow/report.tcl c
                 $(TOOL_LAYOUT_FILES)
 
 .PHONY: all synth units floorplan place cts grt route eco final views check-views check-sram-drc gatesim-scan gatesim-xprop check-layout check-utilization check-clock check-power report-transfers equiv early check-floorplan flow-check picture \
-        prove-regen prove-regen-stalled promise design-bench ci signoff checklist lock FORCE
+        prove-regen prove-regen-stalled prove-regen-done prove-regen-done-broken prove-window-half prove-window-half-broken \
+        promise design-bench ci signoff checklist lock FORCE
 
 all: final
 
@@ -288,6 +289,74 @@ prove-regen-stalled:
 	@sed 's/(!valid\[DEPTH-1\] || sub_ready\[s\])/sub_ready[s]/' rtl/lahr_regen.sv > $(FORMAL)/stalled/lahr_regen.sv
 	@if cmp -s rtl/lahr_regen.sv $(FORMAL)/stalled/lahr_regen.sv; then echo "$@: FAIL, the copy is unchanged"; exit 1; fi
 	@$(call PROVE_REGEN,$(FORMAL)/stalled/lahr_regen.sv,$(FORMAL)/stalled/proof)
+
+# $(1) tasks of tests/formal/lahr_rad.sby in order, $(2) work folder, $(3)
+# sources replaced by broken copies. Each task runs alone, basecase and
+# induction side by side on two threads, and the first that does not pass
+# stops the run.
+FORMAL_SOURCES := REGEN_RTL=rtl/lahr_regen.sv PORT_RTL=rtl/lahr_buffer_port.sv \
+                  WINDOW_RTL=rtl/lahr_corr_window.sv SCHEDULER_RTL=rtl/lahr_scheduler.sv
+
+PROVE = mkdir -p $(2); \
+    for task in $(1); do \
+        status=0; \
+        env PDK_ROOT=$(PDK_ROOT) $(FORMAL_SOURCES) $(3) timeout $(PROOF_TIME) \
+            sby -f -j 2 tests/formal/lahr_rad.sby $$task -d $(2)/$$task > $(2)/$$task.log 2>&1 || status=$$?; \
+        if [ $$status -eq 0 ] && grep -q 'DONE (PASS' $(2)/$$task.log; then \
+            echo "$@: $$task PASS, $$(grep -o 'successful proof by k-induction' $(2)/$$task.log)"; \
+        else \
+            grep -h 'failed assertion' $(2)/$$task.log | sed 's/^.*summary: *//' || true; \
+            verdict=$$(grep -o 'DONE (.*)' $(2)/$$task.log || echo "no verdict, exit $$status"); \
+            [ $$status -ne 124 ] || verdict="timed out after $(PROOF_TIME)"; \
+            echo "$@: $$task FAIL, $$verdict ($(3) log $(2)/$$task.log)"; \
+            exit 1; \
+        fi; \
+    done
+
+# Slot 0's done flag is never needed outside IDLE, so the mutant that never
+# sets it changes no port.
+prove-regen-done:
+	@$(call PROVE,regen_done port_done slot_start,$(FORMAL)/done)
+
+# Each proof on a broken copy of the source that it rests on: a slot that
+# takes the port's done pulse also in IDLE, a port that signals done one
+# write-back early, and a scheduler that gives every slot to slot 0. Each
+# must fail.
+BROKEN := $(FORMAL)/broken
+
+prove-regen-done-broken:
+	@mkdir -p $(BROKEN)
+	@sed 's/if (state != IDLE \&\& sub_done\[s\]) begin/if (sub_done[s]) begin/' rtl/lahr_regen.sv > $(BROKEN)/lahr_regen.sv
+	@sed "s/(writes_left == 8'd1)/(writes_left == 8'd2)/" rtl/lahr_buffer_port.sv > $(BROKEN)/lahr_buffer_port.sv
+	@sed "s/assign regen_slot  = slot_busy\[0\];/assign regen_slot  = 1'b0;/" rtl/lahr_scheduler.sv > $(BROKEN)/lahr_scheduler.sv
+	@for file in lahr_regen lahr_buffer_port lahr_scheduler; do \
+	    if cmp -s rtl/$$file.sv $(BROKEN)/$$file.sv; then echo "$@: FAIL, the copy of $$file.sv is unchanged"; exit 1; fi; \
+	done
+	@status=0; \
+	( $(call PROVE,regen_done,$(BROKEN)/done,REGEN_RTL=$(BROKEN)/lahr_regen.sv) ) || status=1; \
+	( $(call PROVE,port_done,$(BROKEN)/done,PORT_RTL=$(BROKEN)/lahr_buffer_port.sv) ) || status=1; \
+	( $(call PROVE,slot_start,$(BROKEN)/done,SCHEDULER_RTL=$(BROKEN)/lahr_scheduler.sv) ) || status=1; \
+	exit $$status
+
+# The window sends its start's half with every read, given that the search
+# half changes only with a start, which the scheduler meets, and that no
+# search starts while the window reads, which no proof covers
+prove-window-half:
+	@$(call PROVE,window_half search_half,$(FORMAL)/half)
+
+# Each proof on a broken copy: a window that reads in the cycle after the
+# start, and a scheduler that loads the search half in every cycle. Each
+# must fail.
+prove-window-half-broken:
+	@mkdir -p $(BROKEN)
+	@sed 's/rd_request <= issue_now;/rd_request <= issue_now || search_start;/' rtl/lahr_corr_window.sv > $(BROKEN)/lahr_corr_window.sv
+	@sed "s/\.enable  (corr_load),/.enable  (1'b1),/" rtl/lahr_scheduler.sv > $(BROKEN)/lahr_scheduler_half.sv
+	@if cmp -s rtl/lahr_corr_window.sv $(BROKEN)/lahr_corr_window.sv; then echo "$@: FAIL, the copy of lahr_corr_window.sv is unchanged"; exit 1; fi
+	@if cmp -s rtl/lahr_scheduler.sv $(BROKEN)/lahr_scheduler_half.sv; then echo "$@: FAIL, the copy of lahr_scheduler.sv is unchanged"; exit 1; fi
+	@status=0; \
+	( $(call PROVE,window_half,$(BROKEN)/half,WINDOW_RTL=$(BROKEN)/lahr_corr_window.sv) ) || status=1; \
+	( $(call PROVE,search_half,$(BROKEN)/half,SCHEDULER_RTL=$(BROKEN)/lahr_scheduler_half.sv) ) || status=1; \
+	exit $$status
 
 # ---------------------------------------------------------------------------
 # Sign-off

@@ -19,17 +19,13 @@ module lahr_regen_check #(
     input logic [SLOTS-1:0][DEPTH-1:0] valid
 );
 
-    // The slots' registers start at random values, so the properties hold
-    // from the first reset on.
-    logic reset_seen = 1'b0;
+    logic reset_seen;
 
-    always_ff @(posedge clk or negedge rst_n) begin
-        if (!rst_n) begin
-            reset_seen <= 1'b1;
-        end else begin
-            reset_seen <= reset_seen;
-        end
-    end
+    lahr_check_reset u_reset (
+        .clk        (clk),
+        .rst_n      (rst_n),
+        .reset_seen (reset_seen)
+    );
 
     for (genvar s = 0; s < SLOTS; s++) begin : g_slot
         always_comb begin
