@@ -92,7 +92,7 @@ error.
 
 .. code-block:: text
 
-   failed assertion lahr_regen._witness_.check_2531 at lahr_regen_check.sv:50.21-50.76 step 4
+   failed assertion lahr_regen._witness_.check_2535 at lahr_regen_check.sv:46.21-46.76 step 4
    prove-regen-stalled: FAIL, DONE (FAIL, rc=2) (build/lahr_rad/formal/stalled/lahr_regen.sv, log build/lahr_rad/formal/stalled/proof.log)
 
 In its counterexample slot 0 is started after the reset, passes PREP with

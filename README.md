@@ -123,6 +123,13 @@ Closed:
 * The regenerator's surviving command mutant (survivor 105 of runs AK and
   FN1) is proved equivalent by k-induction (`make prove-regen`,
   `runs/regen_command_proof.rst`).
+* The regenerator's surviving done flag mutant (survivor 101 of the
+  control draw) is proved equivalent by a chain of three k-induction
+  proofs over the regenerator, the buffer ports, the scheduler and the
+  estimator (`make prove-regen-done`). For the correlator window's read half
+  (survivor 107) two of the three properties that it needs are proved
+  (`make prove-window-half`), and the third, that no search starts while
+  the window reads, rests on simulation (`runs/mutant_proofs.rst`).
 * The specification's single-burst promise states what the estimator's
   method meets: `tau` within 1 T/16 and 15 dB of cancellation within
   500 Hz, 1.25 T/16 and 14 dB from 500 to 1,000 Hz, for a burst whose head
@@ -182,8 +189,8 @@ The test command is
     make ci
 
 which runs `.ci/run`: the sign-off command's lock, design, bench, coverage
-and mutants checks, the proof that the regenerator's surviving command
-mutant is equivalent (`make prove-regen`), the flow through the ECO stage,
+and mutants checks, the proofs of the surviving control mutants (`make
+prove-regen`, `make prove-regen-done`, `make prove-window-half`), the flow through the ECO stage,
 the layout figures against `signoff/pending`, the equivalence check, early
 sign-off on the placed design, the floorplan and scan check, the scan shift
 and four-state simulations of the routed netlist, the utilization, decap
