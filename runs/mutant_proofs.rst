@@ -89,11 +89,14 @@ none             no ``search_start`` while ``issuing``     not proved
 
 The last property is the window's own simulation check, which every bench
 run holds. A proof needs the scheduler, the peak selector, the window and
-the buffer ports together. A search that loses a read to a write-back
-shifts the window's arrival count, and the next search can then end early,
-so the proof also needs every correlator read to be returned, which rests
-on the scheduler never searching a carrier that has a subtract pass. That
-composition was not built, and the mutant stays a survivor.
+the buffer ports together, because a search ends with the peak selector's
+``search_done``, which follows the window's arrivals. The window counts
+arrivals across searches, and a read lost to a write-back would leave the
+count of the next search out of step with its reads, so the proof also
+needs every correlator read to be returned. That rests on the scheduler
+never searching a carrier that has a subtract pass, and so on the
+regenerator and the estimator as well. That composition was not built, and
+the mutant stays a survivor.
 
 4 Results
 =========
