@@ -50,7 +50,7 @@ every port output was the same in every cycle of the 11 bench runs of
 commit ca9643d as without the mutant. The depth, timing and training
 runs, added since, were not compared cycle by cycle. These statements rest
 on simulation, not on proofs, except for the regenerator's command update
-(below), which is proved equivalent.
+and done flag (below), which are proved equivalent.
 
 The survivors of the draw over all modules are given in the table below.
 
@@ -74,9 +74,17 @@ Ingest round robin pointer bit 0 of row 0   changes only the order in which fini
 held low                                    take the row bus, which the interface leaves
                                             free (section 6), and with it the cycles in
                                             which ``s_axis_tready`` is low
-Regenerator slot 0 done flag set held low   the buffer port's done pulse always comes after
-                                            the slot's last sample has left its pipeline,
-                                            so the slot returns to idle in the same cycle
+Regenerator slot 0 done flag set held low   equivalent, proved. A slot's ``port_done``
+                                            is 1 only in IDLE, because a buffer port
+                                            signals done to a busy slot only in DRAIN
+                                            with its pipeline empty and the two slots
+                                            never share a carrier. The flag is read only
+                                            in DRAIN, so the mutant's constant 0 changes
+                                            nothing. ``make prove-regen-done`` proves
+                                            this for both slots by three k-induction
+                                            proofs from reset, over the regenerator,
+                                            the buffer ports, the scheduler and the
+                                            estimator (``runs/mutant_proofs.rst``)
 Regenerator slot 0 command update enable    equivalent, proved. A stalled slot always
 held high for ``command_offset_step``       holds ``command_offset_step`` equal to
                                             ``state == SETUP``, because the slot advances
@@ -86,8 +94,15 @@ held high for ``command_offset_step``       holds ``command_offset_step`` equal 
                                             every input free, and fails on a copy in
                                             which SETUP can stall
                                             (``runs/regen_command_proof.rst``)
-Correlator window half select loaded on     differs only in the cycle after a search
-the inverted start condition                starts, before any read
+Correlator window half select loaded on     not proved. The window sends the half of
+the inverted start condition                its start with every read, provided that
+                                            ``search_half`` changes only with
+                                            ``search_start`` and that no search starts
+                                            while the window reads. ``make
+                                            prove-window-half`` proves the first two
+                                            statements. The last is the window's own
+                                            simulation check and has no proof
+                                            (``runs/mutant_proofs.rst``)
 ==========================================  ==============================================
 
 3 Known weaknesses

@@ -126,10 +126,7 @@ Closed:
 * The regenerator's surviving done flag mutant (survivor 101 of the
   control draw) is proved equivalent by a chain of three k-induction
   proofs over the regenerator, the buffer ports, the scheduler and the
-  estimator (`make prove-regen-done`). For the correlator window's read half
-  (survivor 107) two of the three properties that it needs are proved
-  (`make prove-window-half`), and the third, that no search starts while
-  the window reads, rests on simulation (`runs/mutant_proofs.rst`).
+  estimator (`make prove-regen-done`, `runs/mutant_proofs.rst`).
 * The specification's single-burst promise states what the estimator's
   method meets: `tau` within 1 T/16 and 15 dB of cancellation within
   500 Hz, 1.25 T/16 and 14 dB from 500 to 1,000 Hz, for a burst whose head
@@ -169,6 +166,13 @@ Open:
   7,000 random bursts within 1,000 Hz in the model, and the record is then
   not the burst's (specification, section 7; `doc/verification.rst`,
   section 3). A fix changes the correlator or the estimator.
+* The correlator window's read half mutant (survivor 107 of the control
+  draw) is not proved equivalent. Two of the three properties that it
+  needs are proved (`make prove-window-half`), and the third, that no
+  search starts while the window reads, rests on the window's own
+  simulation check (`runs/mutant_proofs.rst`). The ingest's round-robin
+  mutant (survivor 90) and the two survivors of the draw over all modules
+  rest on simulation (`doc/verification.rst`, section 2).
 * The bench holds a record to its drawn burst only where the
   specification promises it. Outside that promise two records of the
   cases miss the burst by more than the bench's earlier rule allowed, in
@@ -189,9 +193,9 @@ The test command is
     make ci
 
 which runs `.ci/run`: the sign-off command's lock, design, bench, coverage
-and mutants checks, the proofs of the surviving control mutants (`make
-prove-regen`, `make prove-regen-done`, `make prove-window-half`), the flow through the ECO stage,
-the layout figures against `signoff/pending`, the equivalence check, early
+and mutants checks, the proofs on the surviving control mutants (`make
+prove-regen`, `make prove-regen-done`, `make prove-window-half`), the flow
+through the ECO stage, the layout figures against `signoff/pending`, the equivalence check, early
 sign-off on the placed design, the floorplan and scan check, the scan shift
 and four-state simulations of the routed netlist, the utilization, decap
 and spare check, the utilization at the outline target and the clock tree
