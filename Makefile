@@ -340,22 +340,26 @@ prove-regen-done-broken:
 
 # The window sends its start's half with every read, given that the search
 # half changes only with a start, which the scheduler meets, and that no
-# search starts while the window reads, which no proof covers
+# search starts while the window reads. The last proof assumes what
+# port_done and slot_start of prove-regen-done prove.
 prove-window-half:
-	@$(call PROVE,window_half search_half,$(FORMAL)/half)
+	@$(call PROVE,window_half search_half corr_search,$(FORMAL)/half)
 
 # Each proof on a broken copy: a window that reads in the cycle after the
-# start, and a scheduler that loads the search half in every cycle. Each
-# must fail.
+# start, a scheduler that loads the search half in every cycle, and a
+# scheduler that grants the correlator while it is busy. Each must fail.
 prove-window-half-broken:
 	@mkdir -p $(BROKEN)
 	@sed 's/rd_request <= issue_now;/rd_request <= issue_now || search_start;/' rtl/lahr_corr_window.sv > $(BROKEN)/lahr_corr_window.sv
 	@sed "s/\.enable  (corr_load),/.enable  (1'b1),/" rtl/lahr_scheduler.sv > $(BROKEN)/lahr_scheduler_half.sv
+	@sed 's/assign corr_grant     = ~corr_busy & (|search_wait);/assign corr_grant     = |search_wait;/' rtl/lahr_scheduler.sv > $(BROKEN)/lahr_scheduler_grant.sv
 	@if cmp -s rtl/lahr_corr_window.sv $(BROKEN)/lahr_corr_window.sv; then echo "$@: FAIL, the copy of lahr_corr_window.sv is unchanged"; exit 1; fi
 	@if cmp -s rtl/lahr_scheduler.sv $(BROKEN)/lahr_scheduler_half.sv; then echo "$@: FAIL, the copy of lahr_scheduler.sv is unchanged"; exit 1; fi
+	@if cmp -s rtl/lahr_scheduler.sv $(BROKEN)/lahr_scheduler_grant.sv; then echo "$@: FAIL, the copy of lahr_scheduler.sv is unchanged"; exit 1; fi
 	@status=0; \
 	( $(call PROVE,window_half,$(BROKEN)/half,WINDOW_RTL=$(BROKEN)/lahr_corr_window.sv) ) || status=1; \
 	( $(call PROVE,search_half,$(BROKEN)/half,SCHEDULER_RTL=$(BROKEN)/lahr_scheduler_half.sv) ) || status=1; \
+	( $(call PROVE,corr_search,$(BROKEN)/half,SCHEDULER_RTL=$(BROKEN)/lahr_scheduler_grant.sv) ) || status=1; \
 	exit $$status
 
 # ---------------------------------------------------------------------------

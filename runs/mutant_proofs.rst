@@ -24,9 +24,7 @@ Draw   Mutant                                Effect
        inverted for ``rd_half`` alone        start
 =====  ====================================  ==========================================
 
-Mutant 101 is proved equivalent at the ports of ``lahr_rad``. Mutant 107 is
-not decided, because one of the three properties that its equivalence needs
-has no proof.
+Both mutants are proved equivalent at the ports of ``lahr_rad``.
 
 2 Mutant 101
 ============
@@ -71,7 +69,7 @@ the estimator to the carrier that waits for a slot.
 
 ``corr_rd_half`` reaches a buffer port only through ``corr_hit``, which
 needs ``corr_rd_request``. If every request carries the half that the design
-holds, no port differs. The properties below were considered.
+holds, no port differs. The properties below give this from reset on.
 
 ===============  ========================================  ================================
 Proof            Proved                                    Assumed
@@ -84,25 +82,40 @@ Proof            Proved                                    Assumed
 ``search_half``  ``search_half`` changes only in a cycle   none
                  of ``search_start``, on
                  ``lahr_scheduler``
-none             no ``search_start`` while ``issuing``     not proved
+``corr_search``  no ``search_start`` while ``issuing``,    a port that owes a write-back
+                 and no correlator read meets a            has a busy slot on its carrier
+                 write-back, on the scheduler, window,     (``port_done``), and a busy
+                 peak selector, regenerator and buffer     slot's carrier is SUBTRACTING
+                 ports                                     (``slot_start``)
 ===============  ========================================  ================================
 
-The last property is the window's own simulation check, which every bench
-run holds. A proof needs the scheduler, the peak selector, the window and
-the buffer ports together, because a search ends with the peak selector's
-``search_done``, which follows the window's arrivals. The window counts
-arrivals across searches, and a read lost to a write-back would leave the
-count of the next search out of step with its reads, so the proof also
-needs every correlator read to be returned. That rests on the scheduler
-never searching a carrier that has a subtract pass, and so on the
-regenerator and the estimator as well. That composition was not built, and
-the mutant stays a survivor.
+``corr_search`` also assumes ``scan_en`` low. Its assumptions are proved by
+``port_done`` and ``slot_start``, which assume nothing of this section, so
+the chain is not circular.
+
+A search ends with the peak selector's ``search_done``, which follows the
+window's arrivals, and the window counts arrivals across searches. The proof
+therefore holds every step of a search to a fixed cycle, counted by the
+checker from ``search_start``: the window's issue count and slot, the four
+stages of each buffer port's read pipeline, the arrival count, the pair and
+sum pipeline, the metric bins, the peak selector's forward pass and noise
+floor product, and its state up to the scan. With ``LANES`` = 6 the window
+reads 76 words in cycles 1 to 151, and the scan starts in cycle 184 and
+ends in cycle 279. ``search_done`` comes from cycle 281 on, and the
+scheduler's ``corr_busy`` holds from the grant to ``search_done``, so the
+next ``search_start`` finds the window idle.
+
+The fixed cycles hold only if no correlator read is lost. A read is lost
+when it reaches its port with ``result_valid`` set. The proof keeps the
+carrier that the window reads in SEARCHING, and the two assumptions put a
+port that owes a write-back on a SUBTRACTING carrier, so the two never
+meet.
 
 4 Results
 =========
 
 ``make prove-regen-done`` runs the first three proofs below and ``make
-prove-window-half`` the other two, one after the other. The targets
+prove-window-half`` the other three, one after the other. The targets
 ``prove-regen-done-broken`` and ``prove-window-half-broken`` run the same
 proofs on broken copies. Times are wall-clock seconds of each SymbiYosys
 task on a shared machine, basecase and induction on two threads, and every
@@ -116,11 +129,13 @@ Proof            Source       Result                    Time
 ``slot_start``   design       PASS, k-induction         20 s
 ``window_half``  design       PASS, k-induction         2 s
 ``search_half``  design       PASS, k-induction         5 s
+``corr_search``  design       PASS, k-induction         34 s
 ``regen_done``   broken copy  FAIL, step 2              4 s
 ``port_done``    broken copy  UNKNOWN, induction fails  31 s
 ``slot_start``   broken copy  UNKNOWN, induction fails  28 s
 ``window_half``  broken copy  FAIL, step 2              1 s
 ``search_half``  broken copy  FAIL, step 4              3 s
+``corr_search``  broken copy  UNKNOWN, induction fails  32 s
 ===============  ===========  ========================  =====
 
 The proofs end with the lines below.
@@ -132,13 +147,15 @@ The proofs end with the lines below.
    prove-regen-done: slot_start PASS, successful proof by k-induction
    prove-window-half: window_half PASS, successful proof by k-induction
    prove-window-half: search_half PASS, successful proof by k-induction
+   prove-window-half: corr_search PASS, successful proof by k-induction
 
 The broken targets run each proof on a copy of the one source that it rests
 on, written by ``sed`` into ``build/lahr_rad/formal/broken``. The copies are
 a slot that takes the port's done pulse also in IDLE, a port that signals
 done one write-back early, a scheduler that gives every slot start to slot
-0, a window that reads in the cycle after a start and a scheduler that loads
-``search_half`` in every cycle. Each fails, and make stops with an error.
+0, a window that reads in the cycle after a start, a scheduler that loads
+``search_half`` in every cycle and a scheduler that grants the correlator
+while it is busy. Each fails, and make stops with an error.
 The lines below leave out the log paths.
 
 .. code-block:: text
@@ -154,9 +171,15 @@ The lines below leave out the log paths.
    prove-window-half-broken: window_half FAIL, DONE (FAIL, rc=2)
    failed assertion lahr_scheduler._witness_.check_1624 at lahr_scheduler_check.sv:39.13-39.63 step 4
    prove-window-half-broken: search_half FAIL, DONE (FAIL, rc=2)
+   failed assertion lahr_rad._witness_.check_19393 at lahr_corr_search_check.sv:206.17-206.105
+   failed assertion lahr_rad._witness_.check_19401 at lahr_corr_search_check.sv:207.17-207.61
+   failed assertion lahr_rad._witness_.check_19417 at lahr_corr_search_check.sv:218.17-218.76
+   failed assertion lahr_rad._witness_.check_19446 at lahr_corr_search_check.sv:226.17-226.123
+   prove-window-half-broken: corr_search FAIL, DONE (UNKNOWN, rc=4)
 
-The broken port and scheduler fail only in the induction, because a subtract
-pass lasts several hundred cycles and the basecase covers 5 cycles
+The broken port and the first and last broken schedulers fail only in the
+induction, because a subtract pass lasts several hundred cycles, a search
+about 280, and the basecase covers 2 cycles (``corr_search``), 5
 (``port_done``) or 10. Their failures are therefore induction steps that
 break the property, not traces from reset.
 
@@ -174,8 +197,8 @@ Yices        2.7.0
 ========
 
 The proofs are of invariants on the design, from which the equivalence of
-mutant 101 follows by the argument of section 2. No miter of the mutant and
-the design was run. They hold from the first reset on, with ``scan_en`` low,
+the two mutants follows by the arguments of sections 2 and 3. No miter of a
+mutant and the design was run. They hold from the first reset on, with ``scan_en`` low,
 and say nothing of the state before a reset. Clocks may stop and the core
 reset may come in any step (SymbiYosys ``multiclock``), and the clock gates
 use the latch model in ``tb/cells/``.
@@ -183,10 +206,15 @@ use the latch model in ``tb/cells/``.
 The compositions read the whole block and cut the outputs of the units that
 they leave out, which then drive free values: ingest, correlator, lanes,
 peak selector, record path and registers in both, the scheduler and the
-estimator in ``port_done`` and the buffer ports in ``slot_start``. The data
+estimator in ``port_done``, the buffer ports in ``slot_start``, and the
+ingest, lanes, estimator, record path and registers in ``corr_search``. The data
 of the SRAMs, the regenerator's datapaths and the estimator's filters and
 solver are cut as well, so every control input that depends on data is
 free. The SRAM macros are read from the kit's models only to be cut.
+``corr_search`` also cuts the peak selector's ``candidate_valid``, so the
+drain before ``search_done`` may last any number of cycles. Its search
+timeline is written for ``LANES`` = 6, the value in ``lahr_rad``, and must
+be recounted if the lanes change.
 
 The sign-off command's mutant check still reports both mutants as
 survivors, because it reads no proof of the project's.
