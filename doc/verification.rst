@@ -50,7 +50,8 @@ every port output was the same in every cycle of the 11 bench runs of
 commit ca9643d as without the mutant. The depth, timing and training
 runs, added since, were not compared cycle by cycle. These statements rest
 on simulation, not on proofs, except for the regenerator's command update
-and done flag (below), which are proved equivalent.
+and done flag and the correlator window's read half (below), which are
+proved equivalent.
 
 The survivors of the draw over all modules are given in the table below.
 
@@ -94,14 +95,16 @@ held high for ``command_offset_step``       holds ``command_offset_step`` equal 
                                             every input free, and fails on a copy in
                                             which SETUP can stall
                                             (``runs/regen_command_proof.rst``)
-Correlator window half select loaded on     not proved. The window sends the half of
-the inverted start condition                its start with every read, provided that
+Correlator window half select loaded on     equivalent, proved. The window sends the
+the inverted start condition                half of its start with every read, because
                                             ``search_half`` changes only with
-                                            ``search_start`` and that no search starts
-                                            while the window reads. ``make
-                                            prove-window-half`` proves the first two
-                                            statements. The last is the window's own
-                                            simulation check and has no proof
+                                            ``search_start`` and no search starts while
+                                            the window reads. ``make prove-window-half``
+                                            proves these by three k-induction proofs
+                                            from reset, the last over the scheduler,
+                                            window, peak selector, regenerator and
+                                            buffer ports, assuming only what two proofs
+                                            of ``make prove-regen-done`` prove
                                             (``runs/mutant_proofs.rst``)
 ==========================================  ==============================================
 

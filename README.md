@@ -126,7 +126,10 @@ Closed:
 * The regenerator's surviving done flag mutant (survivor 101 of the
   control draw) is proved equivalent by a chain of three k-induction
   proofs over the regenerator, the buffer ports, the scheduler and the
-  estimator (`make prove-regen-done`, `runs/mutant_proofs.rst`).
+  estimator (`make prove-regen-done`, `runs/mutant_proofs.rst`). So is the
+  correlator window's read half mutant (survivor 107), by three more over
+  the scheduler, the window, the peak selector, the regenerator and the
+  buffer ports (`make prove-window-half`).
 * The specification's single-burst promise states what the estimator's
   method meets: `tau` within 1 T/16 and 15 dB of cancellation within
   500 Hz, 1.25 T/16 and 14 dB from 500 to 1,000 Hz, for a burst whose head
@@ -166,13 +169,9 @@ Open:
   7,000 random bursts within 1,000 Hz in the model, and the record is then
   not the burst's (specification, section 7; `doc/verification.rst`,
   section 3). A fix changes the correlator or the estimator.
-* The correlator window's read half mutant (survivor 107 of the control
-  draw) is not proved equivalent. Two of the three properties that it
-  needs are proved (`make prove-window-half`), and the third, that no
-  search starts while the window reads, rests on the window's own
-  simulation check (`runs/mutant_proofs.rst`). The ingest's round-robin
-  mutant (survivor 90) and the two survivors of the draw over all modules
-  rest on simulation (`doc/verification.rst`, section 2).
+* The ingest's round-robin mutant (survivor 90 of the control draw) and
+  the two survivors of the draw over all modules rest on simulation
+  (`doc/verification.rst`, section 2).
 * The bench holds a record to its drawn burst only where the
   specification promises it. Outside that promise two records of the
   cases miss the burst by more than the bench's earlier rule allowed, in
