@@ -142,10 +142,9 @@ Closed:
 * The proof of the synthesized netlist against the RTL leaves an x of the
   reference free (`runs/equivalence_rtl.rst`, section 5).
 * `make signoff` from empty folders, and `make checklist`.
-* CI of commit 7f33ab4 in a fresh clone with an empty `HOME` and an empty
-  build folder: "ci: 13 passed, 0 failed, 0 open and listed" in 37 minutes,
-  beside the build of run AK. The later commits change only records, the
-  README and the pending list's texts.
+* CI of commit 81ac1eb in a fresh clone with an empty `HOME` and an empty
+  build folder: "ci: 16 passed, 0 failed, 0 open and listed" in 23 minutes,
+  beside the build of run AL.
 
 Open:
 
