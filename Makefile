@@ -245,8 +245,11 @@ check-sram-drc:
 # Worst setup and hold of the transfers between the clock domains at each
 # corner, on the routed netlist and the views' parasitics
 report-transfers: $(BUILD)/views/done
-	for corner in $(VIEW_CORNERS); do \
-	    TRANSFER_CORNER=$$corner VIEWS=$(BUILD)/views sta -no_init -exit scripts/report_transfers.tcl 2>&1 | grep -E "^(slow|typical|fast) "; \
+	for mode in func shift; do \
+	    for corner in $(VIEW_CORNERS); do \
+	        TRANSFER_MODE=$$mode TRANSFER_CORNER=$$corner VIEWS=$(BUILD)/views \
+	            sta -no_init -exit scripts/report_transfers.tcl 2>&1 | grep -E "^(func|shift) "; \
+	    done; \
 	done | tee $(BUILD)/views/transfers.txt
 
 # IR drop at 1.25 times the storm power and current density, from the last
