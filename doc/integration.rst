@@ -17,9 +17,9 @@ resets and test ports on its north edge.  Its die is 2,459.04 by
 in the south-east corner for the chip's process monitor.  Its ports and
 registers are specified in the Lahr-RAD interface.
 
-The block is released as run AK, which ``make signoff`` built at commit
-7f33ab4 from empty folders, and every figure in these notes comes from
-run AK and the sign-off command's run within it.  The sign-off command
+The block is released as run AL, which ``make signoff`` built at commit
+81ac1eb from empty folders, and every figure in these notes comes from
+run AL and the sign-off command's run within it.  The sign-off command
 ended with ``SIGNOFF OPEN``, with 27 checks passed and only the outline
 goal open, so the block is not signed off.  The die
 area stays open at 7.85 mm2 against the specification's 7 mm2, and the
@@ -57,7 +57,7 @@ The port budgets are counted from the mean clock arrival at the block's
 port registers, against which the chip balances its own registers on the
 block's interfaces.  The constraints take as reference the register of
 each domain whose clock arrival is nearest that mean.  Its arrivals in run
-AK, from the timing of the sign-off run in ``func``, are given below.
+AL, from the timing of the sign-off run in ``func``, are given below.
 
 =================  ======================  ======================
 Corner             ``clk_core`` (ns)       ``clk_reg`` (ns)
@@ -106,9 +106,9 @@ either reset ends waits for its ready and is then served normally.
 4 Pins
 ======
 
-The pins of run AK are listed below by edge, with their layers and the
+The pins of run AL are listed below by edge, with their layers and the
 span of their centres.  This table and the chain table of section 5 are
-written by ``scripts/pin_table.py --run AK`` from run AK's DEF after the ECO
+written by ``scripts/pin_table.py --run AL`` from run AL's DEF after the ECO
 stage, which is the DEF of the final GDS, and from its scan chain report.
 Positions are in um from the die's south-west corner, along x on the north
 and south edges and along y on the west and east edges.  The pins of the
@@ -176,7 +176,7 @@ exercise the functional clock gate enables.
 
 Every one of the 23,949 registers is on one of 16 scan chains, chain ``n``
 from ``scan_in[n]`` to ``scan_out[n]``, each within one clock domain.  The
-chains of run AK are listed below, with the x position of their pins on the
+chains of run AL are listed below, with the x position of their pins on the
 north edge.
 
 =====  ========  =====  =========  =========  ==========
@@ -212,9 +212,9 @@ taps, 30 um wide and 12 um deep, three on the north edge and two on the
 south edge west of the keep-out, and these are the block's only supply pins.
 Inside the block the grid is a mesh of Metal5 straps running east to west
 and TopMetal1 straps running north to south.  The current of each tap at
-the storm power (92.7 mW at the typical corner) in run AK is listed below.
-The table is written by ``scripts/pin_table.py --run AK --ir`` from the IR
-results of run AK's sign-off run.
+the storm power (92.7 mW at the typical corner) in run AL is listed below.
+The table is written by ``scripts/pin_table.py --run AL --ir`` from the IR
+results of run AL's sign-off run.
 
 ===  =====  =======  ============
 Net  Edge   x (um)   Current (mA)
@@ -235,7 +235,7 @@ VSS  all             77.20
 
 The drops of the block and of the chip grid up to the taps add, so the
 chip's IR limit of 2% per rail is shared between the two.  The block holds
-1.6% and the chip grid has 0.4% up to the taps.  Run AK measured the block
+1.6% and the chip grid has 0.4% up to the taps.  Run AL measured the block
 at 0.708% (VDD) and 0.69% (VSS) at the storm power with ideal supplies at
 the taps, and ``make check-power`` gives 0.885% and 0.857% at 1.25 times
 that power, with at most 36% of a DC current limit (a Metal1 rail of
@@ -243,7 +243,7 @@ that power, with at most 36% of a DC current limit (a Metal1 rail of
 Note that the block's sign-off limit of 1.6% is applied at the storm power,
 which is 2% at 1.25 times the storm power.  The block stays inside a 1.6%
 share at 1.25 times the storm power only while its drop at the storm power
-is below 1.28%, which run AK meets.
+is below 1.28%, which run AL meets.
 
 7 Keep-out and halos
 ====================
@@ -251,7 +251,7 @@ is below 1.28%, which run AK meets.
 The south-east corner of 300 by 300 um is kept free for the chip's process
 monitor.  The block places no cells there and draws no Metal1 to Metal5
 there, its grid included.  Inside the block every SRAM has a halo of 10 um
-that holds no cells.  The LEF abstract of run AK obstructs Metal1 to Metal5
+that holds no cells.  The LEF abstract of run AL obstructs Metal1 to Metal5
 over the whole outline except that corner (x from 2,159.04 to 2,459.04 um,
 y from 0 to 300 um), so the chip can place the monitor there and route to
 it on those layers.  TopMetal1 is obstructed over the whole outline, the
@@ -261,7 +261,7 @@ corner included, and TopMetal2 is free over the whole block.
 ========================
 
 The block is handed over as the views listed below, all written from run
-AK's layout database after the ECO stage, whose DEF the final GDS was
+AL's layout database after the ECO stage, whose DEF the final GDS was
 streamed from.
 
 =============================  ===================================================
@@ -311,7 +311,7 @@ run.
 
 The view check (``make check-views``) holds the abstract to the final DEF
 and each model to the routed port paths of the same corner, written in a
-session of its own.  On run AK no arc of the 432 of each corner differs by
+session of its own.  On run AL no arc of the 432 of each corner differs by
 more than 5% or 20 ps, and the worst differs by 1.2% (``s_axis_tdest[1]``,
 setup at the fast corner, model -0.380 ns against -0.385 ns routed).  Each model is written in a session that loads its own corner
 alone, so that the fast model holds the fast corner's clock-to-output

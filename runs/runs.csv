@@ -114,3 +114,5 @@ release_ak SK1,global route,0.254,0.000,0.083,2,,2.961,173271
 release_ak SK1,detailed route,0.148,0.000,0.104,0,0,2.995,177815
 release_ak AK,global route,0.411,0.000,0.088,1,,2.977,174714
 release_ak AK,detailed route,0.176,0.000,0.069,0,0,2.979,174954
+release_al AL,global route,0.411,0.000,0.088,1,,2.977,174714
+release_al AL,detailed route,0.176,0.000,0.069,0,0,2.979,174954

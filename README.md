@@ -13,52 +13,49 @@ underneath. Each burst leaves as an 8-beat record on a 64-bit AXI4-Stream port.
 It is one flat hard block, `lahr_rad`, in IHP SG13G2 at 129.6 MHz, with 20
 single-port SRAMs.
 
-![Routed layout, run AK](doc/layout.png)
+![Routed layout, run AL](doc/layout.png)
 
-Release 1.3 is commit 7f33ab4. It corrects the block's training reference
-to the extended training sequence of ETSI EN 300 392-2, computes the
-estimator's fine timing from full-precision metrics, constrains a skew of
-up to 0.15 ns either way between the two clock pins, and proves the
-netlist against the RTL with an x of the reference left free
-(`runs/release_ak.rst`). Its `make signoff` (run AK) ran in a fresh clone
-with an empty `HOME` and an empty build folder. It built the layout from
-the sources, the filled GDS, the netlists, the LEF abstract, the timing
-models, SPEF and SDC, ran the project's own checks, the sign-off command's
-whole run with the kit's extra DRC rules and the power check, and ended
-"make signoff: NOT SIGNED OFF, 11 of 13 items pass" after 4 hours 58
-minutes. Every project check and the power check passed, and the SRAM DRC
-check and the sign-off stay open. The sign-off command's verdict was
-SIGNOFF OPEN, with 27 checks passed, the kit's extra DRC rules among them,
-and only the outline goal open (`lahr_rad:goals:die_area_um2` in
-`signoff/pending`). **The block is not signed off**: the outline misses its
-7 mm2 goal, and the SRAM layouts hold off-grid pin shapes that the sign-off
-does not judge. The items that stay open stand in
-`signoff/pending` with their figures and causes. The commits after
-7f33ab4 change no input of the layout. They hold the records of run AK,
-a timing case over every `SHIFT`'s whole range, a proof that the
-regenerator's surviving command mutant is equivalent, and the
-specification's single-burst promise as the estimator's method meets it
-(sections 7 to 9). Run FN1 ran the sign-off command's bench, coverage,
-mutant and gate simulation checks alone (`--only`) at commit e426b70 on
-run AK's netlists, and all four passed.
+Release 1.4 is commit 81ac1eb. Against release 1.3 (commit 7f33ab4, run
+AK) it adds a bench case that holds the fine timing over every `SHIFT`'s
+whole amplitude range, formal proofs that three surviving control mutants
+are equivalent, and the specification's single-burst promise as the
+estimator's method meets it (sections 7 to 9), with the reference model's
+draws behind its figures. No input of the layout changed, and the layout
+came out with the same figures as run AK's (`runs/release_al.rst`). Its
+`make signoff` (run AL) ran in a fresh clone with an empty `HOME` and an
+empty build folder. It built the layout from the sources, the filled GDS,
+the netlists, the LEF abstract, the timing models, SPEF and SDC, ran the
+project's own checks, the sign-off command's whole run with the kit's
+extra DRC rules and the power check, and ended "make signoff: NOT SIGNED
+OFF, 11 of 13 items pass" after 1 hour 48 minutes. Every project check and
+the power check passed, and the SRAM DRC check and the sign-off stay open.
+The sign-off command's verdict was SIGNOFF OPEN, with 27 checks passed,
+the kit's extra DRC rules among them, and only the outline goal open
+(`lahr_rad:goals:die_area_um2` in `signoff/pending`). **The block is not
+signed off**: the outline misses its 7 mm2 goal, and the SRAM layouts hold
+off-grid pin shapes that the sign-off does not judge. The items that stay
+open stand in `signoff/pending` with their figures and causes. The commits
+after 81ac1eb change no input of the layout or the bench. They hold the
+records of run AL and a report of the transfers between the clock domains
+in the `shift` mode as well as in `func`.
 
 ## Targets and measured results
 
-Every figure below comes from run AK at commit 7f33ab4, except the rows
-of the bench, gate simulation, coverage and mutants, which come from run
-FN1 at commit e426b70. The completed checklist is `doc/checklist.rst`,
-generated from run AK.
+Every figure below comes from run AL at commit 81ac1eb, except the row of
+the transfers between the domains, which `make report-transfers` of commit
+a112b84 read from run AL's views. The completed checklist is
+`doc/checklist.rst`, generated from run AL.
 
 | Target | Limit | Measured | Source | State |
 |---|---|---|---|---|
 | Storm record latency | 14,400 cycles | 12,763 cycles | sign-off bench | met |
-| Bench runs | all pass | 12 of 12 runs (14 cases) on the RTL | sign-off bench, run FN1 | met |
-| Gate simulation | all pass | 24 of 24 (12 runs, two netlists) | sign-off gatesim, run FN1 | met |
-| Coverage | 90% of lines and branches | 99.6% lines, 98.9% branches | sign-off coverage, run FN1 | met |
-| Mutants | 85% of 30, 70% of 20 in control | 93% and 80% in control | sign-off mutants, run FN1 | met |
+| Bench runs | all pass | 12 of 12 runs (14 cases) on the RTL | sign-off bench | met |
+| Gate simulation | all pass | 24 of 24 (12 runs, two netlists) | sign-off gatesim | met |
+| Coverage | 90% of lines and branches | 99.6% lines, 98.9% branches | sign-off coverage | met |
+| Mutants | 85% of 30, 70% of 20 in control | 93% and 80% in control | sign-off mutants | met |
 | Setup, `func` and `shift`, slow to fast | 0 ns | +0.267 ns (`func`, slow); `shift` +20.9 ns | sign-off slack | met |
 | Hold, all modes and corners | 0 ns | +0.063 ns (fast, `func` and `shift`) | sign-off slack | met |
-| Transfers between the domains, with 0.15 ns of clock-pin skew | 0 ns | setup +1.064 ns (slow), hold +0.069 ns (fast), `clk_core` to `clk_reg` | `make report-transfers` | met |
+| Transfers between the domains, with 0.15 ns of clock-pin skew | 0 ns | setup +1.064 ns (slow), hold +0.069 ns (fast), `clk_core` to `clk_reg`, in `func` and `shift` | `make report-transfers` | met |
 | Flow's last setup figure against sign-off | within its 0.10 ns margin | +0.176 ns against +0.267 ns | ECO stage, sign-off slack | met |
 | Routed netlist equal to synthesized | proved | proved | sign-off equiv | met |
 | One driver a net | clean | clean | sign-off structure | met |
@@ -109,8 +106,7 @@ Closed:
   and the extractor). The flow now scales each corner as the sign-off does
   and carries a measured setup margin of 0.10 ns, and its last figure was
   within 0.011 ns of the sign-off's in run AJ and 0.091 ns below it in
-  run AK
-  (`runs/timing_correlation.rst`).
+  runs AK and AL (`runs/timing_correlation.rst`).
 * The kit's extra DRC rules, which found 389 fill-to-fill spacing faults
   of the old fill on run AI's GDS, run inside the sign-off.
 * The training reference is the extended training sequence of ETSI
@@ -121,7 +117,7 @@ Closed:
   bench's timing case holds 144 first records over every `SHIFT`'s whole
   range (0 to 8) to the rounding of exact metrics of the stored samples.
 * The regenerator's surviving command mutant (survivor 105 of runs AK and
-  FN1) is proved equivalent by k-induction (`make prove-regen`,
+  AL) is proved equivalent by k-induction (`make prove-regen`,
   `runs/regen_command_proof.rst`).
 * The regenerator's surviving done flag mutant (survivor 101 of the
   control draw) is proved equivalent by a chain of three k-induction
@@ -150,13 +146,13 @@ Open:
 
 * The outline is 7.854 mm2 against 7 mm2. At 62% the 7 mm2 die holds
   2.606 mm2 of cells, and the final cells take 2.979 mm2 (3.103 mm2 with
-  decap) in run AK after three recorded attempts to reduce them.
+  decap) in run AL after three recorded attempts to reduce them.
 * Global routing leaves one gcell edge over its adjusted capacity by one
   track, which detailed routing clears. Deeper channel mouths and wider
   pair gaps moved such edges and did not remove them
   (`runs/closure_62.rst`).
 * The sign-off DRC treats the kit's SRAMs as black boxes (so again in run
-  AK), and their own layouts hold 8 off-grid Metal1 pin shapes each
+  AL), and their own layouts hold 8 off-grid Metal1 pin shapes each
   (`runs/sram_drc.rst`).
 * Cancellation in a collision is weak: in the storm only the first record
   of a carrier is a transmitted burst in the model, because the estimator
@@ -204,7 +200,8 @@ miss fails.
 `make signoff` everything from the sources, then the project's own checks,
 the sign-off command's whole run with the kit's extra DRC rules (six
 cores, up to about 45 GB) and the power check, ending with one verdict
-line; run AK took 4 hours 58 minutes from empty folders, of which the sign-off run took 4 hours 14 minutes. `make checklist RUN=NAME` then writes
+line; run AL took 1 hour 48 minutes from empty folders, of which the
+sign-off run took 1 hour 30 minutes. `make checklist RUN=NAME` then writes
 `doc/checklist.rst` from that run. `make promise` draws single bursts
 through the reference model for the specification's single-burst promise
 (about 40 minutes with 12 processes).
