@@ -167,9 +167,10 @@ The weaknesses below are known and not yet closed.
   burst's own offset and bin in the model only (25.8 to 37.7 dB).
 * The specification leaves open the estimator's 7-bit scaling rule and the
   sign of the bin derotation.
-* The kit's extra DRC rules take nearly three hours in the sign-off's drc
-  check, and the whole run on six cores came within 4 GB of the machine's
-  48 GB with them (run AJ). On run AI's GDS they ran to the end in
+* The kit's extra DRC rules make the sign-off's drc check long (15,248 s
+  in run AK, 5,371 s in run AL, whose layout has the same figures), and
+  the whole run on six cores came within 4 GB of the machine's 48 GB with
+  them (run AJ). On run AI's GDS they ran to the end in
   2 hours 45 minutes and found only 389 fill-to-fill spacing markers
   (M2Fil.b to M5Fil.b) from the old density fill, which the fill at the
   kit's limits removes (``runs/fill_metal2.rst``).
