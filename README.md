@@ -140,7 +140,8 @@ Closed:
 * `make signoff` from empty folders, and `make checklist`.
 * CI of commit 81ac1eb in a fresh clone with an empty `HOME` and an empty
   build folder: "ci: 16 passed, 0 failed, 0 open and listed" in 23 minutes,
-  beside the build of run AL.
+  beside the build of run AL. CI of commit 1e52d8e, which kept the layout
+  stages of that run's CI folder, passed the same 16 steps in 14 minutes.
 
 Open:
 
